@@ -1,0 +1,17 @@
+// Clock gate wrapper
+module mxu_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic scan_en,
+  output logic gated_clk
+);
+
+  // Use the kit's integrated clock gate, opened by scan shift
+  ICGx2_ASAP7_75t_L u_icg (
+    .CLK(clk),
+    .ENA(enable),
+    .SE(scan_en),
+    .GCLK(gated_clk)
+  );
+
+endmodule

@@ -1,0 +1,33 @@
+# Ilorin-MXU partition, placed four times at the top
+kind = "block"
+kit = "asap7"
+
+# Partition estimate 25,000 cells; ceiling at twice that
+cells = 50000
+
+# Partition share of the 2.5% IR-drop limit
+[limits]
+ir_drop_pct = 0.6
+
+# Signals and power on M1 to M6
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+# Accumulator macro power for IR analysis
+[power]
+macro_mw.fakeregfile_128x64 = 3.0
+
+# Core clock at 900 MHz in functional and at-speed BIST modes
+[[timing.clock]]
+name = "clk"
+modes = ["func", "mbist"]
+period_ns = 1.111
+uncertainty_ns = [0.008, 0.035]
+
+# Scan shift at 100 MHz
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.035]
