@@ -1,0 +1,114 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and were given only the requirements and the plan. Each finding below is a
+failing case worked through the plan, with the fix that the plan or the
+specification took and the test or run that covers it. A second set of cases
+(S1 to S5) came from a later reading of the plan; they are entered the same
+way. Bench runs are named by their plusargs (for example ``test=workload``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With MMA(t0), DRAIN(t0), MMA(t1) in an in-order queue, the DRAIN waits about 13 cycles for t0's last write and holds up MMA(t1), so a pass plus drain takes 1,035 cycles or more.
+     - serious
+     - DRAINs wait in one slot per tile and never hold up the sequencer. Only an MMA on a tile being drained waits.
+     - ``test=workload`` (pass_cycles at most 1,024 with a drain after every pass)
+   * - R2
+     - Scale beats loaded and an MMA on that slot accepted the next cycle: fetches win the scale bank, so the first grants read scale words that the write buffer has not yet written.
+     - serious
+     - A fetch takes a scale word from the write buffer or the load port register when either holds it and the load is older than the pass.
+     - ``test=ordering``, both beat orders, against the model
+   * - R3
+     - With a deep queue, an MMA accepted just after a pass starts writes its first value about 1,036 cycles later, beyond the scoreboard's 16.
+     - serious
+     - ``uop_ready`` rises for an MMA only when its first fetch can follow within two cycles and its first write within 16.
+     - RTL assertions in the spine and the partition on every MMA of every run; ``test=workload``
+   * - R4
+     - The next pass fetching in the cycle after the last fetch overwrites the held words before K values 4 to 7 are sent, and two passes write one macro in one cycle.
+     - minor
+     - The next pass fetches in the next fetch slot, two cycles after the last fetch.
+     - ``test=ordering`` (back-to-back passes on one tile and on alternating tiles) and ``test=workload`` (exactly 1,024)
+   * - R5
+     - A throughput run with a full queue loads no bank that its passes read, so it measures a pattern no core uses.
+     - minor
+     - pass_cycles is measured with fresh operands and scales for every pass, loaded while the previous pass runs.
+     - ``test=workload``
+   * - R6
+     - A BIST start during traffic: the unit never goes idle, or a micro-op accepted between the idle check and the start runs over March data, and loads during the session are dropped.
+     - serious
+     - The start is decided in the ``clk`` domain after both ports are held; it is refused unless everything is empty; both ports stay closed through the session; every macro reads zero afterwards.
+     - ``test=bist``
+   * - R7
+     - ``rst_n`` pulsed mid-session reruns the session or loses its done; ``presetn`` mid-session leaves a stale done; a start during core reset is taken; a short ``rst_n`` is never seen on the ``pclk`` side.
+     - serious
+     - Each reset is synchronized into the other domain and clears both ends of every crossing; a core reset aborts the session with an abort bit; a start during core reset gets ``pslverr``; both resets last at least 40 ns.
+     - ``test=reset_core``, ``test=reset_apb``, ``test=reset_both``
+   * - R8
+     - M1 reads bank a0; load L to a0 waits for M1; M2 reads a0 and needs L. If L also waits for M2, the unit deadlocks when M1 ends.
+     - serious
+     - A load waits only for micro-ops accepted before it; a micro-op waits for every earlier load to its banks and slots, including one still held.
+     - ``test=ordering``, exactly this sequence, against the model
+   * - R9
+     - Loads stream as ``rst_n`` falls; the synchronous reset acts two edges later, so a few loads are accepted and lost. An APB write in the first cycle after ``presetn`` rises meets registers still in reset.
+     - minor
+     - Each reset closes its ports at the third edge after the pin falls, and the specification says that transfers in those cycles are discarded; ``apb_pready`` stays low until the APB reset is released.
+     - ``test=reset_core``, ``test=reset_apb`` (traffic at the reset edge, an access in the first cycle after each reset)
+   * - R10
+     - A lane array behind a clock gate that is off during reset keeps unknown values, and the accumulator write enable is unknown after reset.
+     - minor
+     - Every clock gate is enabled while its domain's reset is asserted.
+     - The four-state simulation after reset (no control output unknown)
+   * - R11
+     - The A bank column faces most of ``u_partition_nw``'s pin edge, and the spine area within 15 um of the pins cannot hold 400 port registers.
+     - serious
+     - The 15 um rule applies inside the partition only; the top's broadcast and drain registers stand in the spine channel and reach the pins over the banks on M5 to M7.
+     - Top placement picture and port-path timing at the slow corner
+   * - R12
+     - Six spine SRAMs draw 15 mW in the northern spine; single feed points on a 50 um pitch give about 2.5% drop, over the top's 1.9% share.
+     - serious
+     - The feed is modelled as 16 um bumps on a 50 um pitch, each feeding the M9 strap beneath it.
+     - Sign-off IR drop at the top with those sources
+   * - R13
+     - Balancing the top's tree to a partition view that counts the port's driving cell or comes from an early abstract turns 19 ps of boundary hold slack into -6 to -21 ps.
+     - minor
+     - Balance to the routed partition's views, written one corner a session from an SDC without ``set_driving_cell``.
+     - Flat timing, hold at the fast corner on partition port paths
+   * - R14
+     - Flat timing reads hold inside a block 4 to 6 ps worse than the block alone, and the partition closes at 8 ps.
+     - minor
+     - The partition repairs hold to 6 ps beyond its 8 ps uncertainty.
+     - Flat timing, hold at the fast corner inside the partitions
+   * - S1
+     - A running pass reads A scale slot 3; scales for slot 3 are loaded and wait in the load port register for that pass; forwarding from the register would give the running pass the new scales.
+     - serious
+     - Forwarding from the write buffer or the load port register serves only passes accepted after the load; older passes read the bank.
+     - ``test=ordering`` (reload of a slot in use)
+   * - S2
+     - DRAIN 0 is accepted at the end of a pass and an MMA on tile 0 is accepted the next cycle; it waits for the whole drain and writes far beyond 16 cycles. Holding ``uop_ready`` low for any pending drain instead costs about 140 cycles a pass.
+     - serious
+     - The port registers and decodes the held offer and raises ``uop_ready`` for that transfer only when its own tile, drain slot and fetch slot allow it. DRAINs are accepted outside the pass window too.
+     - ``test=ordering`` (DRAIN then MMA on one tile) and the 16-cycle assertions
+   * - S3
+     - DRAIN 0 (tile still being written) then DRAIN 1 (ready at once): by the waiting rule tile 1 leaves first, and the drain port carries no tile number.
+     - serious
+     - DRAINs leave in acceptance order, kept by one order bit between the two drain slots.
+     - ``test=ordering`` (DRAIN of a busy tile then of an idle one)
+   * - S4
+     - A micro-op handshake in cycle t on an idle unit and a BIST start decided in t or t+1: the queue still looks empty, the session starts, and the accepted MMA runs over March data or on zeroed tiles.
+     - serious
+     - The start first holds both ports, waits until no transfer can still land, then checks that everything, port registers included, is empty.
+     - ``test=bist`` (start in the cycle of and after a handshake)
+   * - S5
+     - The arithmetic was not defined for NaN scales, special elements, the alignment width, rounding, subnormals or overflow.
+     - serious
+     - The interface guide defines the result bit for bit: alignment to 32 bits below the largest product with truncation, round to nearest even at conversion and accumulation, flush to zero below 2^-126, NaN from a 0xFF scale and from special elements.
+     - ``test=special`` against the model

@@ -1,0 +1,290 @@
+Ilorin-MXU implementation plan
+==============================
+
+Ilorin-MXU is the block-scaled matrix unit of one server CPU core. It takes
+matrix micro-ops from the core's issue stage, multiplies MXFP8 (E4M3 or E5M2)
+or MXINT8 tiles with one E8M0 scale for every 32 elements along K, and adds the
+result into one of two 32x32 FP32 accumulator tiles. It is built in ASAP7 for
+900 MHz at the slow corner (SS, 0.63 V, 100 C). What is seen at the ports and
+registers is specified in the interface guide (Ilorin-MXU interface); this
+guide covers how the unit is built, placed and clocked.
+
+Structure
+---------
+
+The unit has two levels. The top, ``mxu_top``, holds the spine and places the
+hardened partition ``mxu_partition`` four times.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Contents
+     - Cells (plan)
+   * - Spine (``mxu_top`` less the partitions)
+     - micro-op port, queue and sequencer, co-fetch arbiter, load port and scale write buffer, four element banks, two scale banks, operand broadcast, drain collector, APB registers, BIST controller, reset synchronizers
+     - 14,000
+   * - ``mxu_partition``, four instances
+     - four lanes, accumulator read, FP32 add and write, two accumulator macros
+     - 25,000 each
+   * - Total
+     -
+     - 114,000
+
+The cell counts measured at each synthesis are kept in the run table
+(runs/README.rst).
+
+Sizing
+~~~~~~
+
+``LANE_ELEMENTS`` sets the elements that each lane takes per cycle. The RTL is
+built for 4, which gives 16 lanes x 4 = 64 multiply-accumulates a cycle and a
+pass of 32 x 32 x 64 / 64 = 1,024 cycles. At 2 the pass would take 2,048
+cycles, over the throughput target, and the lane would wait two more cycles
+for an octet's eight products, which leaves no margin in the 16-cycle
+scoreboard limit. The setting of 2 is therefore not built.
+
+Data flow
+---------
+
+A pass walks the tile as two K-blocks of 32, each in four K-octets, and in
+each octet over the 64 sub-blocks of 4 x 4 outputs (i outer, j inner). One
+fetch serves two cycles: it reads one A word (four rows by eight K values) and
+one B word (four columns by eight K values) from the element banks, and the
+matching A and B scale words. In the first cycle the lanes take K values 0 to
+3 of the octet, in the second K values 4 to 7.
+
+Each cycle the broadcast sends 256 bits of elements: 32 bits of A row 4i + p
+to partition p and the same 128 bits of B to all four, plus 64 bits of
+scales. Each lane forms a four-element dot product in each cycle, aligns the
+eight products of the octet, adds the block-scale exponents, converts to FP32
+and adds the result into the accumulator. Each accumulator value is read and
+written once every two cycles and revisited 128 cycles later, so the
+read-modify-write has no hazard within a pass or between back-to-back passes.
+
+Latency
+~~~~~~~
+
+The core's scoreboard expects every MMA to write its first accumulator value
+within 16 cycles of its acceptance. The budget is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - Port register and sequencer
+     - 2
+   * - Fetch and SRAM read
+     - 2
+   * - Broadcast (one more for the southern pair)
+     - 2 (3)
+   * - Phase-1 beat after phase 0
+     - 1
+   * - Partition input register, lane and FP32 add, to the write of word 0
+     - 6
+   * - Total, northern (southern) pair
+     - 13 (14)
+
+An assertion in the spine bounds the cycles from acceptance to the first
+phase-1 beat at the southern partitions' pins by 16 - 6 = 10, and an
+assertion in the partition checks the six cycles from that beat to the write
+for every sub-block. Every bench run checks both.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instances
+     - Macro
+     - Size (um)
+     - Use
+   * - ``u_bank_a0``, ``u_bank_a1``, ``u_bank_b0``, ``u_bank_b1``
+     - fakeram7_64x256
+     - 33.25 x 46.80
+     - one A or B element tile each, ping-ponged
+   * - ``u_scale_a``, ``u_scale_b``
+     - fakeram7_256x32
+     - 8.36 x 42.00
+     - 16 scale slots each
+   * - ``u_accumulator0``, ``u_accumulator1`` in each partition
+     - fakeregfile_128x64
+     - 8.36 x 33.60
+     - the partition's quarter of accumulator tile 0 or 1
+
+Each macro sits behind a wrapper that holds the BIST input multiplexer, the
+BIST compare register and the scan gating. The kit ships no usable
+behavioural model of these macros, so the project keeps its own in models/,
+with read data after the clock edge as in their Liberty views. The Liberty
+views are typical-only: timing through them carries a 10% derate, and every
+figure that rests on them is an estimate.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Drives
+   * - ``clk``
+     - 1.111 ns (func, mbist); 10 ns (shift)
+     - the spine's registers, the SRAM clock pins and the partitions
+   * - ``pclk``
+     - 10 ns, asynchronous to ``clk``
+     - the APB register block only
+
+``clk`` enters on the north edge at the spine's centre. One tree drives the
+spine's registers, the SRAM clock pins and the partitions' clock pins, and is
+balanced against each partition's insertion delay taken from its routed
+timing views. The SRAM clock pins hang on the register tree rather than on a
+separate macro tree, to keep them within the skew of their flops.
+
+Each reset is synchronized in its own domain on plain flops, and every flop
+resets synchronously, so that every flop can be a scan flop. Each reset is
+also synchronized into the other domain, and either one clears both ends of
+every crossing. The minimum reset length of 40 ns is four ``pclk`` periods:
+two for the synchronizer, one for the synchronous reset to act, and one for
+the other domain's synchronizer to see the reset of a 10 ns domain from a
+1.111 ns one.
+
+Clock gates are the kit's ICG cells behind the ``mxu_clock_gate`` wrapper. Each
+is enabled while its domain's reset is asserted, so that gated flops take
+their reset values, and is opened by ``scan_en`` in shift.
+
+Modes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``, ``test_mode``
+     - Clocks
+   * - ``func``
+     - 0, 0
+     - ``clk`` 1.111 ns, ``pclk`` 10 ns
+   * - ``mbist``
+     - 0, 0
+     - ``clk`` 1.111 ns, ``pclk`` 10 ns; the BIST controller drives every macro
+   * - ``shift``
+     - 1, 1
+     - ``clk`` and ``pclk`` 10 ns
+
+Floorplan
+---------
+
+The outline is a rectangle about 1.4 times wider than it is tall. The spine
+runs north-south through the centre, with two partitions on each side.
+``u_partition_nw`` and ``u_partition_sw`` lie west of the spine in
+orientation R0, and ``u_partition_ne`` and ``u_partition_se`` east of it,
+mirrored (MY), so that every partition's pin edge faces the spine.
+
+Partition size
+~~~~~~~~~~~~~~
+
+At a first estimate of 0.16 um2 a cell, a partition holds 25,000 x 0.16 =
+4,000 um2 of cells and 2 x 281 = 562 um2 of macros. At 52% utilization that
+needs 8,770 um2, about 88 x 100 um. The first synthesis replaces the
+estimate; the run table gives the measured outline.
+
+Spine and die
+~~~~~~~~~~~~~
+
+The spine holds two element banks side by side across its width (2 x 33.25
+um), the scale banks (8.36 um each) and a channel for the broadcast and drain
+registers, about 108 um in all. The die is then about 2 x 88 + 108 + 2 x 5
+= 294 um wide and 2 x 100 + 10 = 210 um tall, a ratio of 1.4. Channels
+between partitions are at most 10 um wide.
+
+In the spine, the A banks stand in a column on the west side and the B banks
+on the east side, with their pins facing a central channel, in the northern
+half near the load port. The fakeram pins lie on the macro's west edge, so
+the A banks are mirrored. The scale banks stand beside them in the channel.
+The broadcast registers sit in the channel, with a second stage south of the
+banks for the southern pair.
+
+The power team's droop and temperature monitor is centred in the spine, a
+third of the way up from the south edge. Its 15 x 15 um plus a 3 um halo
+(21 x 21 um) takes no cells and no M1 to M5 routing or power, so the broadcast
+to the southern pair runs around it or above M5. APB, BIST and the scan
+routing to the south edge sit in the spine's southern part.
+
+Pins
+~~~~
+
+All core ports (micro-op, load, drain, ``clk``, ``rst_n``) lie on the north
+edge within the spine's width: 594 pins in about 108 um. APB, scan, test and
+BIST ports lie on the south edge. Each partition has 322 pins (248 inputs, 74
+outputs), all on its spine-facing edge and spread along its 100 um. Inside
+the partition every port is registered within 15 um of its pin. At the top,
+the broadcast and drain registers stand in the spine's channel and reach the
+northern pair's pins over the banks on M5 to M7, about 40 to 60 um.
+
+Layers and power
+~~~~~~~~~~~~~~~~
+
+Partitions route signals on M1 to M6, with power straps up to M6. The top
+routes signals on M1 to M7 and carries power on M8 and M9, joining the
+partitions' M6 straps. The grid is fed from the core's bumps, taken as 16 um
+pads on a 50 um pitch, each feeding the length of M9 strap beneath it. Static
+IR drop is within 2.5% per rail, shared as 1.9% at the top and 0.6% in the
+partition, because the drops of the two levels add. For IR analysis each
+64x256 and 128x64 macro draws 3 mW and each 256x32 macro 1.5 mW.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - ``clk`` uncertainty
+     - 35 ps setup, 8 ps hold
+   * - OCV
+     - 5% early and late on cells and nets; 10% on the typical-only SRAM views
+   * - Micro-op and load inputs, ``drain_ready``
+     - 450 ps after ``clk``
+   * - Drain outputs, ``uop_ready``, ``load_ready``
+     - 500 ps before ``clk``
+   * - APB inputs and outputs, ``bist_done``, ``bist_fail``
+     - 45% of the ``pclk`` period (4.5 ns)
+   * - Partition inputs
+     - arrive by 60% of the period (667 ps), leaving 444 ps inside the partition to its input register
+   * - Partition outputs
+     - leave by 40% of the period (444 ps), leaving 667 ps at the top to the next register
+   * - Partition hold
+     - repaired to 6 ps beyond the 8 ps uncertainty, because flat timing reads hold inside a block a few ps worse
+   * - SLVT cells
+     - at most 35% at each level
+
+Test
+----
+
+Every flop is on a scan chain of at most 350 flops, and no chain mixes clock
+domains or ends on a synchronizer's first stage. Each partition has eight
+chains whose ports lie on its spine-facing edge; the top passes them to the
+south-edge scan ports as chains 0 to 31. The spine has fifteen ``clk`` chains
+(32 to 46) and one ``pclk`` chain (47). The RTL declares the scan ports and
+the layout flow swaps the flops for scan flops after the floorplan and
+stitches the chains by location after a first global placement. Memories stay
+inert while ``scan_en`` is high.
+
+One BIST session, started from APB, runs March C- on all 14 macros at once at
+900 MHz. The 256-word scale banks set its length: 10 x 256 = 2,560
+operations, plus the start, settle and drain cycles, far within the limit of
+20,000 core cycles.
+
+Throughput
+----------
+
+The sustained rate is one pass every 1,024 cycles, with loads and drains
+running. A pass needs 64 A beats, 64 B beats and four scale beats, 132 load
+cycles in 1,024, loaded into the idle banks while the previous pass runs. A
+drain of one tile takes 128 beats and runs alongside the next pass on the
+other tile. The bench reports the mean interval between consecutive MMA
+acceptances over at least 16 passes as ``FIGURE pass_cycles N``.
