@@ -103,7 +103,9 @@ Timing contract
 ---------------
 
 Cycle n is the cycle in which a beat is present on the partition's input
-pins.
+pins, that is, the cycle after the clock edge that launches it. A write in
+cycle m means that the macro's write enable is high in cycle m, so that the
+word is written at the edge that ends it.
 
 .. list-table::
    :header-rows: 1
@@ -122,8 +124,9 @@ pins.
 An assertion in the partition checks the write latency of every sub-block.
 The spine's own assertion bounds the cycles from a micro-op's acceptance to
 its first phase-1 beat at the pins of ``u_partition_sw`` and
-``u_partition_se``, and the two together keep the first accumulator write
-within 16 cycles of acceptance.
+``u_partition_se`` by 16 - 6 - 1 = 9 (``FIRST_BEAT_LIMIT``), and the two
+together keep the first accumulator write at or before the 16th edge after
+the acceptance edge.
 
 A drain read and a pass never use the same macro in one cycle, because the
 spine drains only a tile on which no pass is writing.

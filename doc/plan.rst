@@ -87,9 +87,12 @@ within 16 cycles of its acceptance. The budget is:
      - 13 (14)
 
 An assertion in the spine bounds the cycles from acceptance to the first
-phase-1 beat at the southern partitions' pins by 16 - 6 = 10, and an
-assertion in the partition checks the six cycles from that beat to the write
-for every sub-block. Every bench run checks both.
+phase-1 beat at the southern partitions' pins by 16 - 6 - 1 = 9, and an
+assertion in the partition checks the six cycles from that beat to the cycle
+of the write for every sub-block. Every bench run checks both. The spine
+presents that beat 7 cycles after acceptance (8 when the MMA is accepted one
+cycle before the running pass's last fetch), so the first write comes at the
+14th edge, or the 15th at worst, for the southern pair.
 
 Memories
 --------

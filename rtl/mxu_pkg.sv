@@ -26,8 +26,10 @@ package mxu_pkg;
   // Scoreboard limit from micro-op acceptance to first accumulator write
   localparam int FIRST_WRITE_LIMIT = 16;
 
-  // Latest cycle after acceptance for the first phase-1 beat at the partition pins
-  localparam int FIRST_BEAT_LIMIT = FIRST_WRITE_LIMIT - ACC_WRITE_LATENCY;
+  // Latest cycle after acceptance for the first phase-1 beat at the partition pins.
+  // The write enable is high ACC_WRITE_LATENCY cycles after the beat, and the
+  // word is written at the edge that ends that cycle.
+  localparam int FIRST_BEAT_LIMIT = FIRST_WRITE_LIMIT - ACC_WRITE_LATENCY - 1;
 
   // Cycles from a port hold request until no transfer can still land
   localparam int PORT_SETTLE_CYCLES = 3;
