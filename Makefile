@@ -1,0 +1,79 @@
+# Ilorin-MXU build
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+.DELETE_ON_ERROR:
+
+# Runs use four threads unless told otherwise
+THREADS ?= 4
+BUILD := build
+PYTHON ?= python3
+
+# Design sources
+# Each level's file list comes from its design description, so that synthesis and sign-off read the same RTL.
+design_files = $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+PARTITION_RTL := $(call design_files,designs/mxu_partition.json)
+TOP_RTL := $(call design_files,designs/mxu_top.json)
+
+# Content stamps
+# A stage is redone when the contents of its sources or its settings change, not their dates.
+# $(call content_stamp,STAMP,FILES,SETTINGS) rewrites STAMP only when the hash changes, and gives its name
+# for the prerequisite list. Outputs of other stages stay ordinary prerequisites, since those are only
+# rewritten when their own inputs change.
+content_stamp = $(shell mkdir -p $(dir $(1)); hash=$$({ sha256sum $(sort $(2)) 2>&1; echo '$(3)'; } | sha256sum | cut -c1-64); \
+  [ "$$hash" = "$$(cat $(1) 2>/dev/null)" ] || echo "$$hash" > $(1); echo $(1))
+
+# Tool and flow rules
+include $(wildcard tools/*.mk)
+include $(wildcard flow/*.mk)
+
+# Placed partition, which the early check takes once it exists
+PARTITION_PLACED_DEF ?= $(BUILD)/layout/mxu_partition/3_place.def
+
+# Partition timing views at the top
+# Sign-off needs all three corners or none. With only some written, the early check leaves them all out.
+PARTITION_VIEWS ?= $(BUILD)/layout/mxu_partition/views
+partition_view_files = $(foreach corner,slow typical fast,$(PARTITION_VIEWS)/mxu_partition_$(corner).lib)
+missing_partition_views = $(if $(wildcard $(partition_view_files)),$(filter-out $(wildcard $(partition_view_files)),$(partition_view_files)))
+
+# Sign-off checks on the sources
+# Both levels run even when the first fails, and the target fails if either did.
+check:
+	@echo "check: mxu_partition"; \
+	signoff run signoff/mxu_partition.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff-check-partition; \
+	partition=$$?; \
+	echo "check: mxu_top"; \
+	signoff run signoff/mxu_top.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff-check-top; \
+	top=$$?; \
+	echo "check: mxu_partition exit $$partition, mxu_top exit $$top"; \
+	test $$partition = 0 && test $$top = 0
+
+# Early sign-off on every level
+# The partition is judged on its placed layout once there is one, else on its synthesized netlist.
+# The top is judged on its synthesized netlist.
+early: synth-partition synth-top
+	@partition=$(firstword $(wildcard $(PARTITION_PLACED_DEF)) $(SYNTH_PARTITION_NETLIST)); \
+	echo "early: mxu_partition on $$partition"; \
+	signoff run signoff/mxu_partition.toml --early $$partition -j $(THREADS) --out $(BUILD)/signoff-early-partition
+	@echo "early: mxu_top on $(SYNTH_TOP_NETLIST)"
+	$(if $(missing_partition_views),@echo "early: the partition has no $(notdir $(missing_partition_views)) yet and the top is judged without its views")
+	signoff run signoff/mxu_top.toml --early $(SYNTH_TOP_NETLIST) -j $(THREADS) --out $(BUILD)/signoff-early-top \
+	  $(if $(missing_partition_views),-D partition_views=$(BUILD)/layout/mxu_partition/views-incomplete)
+
+# Configuration check
+validate:
+	signoff validate signoff/mxu_partition.toml
+	signoff validate signoff/mxu_top.toml
+
+help:
+	@echo "Targets:"
+	@echo "  synth-partition  synthesize mxu_partition alone"
+	@echo "  synth-top        synthesize mxu_top with the partition as a hardened block"
+	@echo "  equiv-partition  prove the partition's last netlist equal to its RTL"
+	@echo "  equiv-top        prove the top's last netlist equal to its RTL, partitions at their pins"
+	@echo "  check            sign-off lock, design and bench checks on both levels"
+	@echo "  early            early sign-off of constraints on both levels"
+	@echo "  validate         read both sign-off configurations"
+	@echo "Tools and their versions are listed in tools/README.rst."
+
+.PHONY: check early validate help

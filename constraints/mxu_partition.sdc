@@ -1,0 +1,58 @@
+# Ilorin-MXU partition constraints
+
+# Mode
+set mode func
+if {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) ne ""} {
+  set mode $::env(SIGNOFF_MODE)
+}
+if {$mode ni {func mbist shift flow}} {
+  error "mxu_partition.sdc: unknown mode $mode"
+}
+
+# Core clock
+set clk_period 1111.0
+if {$mode eq "shift"} {
+  set clk_period 10000.0
+}
+create_clock -name clk -period $clk_period [get_ports clk]
+set_clock_uncertainty -setup 35 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# Test controls
+if {$mode in {func mbist}} {
+  # Hold scan shift off in functional and BIST operation
+  set_case_analysis 0 [get_ports scan_en]
+  # Hold test mode off in functional and BIST operation
+  set_case_analysis 0 [get_ports test_mode]
+} elseif {$mode eq "shift"} {
+  # Hold scan shift on, so that only the chains are timed
+  set_case_analysis 1 [get_ports scan_en]
+  # Hold test mode on during shift
+  set_case_analysis 1 [get_ports test_mode]
+}
+
+# Boundary drive and load
+# The timing views are written without the driving cell, because the top counts its own driver.
+if {![info exists ::partition_views]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+}
+set_load 5 [all_outputs]
+
+# On-chip variation
+set_timing_derate -early -cell_delay -net_delay 0.95
+set_timing_derate -late -cell_delay -net_delay 1.05
+
+# Derate the accumulator macros twice as much, because their views are typical only
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
+
+# Port budgets
+# Inputs arrive by 60% of the period and outputs leave by 40%, so 60% lies outside either way.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set boundary_share 0.6
+set partition_inputs [all_inputs -no_clocks]
+set_input_delay {*}$outside -max [expr {$boundary_share * $clk_period}] $partition_inputs
+set_input_delay {*}$outside -min 0 $partition_inputs
+set_output_delay {*}$outside -max [expr {$boundary_share * $clk_period}] [all_outputs]
+set_output_delay {*}$outside -min 0 [all_outputs]

@@ -1,0 +1,56 @@
+# Ilorin-MXU partition sign-off
+include = "signoff/mxu_partition.limits.toml"
+design = "designs/mxu_partition.json"
+patience = 2
+
+[vars]
+layout = "build/layout/mxu_partition"
+
+[files]
+synth = "build/synth/mxu_partition/mxu_partition.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
+
+# Accumulator register files
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+# Spine memories around the partition in the top's bench
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.sv"]
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/mxu_partition.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/mxu_partition.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mxu_partition.sdc"]
+
+# Port budgets
+# Every input arrives by 60% of the core period and every output leaves by 40%, so the outside
+# takes 60% either way. The spine's budgets to the partition pins are the complement.
+[[timing.port]]
+name = "*"
+input_pct = [0.0, 60.0]
+output_pct = [0.0, 60.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by location after the floorplan, so the chains exist only in the layout"
