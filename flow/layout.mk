@@ -1,0 +1,158 @@
+# Layout stages
+# Each stage reads the database of the one before and writes its own, with a DEF and a netlist, so a change
+# reruns only the stage whose scripts or settings changed and those after it.
+
+LAYOUT ?= $(BUILD)/layout
+LAYOUT_THREADS ?= $(THREADS)
+LAYOUT_VIEWER ?= openroad
+PARTITION_LAYOUT := $(LAYOUT)/mxu_partition
+TOP_LAYOUT := $(LAYOUT)/mxu_top
+PARTITION_LAYOUT_NETLIST ?= $(SYNTH_PARTITION_NETLIST)
+TOP_LAYOUT_NETLIST ?= $(SYNTH_TOP_NETLIST)
+PARTITION_VIEWS := $(PARTITION_LAYOUT)/views
+
+# The partition's views come from its placement, or from its clock tree stage (4_cts), which the top's tree needs
+PARTITION_ABSTRACT_STAGE ?= 3_place
+
+PARTITION_SDC ?= constraints/mxu_partition.sdc
+PARTITION_VIEW_SDC ?= constraints/mxu_partition_views.sdc
+TOP_SDC ?= constraints/mxu_top.sdc
+
+layout_common = flow/lib/setup.tcl
+partition_settings = flow/mxu_partition/setup.tcl $(PARTITION_SDC)
+top_settings = flow/mxu_top/setup.tcl $(TOP_SDC)
+
+partition_env = LAYOUT_LEVEL=mxu_partition LAYOUT_DIR=$(PARTITION_LAYOUT) LAYOUT_THREADS=$(LAYOUT_THREADS) \
+  LAYOUT_NETLIST=$(PARTITION_LAYOUT_NETLIST) LAYOUT_SDC=$(PARTITION_SDC) \
+  LAYOUT_VIEW_SDC=$(PARTITION_VIEW_SDC) LAYOUT_ABSTRACT_STAGE=$(PARTITION_ABSTRACT_STAGE)
+top_env = LAYOUT_LEVEL=mxu_top LAYOUT_DIR=$(TOP_LAYOUT) LAYOUT_THREADS=$(LAYOUT_THREADS) \
+  LAYOUT_NETLIST=$(TOP_LAYOUT_NETLIST) LAYOUT_SDC=$(TOP_SDC) \
+  PARTITION_LEF=$(PARTITION_VIEWS)/mxu_partition.lef PARTITION_SLOW_LIB=$(PARTITION_VIEWS)/mxu_partition_slow.lib \
+  PARTITION_FAST_LIB=$(PARTITION_VIEWS)/mxu_partition_fast.lib PARTITION_TYPICAL_LIB=$(PARTITION_VIEWS)/mxu_partition_typical.lib
+
+# $(call layout_stage,ENVIRONMENT,STAGE,LOG)
+# A stage passes only if the router ends cleanly and its log holds no error and no constraint that matches nothing.
+define layout_stage
+@mkdir -p $(@D)
+@echo "layout: $(2) into $(@D), $(LAYOUT_THREADS) threads"
+@start=$$(date +%s); env $(1) $(call router_command,$(3),flow/lib/stage_$(2).tcl) > $(3).out 2>&1; status=$$?; \
+  echo "layout: $(2) took $$(( $$(date +%s) - start )) s"; \
+  if [ $$status -ne 0 ] || grep -qE "^\[ERROR|^\[WARNING STA-[0-9]+\] .*(not found|does nothing)" $(3); then \
+  grep -E "ERROR|Error|not found|does nothing" $(3).out | head -20; \
+  echo "layout: $(2) failed, see $(3)"; exit 1; fi
+endef
+
+# Partition
+$(PARTITION_LAYOUT)/2_1_floorplan.odb: $(PARTITION_LAYOUT_NETLIST) $(call content_stamp,$(PARTITION_LAYOUT)/floorplan.inputs,\
+    $(layout_common) $(partition_settings) flow/lib/stage_floorplan.tcl flow/mxu_partition/floorplan.tcl flow/mxu_partition/pins.tcl flow/lib/scan_swap.tcl,\
+    $(PARTITION_LAYOUT_NETLIST))
+	$(call layout_stage,$(partition_env),floorplan,$(@D)/floorplan.log)
+
+$(PARTITION_LAYOUT)/2_2_power.odb: $(PARTITION_LAYOUT)/2_1_floorplan.odb $(call content_stamp,$(PARTITION_LAYOUT)/power.inputs,\
+    $(layout_common) $(partition_settings) flow/lib/stage_power.tcl flow/mxu_partition/power.tcl,)
+	$(call layout_stage,$(partition_env),power,$(@D)/power.log)
+
+$(PARTITION_LAYOUT)/3_place.odb: $(PARTITION_LAYOUT)/2_2_power.odb $(call content_stamp,$(PARTITION_LAYOUT)/place.inputs,\
+    $(layout_common) $(partition_settings) flow/lib/stage_place.tcl flow/lib/scan_stitch.tcl flow/lib/port_registers.tcl,)
+	$(call layout_stage,$(partition_env),place,$(@D)/place.log)
+
+$(PARTITION_LAYOUT)/4_cts.odb: $(PARTITION_LAYOUT)/3_place.odb $(call content_stamp,$(PARTITION_LAYOUT)/clock.inputs,\
+    $(layout_common) $(partition_settings) flow/lib/stage_clock.tcl flow/lib/macro_clocks.tcl flow/mxu_partition/clock.tcl,)
+	$(call layout_stage,$(partition_env) LAYOUT_CORNERS="slow fast",clock,$(@D)/clock.log)
+
+$(PARTITION_VIEWS)/mxu_partition_slow.lib $(PARTITION_VIEWS)/mxu_partition.lef &: \
+    $(PARTITION_LAYOUT)/$(PARTITION_ABSTRACT_STAGE).odb $(call content_stamp,$(PARTITION_LAYOUT)/abstract.inputs,\
+    $(layout_common) $(partition_settings) $(PARTITION_VIEW_SDC) flow/lib/stage_abstract.tcl,\
+    $(PARTITION_ABSTRACT_STAGE))
+	$(call layout_stage,$(partition_env) LAYOUT_CORNER=slow,abstract,$(PARTITION_LAYOUT)/abstract_slow.log)
+
+$(PARTITION_VIEWS)/mxu_partition_fast.lib: $(PARTITION_LAYOUT)/$(PARTITION_ABSTRACT_STAGE).odb $(PARTITION_LAYOUT)/abstract.inputs
+	$(call layout_stage,$(partition_env) LAYOUT_CORNER=fast,abstract,$(PARTITION_LAYOUT)/abstract_fast.log)
+
+$(PARTITION_VIEWS)/mxu_partition_typical.lib: $(PARTITION_LAYOUT)/$(PARTITION_ABSTRACT_STAGE).odb $(PARTITION_LAYOUT)/abstract.inputs
+	$(call layout_stage,$(partition_env) LAYOUT_CORNER=typical,abstract,$(PARTITION_LAYOUT)/abstract_typical.log)
+
+# Top
+partition_views = $(PARTITION_VIEWS)/mxu_partition.lef \
+  $(foreach corner,slow fast typical,$(PARTITION_VIEWS)/mxu_partition_$(corner).lib)
+
+$(TOP_LAYOUT)/2_1_floorplan.odb: $(TOP_LAYOUT_NETLIST) $(partition_views) $(call content_stamp,$(TOP_LAYOUT)/floorplan.inputs,\
+    $(layout_common) $(top_settings) flow/lib/stage_floorplan.tcl flow/mxu_top/floorplan.tcl flow/mxu_top/pins.tcl flow/lib/scan_swap.tcl,\
+    $(TOP_LAYOUT_NETLIST))
+	$(call layout_stage,$(top_env),floorplan,$(@D)/floorplan.log)
+
+$(TOP_LAYOUT)/2_2_power.odb: $(TOP_LAYOUT)/2_1_floorplan.odb $(call content_stamp,$(TOP_LAYOUT)/power.inputs,\
+    $(layout_common) $(top_settings) flow/lib/stage_power.tcl flow/mxu_top/power.tcl,)
+	$(call layout_stage,$(top_env),power,$(@D)/power.log)
+
+$(TOP_LAYOUT)/3_place.odb: $(TOP_LAYOUT)/2_2_power.odb $(call content_stamp,$(TOP_LAYOUT)/place.inputs,\
+    $(layout_common) $(top_settings) flow/lib/stage_place.tcl flow/lib/scan_stitch.tcl flow/lib/port_registers.tcl,)
+	$(call layout_stage,$(top_env),place,$(@D)/place.log)
+
+$(TOP_LAYOUT)/4_cts.odb: $(TOP_LAYOUT)/3_place.odb $(call content_stamp,$(TOP_LAYOUT)/clock.inputs,\
+    $(layout_common) $(top_settings) flow/lib/stage_clock.tcl flow/lib/macro_clocks.tcl flow/mxu_top/clock.tcl,)
+	$(call layout_stage,$(top_env) LAYOUT_CORNERS="slow fast",clock,$(@D)/clock.log)
+
+place-partition: $(PARTITION_LAYOUT)/3_place.odb
+	@cat $(PARTITION_LAYOUT)/3_place.rpt
+
+abstract-partition: $(partition_views)
+
+clock-partition: $(PARTITION_LAYOUT)/4_cts.odb
+	@cat $(PARTITION_LAYOUT)/4_cts.rpt
+
+place-top: $(TOP_LAYOUT)/3_place.odb
+	@cat $(TOP_LAYOUT)/3_place.rpt
+
+clock-top: $(TOP_LAYOUT)/4_cts.odb
+	@cat $(TOP_LAYOUT)/4_cts.rpt
+
+# Floorplan and scan targets
+# The check holds each placed level, its floorplan and its chains to the plan. The bad case must fail it.
+floorplan_check = $(PYTHON) scripts/check_floorplan.py
+FLOORPLAN_CHECK_LEVELS ?= mxu_partition mxu_top
+
+floorplan-check: $(foreach level,$(FLOORPLAN_CHECK_LEVELS),$(LAYOUT)/$(level)/3_place.odb)
+	@for level in $(FLOORPLAN_CHECK_LEVELS); do \
+	  $(floorplan_check) --level $$level --settings flow/$$level/setup.tcl \
+	    --floorplan $(LAYOUT)/$$level/2_1_floorplan.def --placed $(LAYOUT)/$$level/3_place.def \
+	    --partition-lef $(PARTITION_VIEWS)/mxu_partition.lef || exit 1; \
+	done
+
+bad_case = tests/cases/floorplan_bad
+
+floorplan-check-bad:
+	@mkdir -p $(LAYOUT)
+	@for level in partition top; do \
+	  echo "floorplan-check-bad: the check must refuse $(bad_case)/$$level.def for each listed fault"; \
+	  report=$(LAYOUT)/floorplan_bad_$$level.txt; \
+	  if $(floorplan_check) --level mxu_$$level --settings $(bad_case)/$${level}_setup.tcl \
+	      --floorplan $(bad_case)/$$level.def --placed $(bad_case)/$$level.def \
+	      --partition-lef $(bad_case)/partition.lef > $$report; then \
+	    cat $$report; echo "floorplan-check-bad: FAIL, the bad $$level passed"; exit 1; fi; \
+	  cat $$report; \
+	  while read -r fault; do \
+	    grep -q ": $$fault:" $$report || { echo "floorplan-check-bad: FAIL, not refused: $$fault"; exit 1; }; \
+	  done < $(bad_case)/$${level}_expected_failures.txt; \
+	done
+	@echo "floorplan-check-bad: PASS, every listed fault was refused"
+
+# Pictures of the placed levels
+kit_lefs = $(FLOW_HOME)/platforms/asap7/lef
+platform_lefs = $(kit_lefs)/asap7_tech_1x_201209.lef $(foreach flavor,R L SL,$(kit_lefs)/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
+
+runs/mxu_partition_place.png: $(PARTITION_LAYOUT)/3_place.odb flow/lib/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=520 PICTURE_DEF=$(PARTITION_LAYOUT)/3_place.def PICTURE_FILE=$@ \
+	  PICTURE_LEFS="$(platform_lefs) $(kit_lefs)/fakeregfile_128x64.lef" \
+	  $(LAYOUT_VIEWER) -no_init -no_splash -exit flow/lib/picture.tcl > $(PARTITION_LAYOUT)/picture.log 2>&1 \
+	  || { tail $(PARTITION_LAYOUT)/picture.log; exit 1; }
+
+runs/mxu_top_place.png: $(TOP_LAYOUT)/3_place.odb flow/lib/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=1200 PICTURE_DEF=$(TOP_LAYOUT)/3_place.def PICTURE_FILE=$@ \
+	  PICTURE_LEFS="$(platform_lefs) $(kit_lefs)/fakeram7_64x256.lef $(kit_lefs)/fakeram7_256x32.lef $(PARTITION_VIEWS)/mxu_partition.lef" \
+	  $(LAYOUT_VIEWER) -no_init -no_splash -exit flow/lib/picture.tcl > $(TOP_LAYOUT)/picture.log 2>&1 \
+	  || { tail $(TOP_LAYOUT)/picture.log; exit 1; }
+
+pictures: runs/mxu_partition_place.png runs/mxu_top_place.png
+
+.PHONY: place-partition abstract-partition clock-partition place-top clock-top floorplan-check floorplan-check-bad pictures

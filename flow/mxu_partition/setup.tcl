@@ -1,0 +1,38 @@
+# Partition settings
+
+# Macros and views
+set macro_cells {fakeregfile_128x64}
+set block_lefs {}
+set block_libs {slow {} fast {} typical {}}
+
+# Outline
+# The core holds cells and macros at 52%, after the scan swap, at a height over width of 100 over 88.
+set core_utilization 0.52
+set core_aspect [expr {100.0 / 88.0}]
+set core_margin 1.08
+set macro_halo 2.0
+set tap_distance 25
+
+# Pins on the spine-facing edge, which is east in R0
+set pin_edge right
+set pin_layers_horizontal {M4 M6}
+
+# Routing and power layers
+set signal_layers M2-M6
+set clock_layers M4-M6
+set top_power_layer M6
+
+# Placement
+# Every port is registered within 15 um of its pin, so its registers stay in a strip along the pin edge.
+set place_density 0.62
+set port_register_ports {*}
+set port_register_edge right
+set port_register_depth 8.0
+set port_register_span 8.0
+
+# Scan chains, every one entering and leaving on the pin edge
+set scan_chains 8
+set scan_chain_limit 350
+set scan_first_chain 0
+set scan_edge $pin_edge
+set scan_domains [lrepeat $scan_chains clk]

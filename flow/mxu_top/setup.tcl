@@ -1,0 +1,52 @@
+# Top settings
+
+# Macros and the hardened partition
+set macro_cells {fakeram7_64x256 fakeram7_256x32}
+set block_lefs [list $::env(PARTITION_LEF)]
+set block_libs [dict create slow [list $::env(PARTITION_SLOW_LIB)] fast [list $::env(PARTITION_FAST_LIB)] \
+  typical [list $::env(PARTITION_TYPICAL_LIB)]]
+
+# Outline
+# The spine runs between the two partition columns, 5 um clear of their pins, and the channels between partitions stay within 10 um.
+set spine_width 108.0
+set partition_channel 9.6
+set partition_gap 5.0
+set core_margin 1.08
+set macro_halo 2.0
+set tap_distance 25
+
+# Spine macros
+# The banks stand below a strip for the north port registers.
+set port_strip 10.0
+set bank_spacing 1.0
+
+# Monitor keep-out: 15 um square with a 3 um halo, a third of the way up
+set monitor_size 15.0
+set monitor_halo 3.0
+set monitor_height_share [expr {1.0 / 3.0}]
+set monitor_layers {M1 M2 M3 M4 M5}
+
+# Pins within the spine's width, north and south
+set north_ports {clk rst_n uop_* load_* drain_*}
+set south_ports {pclk presetn apb_* scan_en test_mode scan_in* scan_out* bist_*}
+set pin_layers_vertical {M5}
+
+# Routing and power layers
+set signal_layers M2-M7
+set clock_layers M4-M7
+set top_power_layer M9
+
+# Placement
+# The core ports are registered next to their pins, in the strip above the banks.
+set place_density 0.55
+set port_register_ports $north_ports
+set port_register_edge top
+set port_register_depth $port_strip
+set port_register_span 8.0
+
+# Spine scan chains: 15 on clk from scan_in[32], then one on pclk
+set scan_chains 16
+set scan_chain_limit 350
+set scan_first_chain 32
+set scan_edge bottom
+set scan_domains [concat [lrepeat 15 clk] pclk]
