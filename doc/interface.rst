@@ -50,8 +50,12 @@ by it.
 
 An APB reset alone returns the APB registers to their reset values and
 clears every crossing between the two domains. Micro-ops, loads and drains in
-the core domain go on. A BIST session that is running completes, the core
-ports reopen, and no result is reported on the APB side.
+the core domain go on, except that ``uop_ready`` stays low while the APB
+domain is in reset and for the few cycles that ``CONTROL.UOP_ENABLE`` takes
+to cross again afterwards. Offered micro-ops wait and are not lost. A BIST
+session that is running completes, the core ports reopen, and no result is
+reported on the APB side. A START written after the APB reset while that
+session still runs is taken once it has ended.
 
 Micro-op port
 -------------
@@ -441,8 +445,8 @@ or all-1 data background.
 
 Writing START = 1 while ``CONTROL`` and the core domain are out of reset:
 
-1. BIST_STATUS is cleared, BUSY is set, and the request crosses to the core
-   domain.
+1. BIST_STATUS and BIST_RESULT are cleared, BUSY is set, and the request
+   crosses to the core domain.
 2. The core domain lowers ``uop_ready`` and ``load_ready``. Once no further
    transfer can arrive, it checks that the port registers, the micro-op
    queue, the pass pipeline, the drain and the scale write buffer are empty.
@@ -457,7 +461,14 @@ Writing START = 1 while ``CONTROL`` and the core domain are out of reset:
 A START written while the core domain is in reset (STATUS.CORE_RESET = 1)
 gets ``apb_pslverr`` and changes nothing. A START written while BUSY is set
 is ignored. A core reset during a session aborts it: BUSY falls with DONE
-and ABORTED set, and BIST_RESULT is zero.
+and ABORTED set, and BIST_RESULT is zero. A core reset that arrives after the
+session has ended in the core domain, but before DONE is set, does not abort
+it, and the result is reported.
+
+From the request reaching the core domain to the ports reopening, a session
+takes 2,583 ``clk`` cycles: one to raise the port hold, four to settle and
+check, one to clear the fail bits, 2,560 March operations and 17 to drain
+the compare pipelines.
 
 ``bist_done`` and ``bist_fail`` are registered copies of DONE and FAIL on
 ``pclk``.
