@@ -65,8 +65,24 @@ validate:
 	signoff validate signoff/mxu_partition.toml
 	signoff validate signoff/mxu_top.toml
 
+# Continuous integration
+# Each step runs even when an earlier one failed, so that one run shows every failure.
+CI_STEPS ?= check place-partition equiv-partition place-top early floorplan-check floorplan-check-bad
+
+ci:
+	@passed=0; failed=0; failures=""; \
+	for step in $(CI_STEPS); do \
+	  echo "ci: step $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); failures="$$failures $$step"; echo "ci: step $$step failed"; fi; \
+	done; \
+	[ -z "$$failures" ] || echo "ci: failed steps:$$failures"; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed = 0
+
 help:
 	@echo "Targets:"
+	@echo "  ci               the continuous-integration steps: $(CI_STEPS)"
 	@echo "  synth-partition  synthesize mxu_partition alone"
 	@echo "  synth-top        synthesize mxu_top with the partition as a hardened block"
 	@echo "  equiv-partition  prove the partition's last netlist equal to its RTL"
@@ -76,4 +92,4 @@ help:
 	@echo "  validate         read both sign-off configurations"
 	@echo "Tools and their versions are listed in tools/README.rst."
 
-.PHONY: check early validate help
+.PHONY: check early validate help ci
