@@ -47,19 +47,23 @@
       "tb/mxu_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "instance": "dut.u_partition_nw",
     "plusargs": [
       "+test=workload",
       "+test=random +seed=1",
+      "+test=random +seed=2",
       "+test=special",
       "+test=ordering",
       "+test=bist",
       "+test=bist_fault +memory_fault=u_bank_b1",
       "+test=bist_fault +memory_fault=u_partition_se.u_accumulator1",
-      "+test=reset_core",
-      "+test=reset_apb",
+      "+test=bist_fault +memory_fault=u_",
+      "+test=reset_core +seed=3",
+      "+test=reset_apb +seed=4",
       "+test=apb"
     ]
   },
