@@ -37,13 +37,15 @@ partition_view_files = $(foreach corner,slow typical fast,$(PARTITION_VIEWS)/mxu
 missing_partition_views = $(if $(wildcard $(partition_view_files)),$(filter-out $(wildcard $(partition_view_files)),$(partition_view_files)))
 
 # Sign-off checks on the sources
+# Mutants run once the bench passes; coverage joins at RTL freeze.
+CHECK_GROUPS ?= lock,design,bench,mutants
 # Both levels run even when the first fails, and the target fails if either did.
 check:
 	@echo "check: mxu_partition"; \
-	signoff run signoff/mxu_partition.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff-check-partition; \
+	signoff run signoff/mxu_partition.toml --only $(CHECK_GROUPS) -j $(THREADS) --out $(BUILD)/signoff-check-partition; \
 	partition=$$?; \
 	echo "check: mxu_top"; \
-	signoff run signoff/mxu_top.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff-check-top; \
+	signoff run signoff/mxu_top.toml --only $(CHECK_GROUPS) -j $(THREADS) --out $(BUILD)/signoff-check-top; \
 	top=$$?; \
 	echo "check: mxu_partition exit $$partition, mxu_top exit $$top"; \
 	test $$partition = 0 && test $$top = 0

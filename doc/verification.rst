@@ -1,0 +1,88 @@
+Verification
+============
+
+The unit is verified by a self-checking top-level testbench (``mxu_tb``)
+that was written from the interface guide, against a reference model in
+SystemVerilog (``model/mxu_model_pkg.sv``). The partition is tested where it
+stands, through the top. Every drained tile is compared with the model bit
+for bit, and protocol checkers watch every port.
+
+Reference model
+---------------
+
+The model implements the Arithmetic section of the interface guide and a
+model of the unit's banks, scale slots and accumulator tiles that follows
+the Ordering table. Its octet arithmetic is checked at the start of every
+run against 38 cases in ``tests/cases/model_cases.hex``, which
+``tests/cases/model_cases.py`` generates with exact rational arithmetic,
+independently of the model. The file is generated; run the script to
+rebuild it.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it checks
+   * - ``+test=workload``
+     - 18 passes, each with fresh operands and scales loaded into the idle banks while the previous pass runs, and each tile drained while the next pass runs on the other tile. Prints ``FIGURE pass_cycles N`` and fails above 1,024. Its activity gives the power figures.
+   * - ``+test=random +seed=1``, ``+seed=2``
+     - Random micro-op and load mixes in every format, start-from-zero and accumulating passes, random valid gaps and drain back-pressure.
+   * - ``+test=special``
+     - NaN and infinity elements, infinity times zero, infinities of both signs, the NaN scale 0xFF, subnormal elements, FP32 overflow and flush to zero, products truncated away by the alignment, mixed formats, MXINT8 extremes.
+   * - ``+test=ordering``
+     - Scale loads followed at once by an MMA on that slot, in both beat orders; a reload of a slot that a running pass uses; the deadlock sequence of review finding R8; DRAIN then MMA on one tile; DRAIN of a busy tile then of an idle one; back-to-back passes on one tile and on alternating tiles; two loads to one address.
+   * - ``+test=bist``
+     - A session on an idle unit, closed ports, zeros afterwards, traffic after DONE; refusal during a pass and during a stalled drain; a START next to a micro-op handshake.
+   * - ``+test=bist_fault`` with ``+memory_fault=u_bank_b1``, ``=u_partition_se.u_accumulator1`` and ``=u_``
+     - An injected fault fails exactly the named memory's bit, or all 14.
+   * - ``+test=reset_core +seed=3``
+     - ``rst_n`` alone in mid-traffic and mid-session, at the minimum length and longer, at several phases of the BIST crossing, with offers in the first cycle after the reset.
+   * - ``+test=reset_apb +seed=4``
+     - ``presetn`` alone and both resets together, mid-session and mid-traffic, with an APB access in the first cycle after the reset.
+   * - ``+test=apb``
+     - Register reset values, read-only fields, unmapped addresses, ``CONTROL.UOP_ENABLE``, ``ERROR.BAD_UOP`` and ``BAD_LOAD``.
+
+Assertions in the RTL check, on every MMA of every run, that its first
+phase-1 beat reaches the southern partitions within 9 cycles of acceptance,
+and that each partition writes word 0 of every sub-block six cycles after
+its phase-1 beat. Together they keep the first accumulator write within 16
+cycles.
+
+Known gaps
+----------
+
+These were found by reasoning, by mutants or during bench development, and
+stay open.
+
+- Scan shift is never exercised by the bench, since ``scan_en`` and
+  ``test_mode`` are held low. A mutant holding ``scan_en`` low at an
+  accumulator read survives for that reason. The scan shift simulation
+  covers the chains instead.
+- A mutant of the B-bank pending-load condition in the micro-op port
+  survives. The load port never takes a beat to a bank that is being read
+  until that read ends, so the condition is probably unreachable from the
+  ports; this rests on reasoning, not a proof.
+- A mutant that holds the north-east partition's reset inactive survives,
+  because memory contents are undefined after a core reset and the bench
+  checks nothing that the reset would clear there.
+- A mutant of a pipeline load enable in the partition survives with no
+  effect seen at the ports.
+- The first-write limit of 16 cycles is seen only by the RTL assertions,
+  not at the ports.
+- The micro-op and load ports take at most one transfer every third cycle,
+  because ``uop_ready`` and ``load_ready`` are decided from the registered
+  offer. A pass's 132 load beats take about 400 of its 1,024 cycles.
+- A drain runs at half rate, about 260 cycles a tile, because of the
+  four-entry skid buffer in the drain collector.
+- The bench never offers a load and an MMA that reads its target in the
+  same cycle. The RTL counts the micro-op as the earlier of the two.
+- In the 30 ns between one end of a crossing entering reset and the other,
+  STATUS, ERROR or a captured BIST result can show a changing value for one
+  ``pclk`` cycle before that end is cleared too.
+- The sticky fail and compare registers of the spine memory wrappers have
+  no reset. They are unknown until the first session clears them and are
+  read only at the end of a session.
+- ``LANE_ELEMENTS`` of 2 is not built.
