@@ -69,7 +69,7 @@ validate:
 
 # Continuous integration
 # Each step runs even when an earlier one failed, so that one run shows every failure.
-CI_STEPS ?= check place-partition equiv-partition place-top early floorplan-check floorplan-check-bad
+CI_STEPS ?= check place-partition equiv-partition abstract-partition place-top early floorplan-check floorplan-check-bad
 
 ci:
 	@passed=0; failed=0; failures=""; \
