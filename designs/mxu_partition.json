@@ -3,6 +3,7 @@
   "files": [
     "rtl/mxu_pkg.sv",
     "rtl/mxu_clock_gate.sv",
+    "rtl/mxu_check_arm.sv",
     "rtl/mxu_element_decode.sv",
     "rtl/mxu_fp32_convert.sv",
     "rtl/mxu_fp32_add.sv",

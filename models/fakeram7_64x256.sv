@@ -11,6 +11,58 @@ module fakeram7_64x256 (
   logic [255:0] memory [0:63];
   logic stuck_bit;
 
+  // Match the fault name against this instance's path. Each dot-separated part
+  // of the name must appear, in order, within a part of the path, so that the
+  // names that a flattened netlist gives (escaped, with prefixes) still match.
+  function automatic logic names_instance(input string path, input string name);
+    string path_parts [$];
+    string name_parts [$];
+    int    next;
+    if (name.len() == 0) begin
+      return 1'b0;
+    end
+    split_name(path, path_parts);
+    split_name(name, name_parts);
+    next = 0;
+    foreach (name_parts[n]) begin
+      while (next < path_parts.size() && !contains(path_parts[next], name_parts[n])) begin
+        next++;
+      end
+      if (next == path_parts.size()) begin
+        return 1'b0;
+      end
+      next++;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic void split_name(input string text, output string parts [$]);
+    string part;
+    part = "";
+    parts = {};
+    for (int i = 0; i < text.len(); i++) begin
+      if (text[i] == ".") begin
+        parts.push_back(part);
+        part = "";
+      end else if (text[i] != "\\" && text[i] != " ") begin
+        part = {part, text.substr(i, i)};
+      end
+    end
+    parts.push_back(part);
+  endfunction
+
+  function automatic logic contains(input string text, input string part);
+    if (part.len() == 0) begin
+      return 1'b0;
+    end
+    for (int i = 0; i + part.len() <= text.len(); i++) begin
+      if (text.substr(i, i + part.len() - 1) == part) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   // Arm the stuck-at-1 fault on bit 0 of word 5 when +memory_fault names this instance
   initial begin
     string fault_name;
@@ -18,13 +70,7 @@ module fakeram7_64x256 (
     stuck_bit = 1'b0;
     instance_name = $sformatf("%m");
     if ($value$plusargs("memory_fault=%s", fault_name)) begin
-      if (fault_name.len() > 0) begin
-        for (int i = 0; i + fault_name.len() <= instance_name.len(); i++) begin
-          if (instance_name.substr(i, i + fault_name.len() - 1) == fault_name) begin
-            stuck_bit = 1'b1;
-          end
-        end
-      end
+      stuck_bit = names_instance(instance_name, fault_name);
     end
     if (stuck_bit) begin
       $display("%m: stuck-at-1 fault on bit 0 of word 5");

@@ -19,9 +19,49 @@ module fakeregfile_128x64 (
   initial begin
     fault = 1'b0;
     if ($value$plusargs("memory_fault=%s", fault_name)) begin
-      fault = contains($sformatf("%m"), fault_name);
+      fault = names_instance($sformatf("%m"), fault_name);
     end
   end
+
+  // Match the fault name against this instance's path. Each dot-separated part
+  // of the name must appear, in order, within a part of the path, so that the
+  // names that a flattened netlist gives (escaped, with prefixes) still match.
+  function automatic logic names_instance(input string path, input string name);
+    string path_parts [$];
+    string name_parts [$];
+    int    next;
+    if (name.len() == 0) begin
+      return 1'b0;
+    end
+    split_name(path, path_parts);
+    split_name(name, name_parts);
+    next = 0;
+    foreach (name_parts[n]) begin
+      while (next < path_parts.size() && !contains(path_parts[next], name_parts[n])) begin
+        next++;
+      end
+      if (next == path_parts.size()) begin
+        return 1'b0;
+      end
+      next++;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic void split_name(input string text, output string parts [$]);
+    string part;
+    part = "";
+    parts = {};
+    for (int i = 0; i < text.len(); i++) begin
+      if (text[i] == ".") begin
+        parts.push_back(part);
+        part = "";
+      end else if (text[i] != "\\" && text[i] != " ") begin
+        part = {part, text.substr(i, i)};
+      end
+    end
+    parts.push_back(part);
+  endfunction
 
   function automatic logic contains(input string text, input string part);
     if (part.len() == 0) begin

@@ -373,27 +373,34 @@ module mxu_partition
 
   // Check that every sub-block writes word 0 and then word 1 on time
   logic beat_accepted;
+  logic checks_armed;
+
+  mxu_check_arm u_check_arm (
+    .clk(clk),
+    .reset_n(reset_n),
+    .armed(checks_armed)
+  );
 
   assign beat_accepted = op_valid && op_phase && reset_n;
 
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (checks_armed !== 1'b1)
     $past(beat_accepted, ACC_WRITE_LATENCY) && (&reset_history[ACC_WRITE_LATENCY-1:0])
     |-> write_enable && !in_bist_enable && write_tile == $past(op_tile, ACC_WRITE_LATENCY)
         && write_addr == {$past(op_index, ACC_WRITE_LATENCY), 1'b0});
 
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (checks_armed !== 1'b1)
     $past(beat_accepted, ACC_WRITE_LATENCY + 1) && (&reset_history[ACC_WRITE_LATENCY:0])
     |-> write_enable && !in_bist_enable && write_tile == $past(op_tile, ACC_WRITE_LATENCY + 1)
         && write_addr == {$past(op_index, ACC_WRITE_LATENCY + 1), 1'b1});
 
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (checks_armed !== 1'b1)
     write_enable |-> (write_addr[0] ? $past(beat_accepted, ACC_WRITE_LATENCY + 1) : $past(beat_accepted, ACC_WRITE_LATENCY)));
 
   // Check the beat order and that a drain never meets a pass on one macro
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (checks_armed !== 1'b1)
     phase1_load |-> $past(phase0_load));
 
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (checks_armed !== 1'b1)
     !(pass_read && in_drain_read && pass_read_tile == in_drain_tile));
 
 endmodule

@@ -349,8 +349,16 @@ module mxu_sequencer (
   assign busy = accept_valid || entry_valid || pass_active || tail_count[0] != '0 || tail_count[1] != '0 || drain_slot_busy != 2'd0;
 
   // Check the queue invariants
+  logic checks_armed;
+
+  mxu_check_arm u_check_arm (
+    .clk(clk),
+    .reset_n(rst_n),
+    .armed(checks_armed)
+  );
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_armed) begin
       assert (!(accepted_mma && entry_valid))
         else $error("MMA accepted while the entry is full");
       assert (!(accepted_drain && slot_state[accepted.tile] != SLOT_FREE))

@@ -673,8 +673,16 @@ module mxu_top (
     end
   end
 
+  logic checks_armed;
+
+  mxu_check_arm u_check_arm (
+    .clk(clk),
+    .reset_n(core_rst_n),
+    .armed(checks_armed)
+  );
+
   always_ff @(posedge clk) begin
-    if (core_rst_n && first_beat_pending) begin
+    if (checks_armed && first_beat_pending) begin
       assert (south_first_beat || first_beat_wait < 4'(FIRST_BEAT_LIMIT))
         else $error("first phase-1 beat of an MMA reached the southern partitions late");
     end
