@@ -378,7 +378,19 @@ meet on one bank, scale slot or tile.
      - BIST start
      - See `BIST`_. The start is refused unless the unit is idle.
 
-A load never waits for a micro-op accepted after it.
+A load never waits for a micro-op accepted after it. When a micro-op and a
+load are accepted at the same clock edge, the micro-op counts as the earlier
+of the two: the load waits for it, and an MMA does not see that load.
+
+Rates
+-----
+
+Each of the micro-op and load ports takes at most one transfer in three
+cycles, because ``uop_ready`` and ``load_ready`` are decided from the
+registered offer. A pass's 132 load beats therefore take about 400 of its
+1,024 cycles. A DRAIN starts reading its tile 14 cycles after the last
+fetch of the last pass on that tile, and sends its 128 beats in about 260
+cycles while ``drain_ready`` stays high.
 
 APB registers
 -------------
@@ -389,7 +401,10 @@ The APB port is APB3 on ``pclk``: ``apb_psel``, ``apb_penable``,
 access cycle, and ``apb_pready`` is high in the access cycle except while the
 APB domain is in reset. Addresses are byte addresses of 32-bit registers;
 ``apb_paddr[1:0]`` is ignored. An access to an unmapped address returns zero
-with ``apb_pslverr`` high and writes nothing.
+with ``apb_pslverr`` high and writes nothing. A write to a read-only
+register is ignored without an error, and unused register bits read zero.
+After an APB reset alone, STATUS and ERROR show the core domain's state
+again within 10 ``pclk`` cycles.
 
 .. list-table::
    :header-rows: 1
