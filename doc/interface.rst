@@ -404,7 +404,8 @@ APB domain is in reset. Addresses are byte addresses of 32-bit registers;
 with ``apb_pslverr`` high and writes nothing. A write to a read-only
 register is ignored without an error, and unused register bits read zero.
 After an APB reset alone, STATUS and ERROR show the core domain's state
-again within 10 ``pclk`` cycles.
+again once the next transfer of the status crossing completes. No bound on
+that delay is specified yet.
 
 .. list-table::
    :header-rows: 1
