@@ -31,7 +31,7 @@ Runs
    * - ``+test=random +seed=1``, ``+seed=2``
      - Random micro-op and load mixes in every format, start-from-zero and accumulating passes, random valid gaps and drain back-pressure.
    * - ``+test=special``
-     - NaN and infinity elements, infinity times zero, infinities of both signs, the NaN scale 0xFF, subnormal elements, FP32 overflow and flush to zero, products truncated away by the alignment, mixed formats, MXINT8 extremes.
+     - NaN of each format alone in A and in B, and infinity times zero with the zero on either side, at every lane and product position; NaN and infinity elements, infinity times zero, infinities of both signs, the NaN scale 0xFF, subnormal elements, FP32 overflow and flush to zero, products truncated away by the alignment, mixed formats, MXINT8 extremes.
    * - ``+test=ordering``
      - Scale loads followed at once by an MMA on that slot, in both beat orders; a reload of a slot that a running pass uses; the deadlock sequence of review finding R8; DRAIN then MMA on one tile; DRAIN of a busy tile then of an idle one; back-to-back passes on one tile and on alternating tiles; two loads to one address.
    * - ``+test=bist``
@@ -58,18 +58,24 @@ These were found by reasoning, by mutants or during bench development, and
 stay open.
 
 - Scan shift is never exercised by the bench, since ``scan_en`` and
-  ``test_mode`` are held low. A mutant holding ``scan_en`` low at an
-  accumulator read survives for that reason. The scan shift simulation
-  covers the chains instead.
-- A mutant of the B-bank pending-load condition in the micro-op port
-  survives. The load port never takes a beat to a bank that is being read
-  until that read ends, so the condition is probably unreachable from the
-  ports; this rests on reasoning, not a proof.
-- A mutant that holds the north-east partition's reset inactive survives,
-  because memory contents are undefined after a core reset and the bench
-  checks nothing that the reset would clear there.
-- A mutant of a pipeline load enable in the partition survives with no
-  effect seen at the ports.
+  ``test_mode`` are held low. The scan shift simulation covers the chains
+  instead.
+- Seven mutants survive the last draw, each argued from the RTL rather than
+  proved. Three hold a clock-gate enable of the partition's add, convert or
+  write stage on; each gated register is read only at the edge after one of
+  its enabled loads, so the extra loads change nothing that is read. One
+  leaves the partition's BIST enable register out of reset; during reset and
+  the cycle after it both of its sources are idle. Two hold the partition's
+  drain read on; the pass read keeps priority and the drain data is right in
+  the one cycle that the timing contract defines, so only power changes. One
+  leaves the north-east partition's reset inactive; its in-flight beats
+  write only accumulators, which are undefined after a core reset.
+- The interface guide does not say whether a pass already in flight may
+  still write the accumulators after a core reset asserts. The bench reads
+  it as undefined. A stricter reading would make the last survivor above a
+  design fault.
+- After the first drain mismatch the bench's beat check stops advancing, so
+  only the first failure of a run is meaningful.
 - The first-write limit of 16 cycles is seen only by the RTL assertions,
   not at the ports.
 - The micro-op and load ports take at most one transfer every third cycle,

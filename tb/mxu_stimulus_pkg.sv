@@ -93,6 +93,66 @@ package mxu_stimulus_pkg;
       return beat;
     endfunction
 
+    // Specials of one kind, placed so that each K-octet of a row of A or a column of B holds at most one.
+    // Row or column n has its own at octet n % 8, position (n / 4) % 8, so every lane meets one at every
+    // product position. Kinds: 0 NaN in A, 1 NaN in B, 2 infinity in B times zero in A, 3 infinity in
+    // A times zero in B. Zeros meet the infinities in rows or columns 0 to 15, nonzero values in 16 to 31.
+    static function bit marked(input int index, input int octet, input int position);
+      return octet == index % 8 && position == (index / 4) % 8;
+    endfunction
+
+    static function bit marked_by_any(input int octet, input int position);
+      for (int index = 0; index < 32; index++)
+        if (marked(index, octet, position))
+          return 1;
+      return 0;
+    endfunction
+
+    static function logic [7:0] nan_element(input logic [1:0] format);
+      logic [7:0] x;
+      x = {1'($urandom), 7'h7F};
+      if (format == 2'd1)
+        x[1:0] = 2'($urandom_range(3, 1));
+      return x;
+    endfunction
+
+    static function logic [7:0] zero_element(input logic [1:0] format);
+      return format == 2'd2 ? 8'h00 : {1'($urandom), 7'h00};
+    endfunction
+
+    static function logic [7:0] nonzero_element(input logic [1:0] format);
+      logic [7:0] x;
+      do
+        x = random_element(0);
+      while (format == 2'd2 ? x == 8'h00 : x[6:0] == 7'h00);
+      return x;
+    endfunction
+
+    static function logic [7:0] isolated_element(input int kind, input bit b_side, input logic [1:0] format,
+                                                 input int index, input int octet, input int position);
+      bit own;
+      bit zero_side;
+      own = marked(index, octet, position);
+      zero_side = (kind == 2 && !b_side) || (kind == 3 && b_side);
+      if (own && (kind == 0 || kind == 1) && b_side == (kind == 1))
+        return nan_element(format);
+      if (own && (kind == 2 || kind == 3) && b_side == (kind == 2))
+        return {1'($urandom), 7'h7C};
+      if (zero_side && marked_by_any(octet, position))
+        return index < 16 ? zero_element(format) : nonzero_element(format);
+      return random_element(0);
+    endfunction
+
+    // Bank word 8o + g: element k of row (or column) 4g + r in byte 8r + k
+    static function logic [255:0] isolated_word(input int kind, input bit b_side, input logic [1:0] format,
+                                                input int word);
+      logic [255:0] bits;
+      for (int r = 0; r < 4; r++)
+        for (int k = 0; k < 8; k++)
+          bits[64*r + 8*k +: 8] = isolated_element(kind, b_side, format, 4*(word % 8) + r, word / 8, k);
+      return bits;
+    endfunction
+
     // Scales whose sum puts results on both sides of 2^-126
     static function logic [255:0] boundary_scales();
       logic [255:0] beat;

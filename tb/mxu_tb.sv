@@ -996,6 +996,40 @@ module mxu_tb;
     $display("special: %s on tile %0d", name, tile);
   endtask
 
+  // One special kind, at most one in each octet of a row or column, from zero on a fresh bank and slot
+  task automatic isolated_pass(input string name, input int tile, input int kind,
+                               input logic [1:0] a_format, input logic [1:0] b_format);
+    int bank;
+    int slot;
+    int nans_before;
+    int infinities_before;
+    bank = tile;
+    slot = 2 + tile;
+    for (int word = 0; word < 64; word++) begin
+      load_queue.push_back(beat_of(a_bank_address(bank, word),
+                                   mxu_stimulus::isolated_word(kind, 0, a_format, word)));
+      load_queue.push_back(beat_of(b_bank_address(bank, word),
+                                   mxu_stimulus::isolated_word(kind, 1, b_format, word)));
+    end
+    for (int block = 0; block < 2; block++) begin
+      load_queue.push_back(beat_of(a_scale_address(slot, block), random_scales(118, 136)));
+      load_queue.push_back(beat_of(b_scale_address(slot, block), random_scales(118, 136)));
+    end
+    wait_loads_sent();
+    uop_queue.push_back(mma(tile, 1, bank, bank, slot, slot, a_format, b_format));
+    uop_queue.push_back(drain(tile));
+    nans_before = nan_values;
+    infinities_before = inf_values;
+    wait_drains_done();
+
+    // Every value is NaN, or an infinity where a nonzero value met the infinity
+    if (nan_values - nans_before != (kind < 2 ? 1024 : 512)
+        || inf_values - infinities_before != (kind < 2 ? 0 : 512))
+      fail($sformatf("%s: %0d NaN and %0d infinite values drained", name, nan_values - nans_before,
+                     inf_values - infinities_before));
+    $display("special: %s on tile %0d", name, tile);
+  endtask
+
   task automatic test_special();
     mma_waits_for_loads = 1;
     drain_stall_percent = 20;
@@ -1012,6 +1046,14 @@ module mxu_tb;
     special_pass("results on both sides of 2^-126, MXINT8 x E5M2", 0, 1, 2, 1, FORMAT_MXINT8,
                  FORMAT_E5M2, 0, 1);
     wait_drains_done();
+
+    // Each special alone in its octet, at every product position of every lane
+    isolated_pass("E4M3 NaN in A alone", 1, 0, FORMAT_E4M3, FORMAT_MXINT8);
+    isolated_pass("E4M3 NaN in B alone", 0, 1, FORMAT_E5M2, FORMAT_E4M3);
+    isolated_pass("E5M2 NaN in A alone", 1, 0, FORMAT_E5M2, FORMAT_E4M3);
+    isolated_pass("E5M2 NaN in B alone", 0, 1, FORMAT_MXINT8, FORMAT_E5M2);
+    isolated_pass("infinity in B times zero in A", 1, 2, FORMAT_E4M3, FORMAT_E5M2);
+    isolated_pass("infinity in A times zero in B", 0, 3, FORMAT_E5M2, FORMAT_MXINT8);
   endtask
 
   // Ordering cases of the specification, each checked against the model
@@ -1112,8 +1154,9 @@ module mxu_tb;
     wait_drains_done();
     $display("ordering: scale slot reloaded under a running pass");
 
-    // M1 reads a bank or slot, load L to it waits for M1, M2 reads it and needs L
-    for (int variant = 0; variant < 4; variant++) begin
+    // M1 reads a bank or slot, load L to it waits for M1, M2 reads it and needs L.
+    // Variants 4 and 5 leave L alone in the unit, so that no load to another bank holds M2 back.
+    for (int variant = 0; variant < 6; variant++) begin
       mmas_before = mma_count;
       uop_queue.push_back(mma(0, 1, 0, 0, 0, 0, FORMAT_E4M3, FORMAT_E4M3));
       wait_mma_accepted(mmas_before);
@@ -1121,15 +1164,17 @@ module mxu_tb;
       case (variant)
         0: load_queue.push_back(beat_of(a_bank_address(0, 0), random_word(0)));
         1: load_queue.push_back(beat_of(a_bank_address(0, 63), random_word(0)));
-        2: load_queue.push_back(beat_of(b_bank_address(0, 0), random_word(0)));
-        default: load_queue.push_back(beat_of(b_scale_address(0, 0), random_scales(118, 136)));
+        2, 4: load_queue.push_back(beat_of(b_bank_address(0, 0), random_word(0)));
+        3: load_queue.push_back(beat_of(b_scale_address(0, 0), random_scales(118, 136)));
+        default: load_queue.push_back(beat_of(a_bank_address(0, 0), random_word(0)));
       endcase
-      load_queue.push_back(beat_of(b_bank_address(1, 17), random_word(0)));
+      if (variant < 4)
+        load_queue.push_back(beat_of(b_bank_address(1, 17), random_word(0)));
       while (load_queue.size() != 0)
         @(posedge clk);
       mmas_before = mma_count;
-      uop_queue.push_back(mma(1, 1, 0, variant == 2 ? 0 : 1, 0, variant == 3 ? 0 : 1, FORMAT_E4M3,
-                              FORMAT_E4M3));
+      uop_queue.push_back(mma(1, 1, variant == 4 ? 1 : 0, variant == 2 || variant == 4 ? 0 : 1, 0,
+                              variant == 3 ? 0 : 1, FORMAT_E4M3, FORMAT_E4M3));
       wait_mma_accepted(mmas_before);
       $display("ordering: M2 taken %0d cycles after M1, the load it needs taken at %0d",
                last_mma_accept_cycle - mma_accept_cycles[mma_accept_cycles.size() - 2],
