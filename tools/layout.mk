@@ -6,3 +6,8 @@ ROUTER_OPTIONS ?= -no_init -no_splash -exit -threads $(LAYOUT_THREADS)
 
 # $(call router_command,LOG,SCRIPT)
 router_command = $(ROUTER) $(ROUTER_OPTIONS) -log $(1) $(2)
+
+# Router settings of the top
+# The router's repair buffers every net into or over the hardened partitions against crosstalk, which no limit asks
+# for. At the top that added 27,000 buffers in 24,900 nets at global route, so those cures are turned off there.
+TOP_ROUTER_SETTINGS ?= tools/router_top.tcl
