@@ -11,21 +11,25 @@ PARTITION_LAYOUT_NETLIST ?= $(SYNTH_PARTITION_NETLIST)
 TOP_LAYOUT_NETLIST ?= $(SYNTH_TOP_NETLIST)
 PARTITION_VIEWS := $(PARTITION_LAYOUT)/views
 
-# The partition's views come from its placement, or from its clock tree stage (4_cts), which the top's tree needs
-PARTITION_ABSTRACT_STAGE ?= 3_place
+# The partition's views come from its routed layout, which the top's tree is balanced to.
+# An early placement (3_place) or clock tree stage (4_cts) can stand in while the partition is not routed.
+PARTITION_ABSTRACT_STAGE ?= final
+LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+kit_gds = $(foreach flavor,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
 
 PARTITION_SDC ?= constraints/mxu_partition.sdc
 PARTITION_VIEW_SDC ?= constraints/mxu_partition_views.sdc
 TOP_SDC ?= constraints/mxu_top.sdc
 
 layout_common = flow/lib/setup.tcl
+routed_timing = flow/lib/routed_timing.tcl
 partition_settings = flow/mxu_partition/setup.tcl $(PARTITION_SDC)
 top_settings = flow/mxu_top/setup.tcl $(TOP_SDC)
 
 partition_env = LAYOUT_LEVEL=mxu_partition LAYOUT_DIR=$(PARTITION_LAYOUT) LAYOUT_THREADS=$(LAYOUT_THREADS) \
   LAYOUT_NETLIST=$(PARTITION_LAYOUT_NETLIST) LAYOUT_SDC=$(PARTITION_SDC) \
   LAYOUT_VIEW_SDC=$(PARTITION_VIEW_SDC) LAYOUT_ABSTRACT_STAGE=$(PARTITION_ABSTRACT_STAGE)
-top_env = LAYOUT_LEVEL=mxu_top LAYOUT_DIR=$(TOP_LAYOUT) LAYOUT_THREADS=$(LAYOUT_THREADS) \
+top_env = LAYOUT_LEVEL=mxu_top LAYOUT_DIR=$(TOP_LAYOUT) LAYOUT_THREADS=$(LAYOUT_THREADS) LAYOUT_ROUTER_SETTINGS=$(TOP_ROUTER_SETTINGS) \
   LAYOUT_NETLIST=$(TOP_LAYOUT_NETLIST) LAYOUT_SDC=$(TOP_SDC) \
   PARTITION_LEF=$(PARTITION_VIEWS)/mxu_partition.lef PARTITION_SLOW_LIB=$(PARTITION_VIEWS)/mxu_partition_slow.lib \
   PARTITION_FAST_LIB=$(PARTITION_VIEWS)/mxu_partition_fast.lib PARTITION_TYPICAL_LIB=$(PARTITION_VIEWS)/mxu_partition_typical.lib
@@ -60,9 +64,37 @@ $(PARTITION_LAYOUT)/4_cts.odb: $(PARTITION_LAYOUT)/3_place.odb $(call content_st
     $(layout_common) $(partition_settings) flow/lib/stage_clock.tcl flow/lib/macro_clocks.tcl flow/mxu_partition/clock.tcl,)
 	$(call layout_stage,$(partition_env) LAYOUT_CORNERS="slow fast",clock,$(@D)/clock.log)
 
+$(PARTITION_LAYOUT)/5_1_grt.odb: $(PARTITION_LAYOUT)/4_cts.odb $(call content_stamp,$(PARTITION_LAYOUT)/global_route.inputs,\
+    $(layout_common) $(partition_settings) $(routed_timing) flow/lib/stage_global_route.tcl flow/mxu_partition/route.tcl,)
+	$(call layout_stage,$(partition_env) LAYOUT_CORNERS="slow fast",global_route,$(@D)/global_route.log)
+
+$(PARTITION_LAYOUT)/5_2_route.odb: $(PARTITION_LAYOUT)/5_1_grt.odb $(call content_stamp,$(PARTITION_LAYOUT)/route.inputs,\
+    $(layout_common) $(partition_settings) $(routed_timing) flow/lib/stage_route.tcl flow/mxu_partition/route.tcl,)
+	$(call layout_stage,$(partition_env) LAYOUT_CORNERS="slow fast",route,$(@D)/route.log)
+
+$(PARTITION_LAYOUT)/5_3_eco.odb: $(PARTITION_LAYOUT)/5_2_route.odb $(call content_stamp,$(PARTITION_LAYOUT)/eco.inputs,\
+    $(layout_common) $(partition_settings) $(routed_timing) flow/lib/stage_eco.tcl flow/lib/eco_round.tcl flow/mxu_partition/eco.tcl,)
+	$(call layout_stage,$(partition_env) LAYOUT_CORNERS="slow fast",eco,$(@D)/eco.log)
+
+$(PARTITION_LAYOUT)/final.odb $(PARTITION_LAYOUT)/final.def &: $(PARTITION_LAYOUT)/5_3_eco.odb \
+    $(call content_stamp,$(PARTITION_LAYOUT)/finish.inputs,$(layout_common) $(partition_settings) $(routed_timing) flow/lib/stage_finish.tcl,)
+	$(call layout_stage,$(partition_env) LAYOUT_CORNERS="slow fast",finish,$(@D)/finish.log)
+
+# The accumulators have no GDS in the kit, so they stay empty cells, taken as black boxes
+$(PARTITION_LAYOUT)/final.gds: $(PARTITION_LAYOUT)/final.def flow/lib/merge_gds.py
+	@echo "layout: GDS of mxu_partition"
+	@$(LAYOUT_PYTHON) flow/lib/merge_gds.py --def $< --top mxu_partition --out $@ \
+	  --lef $(platform_lefs) $(kit_lefs)/fakeregfile_128x64.lef --gds $(kit_gds) --allow-empty 'fakeregfile_.*' \
+	  > $(PARTITION_LAYOUT)/gds.log 2>&1 || { tail -20 $(PARTITION_LAYOUT)/gds.log; exit 1; }
+	@tail -3 $(PARTITION_LAYOUT)/gds.log
+
+$(PARTITION_VIEWS)/mxu_partition.gds: $(PARTITION_LAYOUT)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
 $(PARTITION_VIEWS)/mxu_partition_slow.lib $(PARTITION_VIEWS)/mxu_partition.lef &: \
     $(PARTITION_LAYOUT)/$(PARTITION_ABSTRACT_STAGE).odb $(call content_stamp,$(PARTITION_LAYOUT)/abstract.inputs,\
-    $(layout_common) $(partition_settings) $(PARTITION_VIEW_SDC) flow/lib/stage_abstract.tcl,\
+    $(layout_common) $(partition_settings) $(routed_timing) $(PARTITION_VIEW_SDC) flow/lib/stage_abstract.tcl,\
     $(PARTITION_ABSTRACT_STAGE))
 	$(call layout_stage,$(partition_env) LAYOUT_CORNER=slow,abstract,$(PARTITION_LAYOUT)/abstract_slow.log)
 
@@ -93,6 +125,31 @@ $(TOP_LAYOUT)/4_cts.odb: $(TOP_LAYOUT)/3_place.odb $(call content_stamp,$(TOP_LA
     $(layout_common) $(top_settings) flow/lib/stage_clock.tcl flow/lib/macro_clocks.tcl flow/mxu_top/clock.tcl,)
 	$(call layout_stage,$(top_env) LAYOUT_CORNERS="slow fast",clock,$(@D)/clock.log)
 
+$(TOP_LAYOUT)/5_1_grt.odb: $(TOP_LAYOUT)/4_cts.odb $(call content_stamp,$(TOP_LAYOUT)/global_route.inputs,\
+    $(layout_common) $(top_settings) $(routed_timing) flow/lib/stage_global_route.tcl flow/mxu_top/route.tcl $(TOP_ROUTER_SETTINGS),)
+	$(call layout_stage,$(top_env) LAYOUT_CORNERS="slow fast",global_route,$(@D)/global_route.log)
+
+$(TOP_LAYOUT)/5_2_route.odb: $(TOP_LAYOUT)/5_1_grt.odb $(call content_stamp,$(TOP_LAYOUT)/route.inputs,\
+    $(layout_common) $(top_settings) $(routed_timing) flow/lib/stage_route.tcl flow/mxu_top/route.tcl $(TOP_ROUTER_SETTINGS),)
+	$(call layout_stage,$(top_env) LAYOUT_CORNERS="slow fast",route,$(@D)/route.log)
+
+$(TOP_LAYOUT)/5_3_eco.odb: $(TOP_LAYOUT)/5_2_route.odb $(call content_stamp,$(TOP_LAYOUT)/eco.inputs,\
+    $(layout_common) $(top_settings) $(routed_timing) flow/lib/stage_eco.tcl flow/lib/eco_round.tcl flow/mxu_top/eco.tcl flow/mxu_top/route.tcl $(TOP_ROUTER_SETTINGS),)
+	$(call layout_stage,$(top_env) LAYOUT_CORNERS="slow fast",eco,$(@D)/eco.log)
+
+$(TOP_LAYOUT)/final.odb $(TOP_LAYOUT)/final.def &: $(TOP_LAYOUT)/5_3_eco.odb \
+    $(call content_stamp,$(TOP_LAYOUT)/finish.inputs,$(layout_common) $(top_settings) $(routed_timing) flow/lib/stage_finish.tcl,)
+	$(call layout_stage,$(top_env) LAYOUT_CORNERS="slow fast",finish,$(@D)/finish.log)
+
+# The partition's GDS fills its four instances, and the banks stay empty cells, taken as black boxes
+$(TOP_LAYOUT)/final.gds: $(TOP_LAYOUT)/final.def $(PARTITION_VIEWS)/mxu_partition.gds flow/lib/merge_gds.py
+	@echo "layout: GDS of mxu_top"
+	@$(LAYOUT_PYTHON) flow/lib/merge_gds.py --def $< --top mxu_top --out $@ \
+	  --lef $(platform_lefs) $(kit_lefs)/fakeram7_64x256.lef $(kit_lefs)/fakeram7_256x32.lef $(PARTITION_VIEWS)/mxu_partition.lef \
+	  --gds $(kit_gds) $(PARTITION_VIEWS)/mxu_partition.gds --allow-empty 'fakeram7_.*|fakeregfile_.*' \
+	  > $(TOP_LAYOUT)/gds.log 2>&1 || { tail -20 $(TOP_LAYOUT)/gds.log; exit 1; }
+	@tail -3 $(TOP_LAYOUT)/gds.log
+
 place-partition: $(PARTITION_LAYOUT)/3_place.odb
 	@cat $(PARTITION_LAYOUT)/3_place.rpt
 
@@ -106,6 +163,18 @@ place-top: $(TOP_LAYOUT)/3_place.odb
 
 clock-top: $(TOP_LAYOUT)/4_cts.odb
 	@cat $(TOP_LAYOUT)/4_cts.rpt
+
+global-route-partition: $(PARTITION_LAYOUT)/5_1_grt.odb
+	@cat $(PARTITION_LAYOUT)/5_1_grt.rpt
+
+route-partition: $(PARTITION_LAYOUT)/final.gds $(partition_views) $(PARTITION_VIEWS)/mxu_partition.gds
+	@cat $(PARTITION_LAYOUT)/final.rpt
+
+global-route-top: $(TOP_LAYOUT)/5_1_grt.odb
+	@cat $(TOP_LAYOUT)/5_1_grt.rpt
+
+route-top: $(TOP_LAYOUT)/final.gds
+	@cat $(TOP_LAYOUT)/final.rpt
 
 # Floorplan and scan targets
 # The check holds each placed level, its floorplan and its chains to the plan. The bad case must fail it.
@@ -155,4 +224,5 @@ runs/mxu_top_place.png: $(TOP_LAYOUT)/3_place.odb flow/lib/picture.tcl
 
 pictures: runs/mxu_partition_place.png runs/mxu_top_place.png
 
-.PHONY: place-partition abstract-partition clock-partition place-top clock-top floorplan-check floorplan-check-bad pictures
+.PHONY: place-partition abstract-partition clock-partition place-top clock-top global-route-partition route-partition \
+  global-route-top route-top floorplan-check floorplan-check-bad pictures

@@ -54,3 +54,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location after the floorplan, so the chains exist only in the layout"
+
+# Test mode at the partition's pins
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition's reset comes synchronously from the spine, whose synchronizers test mode bypasses, so no logic inside reads the pin, which stays in the partition's pin list"

@@ -142,3 +142,99 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location after the floorplan, so the chains exist only in the layout"
+
+# Port bits that the interface guide leaves unread
+[[allow]]
+what = "unread_input"
+names = [
+  "apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[1]", "apb_pwdata[2]", "apb_pwdata[3]", "apb_pwdata[4]",
+  "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]",
+  "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]",
+  "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]",
+  "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]",
+  "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]", "uop_data[20]", "uop_data[21]", "uop_data[22]",
+  "uop_data[23]", "uop_data[24]", "uop_data[25]", "uop_data[26]", "uop_data[27]", "uop_data[28]",
+  "uop_data[29]", "uop_data[30]", "uop_data[31]", "uop_data[32]", "uop_data[33]", "uop_data[34]",
+  "uop_data[35]", "uop_data[36]", "uop_data[37]", "uop_data[38]", "uop_data[39]", "uop_data[40]",
+  "uop_data[41]", "uop_data[42]", "uop_data[43]", "uop_data[44]", "uop_data[45]", "uop_data[46]",
+  "uop_data[47]", "uop_data[48]", "uop_data[49]", "uop_data[50]", "uop_data[51]", "uop_data[52]",
+  "uop_data[53]", "uop_data[54]", "uop_data[55]", "uop_data[56]", "uop_data[57]", "uop_data[58]",
+  "uop_data[59]", "uop_data[60]", "uop_data[61]", "uop_data[62]", "uop_data[63]"
+]
+reason = "micro-op bits 63:20 are ignored, register addresses are word addresses so apb_paddr[1:0] is ignored, and every writable register field is bit 0"
+
+# Supply feed from the core's bumps
+# The bumps are 16 um pads, 50 um apart for each rail, in rows 50 um apart from y = 25 um, VDD from x = 25 um and
+# VSS from x = 50 um, between them. Each feeds the M9 straps of its rail beneath it (VDD at 6.28 um and VSS at
+# 3.08 um, then every 6.4 um), at the pad's middle and 7.5 um to either side.
+[power]
+sources.VDD = [
+  ["M9", 19.08, 17.5], ["M9", 19.08, 25.0], ["M9", 19.08, 32.5], ["M9", 25.48, 17.5],
+  ["M9", 25.48, 25.0], ["M9", 25.48, 32.5], ["M9", 31.88, 17.5], ["M9", 31.88, 25.0],
+  ["M9", 31.88, 32.5], ["M9", 19.08, 67.5], ["M9", 19.08, 75.0], ["M9", 19.08, 82.5],
+  ["M9", 25.48, 67.5], ["M9", 25.48, 75.0], ["M9", 25.48, 82.5], ["M9", 31.88, 67.5],
+  ["M9", 31.88, 75.0], ["M9", 31.88, 82.5], ["M9", 19.08, 117.5], ["M9", 19.08, 125.0],
+  ["M9", 19.08, 132.5], ["M9", 25.48, 117.5], ["M9", 25.48, 125.0], ["M9", 25.48, 132.5],
+  ["M9", 31.88, 117.5], ["M9", 31.88, 125.0], ["M9", 31.88, 132.5], ["M9", 19.08, 167.5],
+  ["M9", 19.08, 175.0], ["M9", 19.08, 182.5], ["M9", 25.48, 167.5], ["M9", 25.48, 175.0],
+  ["M9", 25.48, 182.5], ["M9", 31.88, 167.5], ["M9", 31.88, 175.0], ["M9", 31.88, 182.5],
+  ["M9", 70.28, 17.5], ["M9", 70.28, 25.0], ["M9", 70.28, 32.5], ["M9", 76.68, 17.5],
+  ["M9", 76.68, 25.0], ["M9", 76.68, 32.5], ["M9", 70.28, 67.5], ["M9", 70.28, 75.0],
+  ["M9", 70.28, 82.5], ["M9", 76.68, 67.5], ["M9", 76.68, 75.0], ["M9", 76.68, 82.5],
+  ["M9", 70.28, 117.5], ["M9", 70.28, 125.0], ["M9", 70.28, 132.5], ["M9", 76.68, 117.5],
+  ["M9", 76.68, 125.0], ["M9", 76.68, 132.5], ["M9", 70.28, 167.5], ["M9", 70.28, 175.0],
+  ["M9", 70.28, 182.5], ["M9", 76.68, 167.5], ["M9", 76.68, 175.0], ["M9", 76.68, 182.5],
+  ["M9", 121.48, 17.5], ["M9", 121.48, 25.0], ["M9", 121.48, 32.5], ["M9", 127.88, 17.5],
+  ["M9", 127.88, 25.0], ["M9", 127.88, 32.5], ["M9", 121.48, 67.5], ["M9", 121.48, 75.0],
+  ["M9", 121.48, 82.5], ["M9", 127.88, 67.5], ["M9", 127.88, 75.0], ["M9", 127.88, 82.5],
+  ["M9", 121.48, 117.5], ["M9", 121.48, 125.0], ["M9", 121.48, 132.5], ["M9", 127.88, 117.5],
+  ["M9", 127.88, 125.0], ["M9", 127.88, 132.5], ["M9", 121.48, 167.5], ["M9", 121.48, 175.0],
+  ["M9", 121.48, 182.5], ["M9", 127.88, 167.5], ["M9", 127.88, 175.0], ["M9", 127.88, 182.5],
+  ["M9", 172.68, 17.5], ["M9", 172.68, 25.0], ["M9", 172.68, 32.5], ["M9", 179.08, 17.5],
+  ["M9", 179.08, 25.0], ["M9", 179.08, 32.5], ["M9", 172.68, 67.5], ["M9", 172.68, 75.0],
+  ["M9", 172.68, 82.5], ["M9", 179.08, 67.5], ["M9", 179.08, 75.0], ["M9", 179.08, 82.5],
+  ["M9", 172.68, 117.5], ["M9", 172.68, 125.0], ["M9", 172.68, 132.5], ["M9", 179.08, 117.5],
+  ["M9", 179.08, 125.0], ["M9", 179.08, 132.5], ["M9", 172.68, 167.5], ["M9", 172.68, 175.0],
+  ["M9", 172.68, 182.5], ["M9", 179.08, 167.5], ["M9", 179.08, 175.0], ["M9", 179.08, 182.5],
+  ["M9", 223.88, 17.5], ["M9", 223.88, 25.0], ["M9", 223.88, 32.5], ["M9", 230.28, 17.5],
+  ["M9", 230.28, 25.0], ["M9", 230.28, 32.5], ["M9", 223.88, 67.5], ["M9", 223.88, 75.0],
+  ["M9", 223.88, 82.5], ["M9", 230.28, 67.5], ["M9", 230.28, 75.0], ["M9", 230.28, 82.5],
+  ["M9", 223.88, 117.5], ["M9", 223.88, 125.0], ["M9", 223.88, 132.5], ["M9", 230.28, 117.5],
+  ["M9", 230.28, 125.0], ["M9", 230.28, 132.5], ["M9", 223.88, 167.5], ["M9", 223.88, 175.0],
+  ["M9", 223.88, 182.5], ["M9", 230.28, 167.5], ["M9", 230.28, 175.0], ["M9", 230.28, 182.5],
+]
+sources.VSS = [
+  ["M9", 47.88, 17.5], ["M9", 47.88, 25.0], ["M9", 47.88, 32.5], ["M9", 54.28, 17.5],
+  ["M9", 54.28, 25.0], ["M9", 54.28, 32.5], ["M9", 47.88, 67.5], ["M9", 47.88, 75.0],
+  ["M9", 47.88, 82.5], ["M9", 54.28, 67.5], ["M9", 54.28, 75.0], ["M9", 54.28, 82.5],
+  ["M9", 47.88, 117.5], ["M9", 47.88, 125.0], ["M9", 47.88, 132.5], ["M9", 54.28, 117.5],
+  ["M9", 54.28, 125.0], ["M9", 54.28, 132.5], ["M9", 47.88, 167.5], ["M9", 47.88, 175.0],
+  ["M9", 47.88, 182.5], ["M9", 54.28, 167.5], ["M9", 54.28, 175.0], ["M9", 54.28, 182.5],
+  ["M9", 99.08, 17.5], ["M9", 99.08, 25.0], ["M9", 99.08, 32.5], ["M9", 105.48, 17.5],
+  ["M9", 105.48, 25.0], ["M9", 105.48, 32.5], ["M9", 99.08, 67.5], ["M9", 99.08, 75.0],
+  ["M9", 99.08, 82.5], ["M9", 105.48, 67.5], ["M9", 105.48, 75.0], ["M9", 105.48, 82.5],
+  ["M9", 99.08, 117.5], ["M9", 99.08, 125.0], ["M9", 99.08, 132.5], ["M9", 105.48, 117.5],
+  ["M9", 105.48, 125.0], ["M9", 105.48, 132.5], ["M9", 99.08, 167.5], ["M9", 99.08, 175.0],
+  ["M9", 99.08, 182.5], ["M9", 105.48, 167.5], ["M9", 105.48, 175.0], ["M9", 105.48, 182.5],
+  ["M9", 143.88, 17.5], ["M9", 143.88, 25.0], ["M9", 143.88, 32.5], ["M9", 150.28, 17.5],
+  ["M9", 150.28, 25.0], ["M9", 150.28, 32.5], ["M9", 156.68, 17.5], ["M9", 156.68, 25.0],
+  ["M9", 156.68, 32.5], ["M9", 143.88, 67.5], ["M9", 143.88, 75.0], ["M9", 143.88, 82.5],
+  ["M9", 150.28, 67.5], ["M9", 150.28, 75.0], ["M9", 150.28, 82.5], ["M9", 156.68, 67.5],
+  ["M9", 156.68, 75.0], ["M9", 156.68, 82.5], ["M9", 143.88, 117.5], ["M9", 143.88, 125.0],
+  ["M9", 143.88, 132.5], ["M9", 150.28, 117.5], ["M9", 150.28, 125.0], ["M9", 150.28, 132.5],
+  ["M9", 156.68, 117.5], ["M9", 156.68, 125.0], ["M9", 156.68, 132.5], ["M9", 143.88, 167.5],
+  ["M9", 143.88, 175.0], ["M9", 143.88, 182.5], ["M9", 150.28, 167.5], ["M9", 150.28, 175.0],
+  ["M9", 150.28, 182.5], ["M9", 156.68, 167.5], ["M9", 156.68, 175.0], ["M9", 156.68, 182.5],
+  ["M9", 195.08, 17.5], ["M9", 195.08, 25.0], ["M9", 195.08, 32.5], ["M9", 201.48, 17.5],
+  ["M9", 201.48, 25.0], ["M9", 201.48, 32.5], ["M9", 195.08, 67.5], ["M9", 195.08, 75.0],
+  ["M9", 195.08, 82.5], ["M9", 201.48, 67.5], ["M9", 201.48, 75.0], ["M9", 201.48, 82.5],
+  ["M9", 195.08, 117.5], ["M9", 195.08, 125.0], ["M9", 195.08, 132.5], ["M9", 201.48, 117.5],
+  ["M9", 201.48, 125.0], ["M9", 201.48, 132.5], ["M9", 195.08, 167.5], ["M9", 195.08, 175.0],
+  ["M9", 195.08, 182.5], ["M9", 201.48, 167.5], ["M9", 201.48, 175.0], ["M9", 201.48, 182.5],
+  ["M9", 246.28, 17.5], ["M9", 246.28, 25.0], ["M9", 246.28, 32.5], ["M9", 252.68, 17.5],
+  ["M9", 252.68, 25.0], ["M9", 252.68, 32.5], ["M9", 246.28, 67.5], ["M9", 246.28, 75.0],
+  ["M9", 246.28, 82.5], ["M9", 252.68, 67.5], ["M9", 252.68, 75.0], ["M9", 252.68, 82.5],
+  ["M9", 246.28, 117.5], ["M9", 246.28, 125.0], ["M9", 246.28, 132.5], ["M9", 252.68, 117.5],
+  ["M9", 252.68, 125.0], ["M9", 252.68, 132.5], ["M9", 246.28, 167.5], ["M9", 246.28, 175.0],
+  ["M9", 246.28, 182.5], ["M9", 252.68, 167.5], ["M9", 252.68, 175.0], ["M9", 252.68, 182.5],
+]

@@ -71,7 +71,7 @@ proc report_stage {name} {
   set slvt 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} {
       continue
     }
     incr cells
@@ -86,6 +86,8 @@ proc report_stage {name} {
   puts $channel "stage $name"
   puts $channel "worst_setup_slack_ps [sta::format_time [sta::worst_slack_cmd max] 1]"
   puts $channel "total_negative_slack_ps [sta::format_time [sta::total_negative_slack_cmd max] 1]"
+  puts $channel "worst_hold_slack_ps [sta::format_time [sta::worst_slack_cmd min] 1]"
+  puts $channel "total_negative_hold_slack_ps [sta::format_time [sta::total_negative_slack_cmd min] 1]"
   puts $channel "cells $cells"
   puts $channel "flops $flops"
   puts $channel "slvt_pct [format %.1f [expr {100.0 * $slvt / max($cells, 1)}]]"

@@ -5,12 +5,19 @@ set stage $::env(LAYOUT_ABSTRACT_STAGE)
 read_db $out/$stage.odb
 
 # Read the constraints without the driving cell, because the top counts its own driver into every arc
-read_sdc $::env(LAYOUT_VIEW_SDC)
-source $platform/setRC.tcl
-estimate_parasitics -placement
+# A routed layout is timed on its extracted wires behind its built tree, an earlier one on estimates.
+if {$stage eq "final"} {
+  set sdc_file $::env(LAYOUT_VIEW_SDC)
+  source $flow_dir/lib/routed_timing.tcl
+  extract_routed_parasitics views_$corner
+} else {
+  read_sdc $::env(LAYOUT_VIEW_SDC)
+  source $platform/setRC.tcl
+  estimate_parasitics -placement
+}
 
 # Put a note at the head of a written view
-proc mark_early {file note} {
+proc mark_view {file note} {
   set channel [open $file r]
   set text [read $channel]
   close $channel
@@ -21,18 +28,27 @@ proc mark_early {file note} {
   puts "abstract: wrote $file"
 }
 
-# Write the timing view and mark it early
+# Write the timing view
 # Before routing the arcs hold estimated wires, and a placed partition also has ideal clock latency and the
 # load of its whole clock net on the clock pin, which suits placement of the top but not its clock tree.
-set source [dict get {3_place "the placed layout, before the clock tree" 4_cts "the layout with its clock tree, before routing"} $stage]
 set views $out/views
 file mkdir $views
 set view $views/${level}_$corner.lib
-write_timing_model -library_name ${level}_${corner}_early_$stage $view
-mark_early $view "/* Early view of $level at the $corner corner, from $source */"
+if {$stage eq "final"} {
+  write_timing_model -library_name ${level}_$corner $view
+  mark_view $view "/* Timing view of $level at the $corner corner, from the routed layout and its extracted wires */"
+} else {
+  set source [dict get {3_place "the placed layout, before the clock tree" 4_cts "the layout with its clock tree, before routing"} $stage]
+  write_timing_model -library_name ${level}_${corner}_early_$stage $view
+  mark_view $view "/* Early view of $level at the $corner corner, from $source */"
+}
 
 # Write the abstract once, with the slow view
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$level.lef
-  mark_early $views/$level.lef "# Early abstract of $level, from $source"
+  if {$stage eq "final"} {
+    mark_view $views/$level.lef "# Abstract of $level, from the routed layout"
+  } else {
+    mark_view $views/$level.lef "# Early abstract of $level, from $source"
+  }
 }

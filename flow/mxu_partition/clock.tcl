@@ -6,11 +6,11 @@ source $flow_dir/lib/macro_clocks.tcl
 # The platform's clock figure of 51 ohm/um is well over M5's 19, and overstates the insertion delay.
 set_wire_rc -clock -layer M5
 
-# Build the tree with the accumulators hung on it afterwards
+# Build the tree, and hang the accumulators on it afterwards, each on a buffer of its own
 set detached [detach_macro_clocks {^(rclk|wclk)$}]
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -max_skew 30
-attach_macro_clocks $detached
+attach_macro_clocks $detached BUFx8_ASAP7_75t_L
 
 # Read the constraints again, so that port delays count from the built tree
 set ::clock_tree_built 1
@@ -18,8 +18,8 @@ read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Repair setup, then hold to 6 ps beyond the uncertainty
+# Repair setup, then hold to the margin beyond the uncertainty
 # Flat timing reads hold inside a partition a few ps worse than the partition alone.
 repair_timing -setup
-repair_timing -hold -hold_margin 6
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement

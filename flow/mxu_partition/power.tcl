@@ -17,8 +17,11 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# Join the accumulators' M4 rails to the M5 columns over them
+# Join the accumulators' M4 rails to M5 columns of their own, three times as dense as the core's
+# Each accumulator draws 3 mW through rails that only one or two core columns cross, which gave 0.65% of drop.
 define_pdn_grid -name accumulators -voltage_domains CORE -macro -cells {fakeregfile_128x64} -halo $macro_halo
+add_pdn_stripe -grid accumulators -layer M5 -width 0.12 -spacing 0.072 -pitch 1.8 -offset 0.3
 add_pdn_connect -grid accumulators -layers {M4 M5}
+add_pdn_connect -grid accumulators -layers {M5 M6}
 
 pdngen

@@ -36,3 +36,10 @@ set scan_chain_limit 350
 set scan_first_chain 0
 set scan_edge $pin_edge
 set scan_domains [lrepeat $scan_chains clk]
+
+# Hold repair after the tree and in routing
+# Hold is repaired 6 ps beyond the uncertainty, because flat timing reads it a few ps worse inside the partition.
+set hold_margin 6
+
+# Fillers after routing, in each threshold flavor, because a row takes the implant of its cells
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

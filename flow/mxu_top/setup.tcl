@@ -50,3 +50,9 @@ set scan_chain_limit 350
 set scan_first_chain 32
 set scan_edge bottom
 set scan_domains [concat [lrepeat 15 clk] pclk]
+
+# Hold repair after the tree and in routing
+set hold_margin 3
+
+# Fillers after routing, in each threshold flavor, because a row takes the implant of its cells
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
