@@ -1,0 +1,176 @@
+// BIST session testbench for the netlist
+`timescale 1ns / 1ps
+module bist_netlist_tb;
+  localparam real CLK_PERIOD = 1.111;
+  localparam real PCLK_PERIOD = 10.0;
+  localparam int SESSION_LIMIT = 20000;
+  localparam logic [11:0] BIST_CONTROL = 12'h010;
+  localparam logic [11:0] BIST_STATUS = 12'h014;
+  localparam logic [11:0] BIST_RESULT = 12'h018;
+
+  logic         clk;
+  logic         pclk;
+  logic         rst_n;
+  logic         presetn;
+  logic         uop_ready;
+  logic         load_ready;
+  logic         drain_valid;
+  logic [255:0] drain_data;
+  logic         drain_last;
+  logic         apb_psel;
+  logic         apb_penable;
+  logic         apb_pwrite;
+  logic [11:0]  apb_paddr;
+  logic [31:0]  apb_pwdata;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+  logic [47:0]  scan_out;
+  logic         bist_done;
+  logic         bist_fail;
+
+  // Functional mode, core ports idle
+  mxu_top dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .uop_valid   (1'b0),
+    .uop_ready   (uop_ready),
+    .uop_data    (64'd0),
+    .load_valid  (1'b0),
+    .load_ready  (load_ready),
+    .load_addr   (9'd0),
+    .load_data   (256'd0),
+    .drain_valid (drain_valid),
+    .drain_ready (1'b1),
+    .drain_data  (drain_data),
+    .drain_last  (drain_last),
+    .pclk        (pclk),
+    .presetn     (presetn),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr),
+    .scan_en     (1'b0),
+    .test_mode   (1'b0),
+    .scan_in     (48'd0),
+    .scan_out    (scan_out),
+    .bist_done   (bist_done),
+    .bist_fail   (bist_fail)
+  );
+
+  initial begin
+    clk = 1'b0;
+    forever #(CLK_PERIOD / 2) clk = ~clk;
+  end
+
+  initial begin
+    pclk = 1'b0;
+    #(0.37);
+    forever #(PCLK_PERIOD / 2) pclk = ~pclk;
+  end
+
+  longint cycle;
+  initial cycle = 0;
+  always @(posedge clk) cycle <= cycle + 1;
+
+  int failures;
+  task automatic fail(input string message);
+    failures++;
+    $display("bist_netlist: FAIL, %s", message);
+  endtask
+
+  // One APB access, inputs driven 1 ns after the pclk edge
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                            output logic [31:0] read_data, output logic slverr);
+    int waits;
+    @(posedge pclk);
+    #1;
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = data;
+    @(posedge pclk);
+    #1;
+    apb_penable = 1'b1;
+    waits = 0;
+    do begin
+      @(posedge pclk);
+      waits++;
+    end while (apb_pready !== 1'b1 && waits < 100);
+    if (apb_pready !== 1'b1)
+      fail($sformatf("no pready for the access to %h", address));
+    read_data = apb_prdata;
+    slverr = apb_pslverr;
+    #1;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+  endtask
+
+  // Start a session, wait for DONE, and compare the status and result with the expected fail bits
+  initial begin
+    logic [31:0] expected_result;
+    logic [31:0] data;
+    logic slverr;
+    longint start_cycle;
+    longint done_cycle;
+    int polls;
+    failures = 0;
+    if (!$value$plusargs("expect_result=%h", expected_result))
+      expected_result = 32'h0;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = '0;
+    apb_pwdata = '0;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    #100;
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    repeat (10) @(posedge pclk);
+    $display("bist_netlist: resets released, expecting BIST_RESULT %h", expected_result);
+
+    apb_access(1'b1, BIST_CONTROL, 32'h1, data, slverr);
+    start_cycle = cycle;
+    if (slverr !== 1'b0)
+      fail("the start write got pslverr");
+    $display("bist_netlist: start written at core cycle %0d", start_cycle);
+
+    // Poll BIST_STATUS until DONE, within the session limit and some margin for the polling
+    polls = 0;
+    do begin
+      apb_access(1'b0, BIST_STATUS, 32'h0, data, slverr);
+      polls++;
+      if (polls % 50 == 0)
+        $display("bist_netlist: core cycle %0d, BIST_STATUS %h", cycle - start_cycle, data);
+    end while (data[1] !== 1'b1 && cycle - start_cycle < SESSION_LIMIT + 1000);
+    done_cycle = cycle - start_cycle;
+    $display("bist_netlist: DONE read %0d core cycles after the start, BIST_STATUS %h", done_cycle, data);
+    if (data[1] !== 1'b1)
+      fail($sformatf("no DONE within %0d core cycles", SESSION_LIMIT + 1000));
+    else if (done_cycle > SESSION_LIMIT)
+      fail($sformatf("the session took %0d core cycles, over %0d", done_cycle, SESSION_LIMIT));
+    if (data[4:0] !== {2'b00, expected_result != 0, 2'b10})
+      fail($sformatf("BIST_STATUS %h, expected DONE%s only", data, expected_result != 0 ? " and FAIL" : ""));
+
+    apb_access(1'b0, BIST_RESULT, 32'h0, data, slverr);
+    $display("bist_netlist: BIST_RESULT %h", data);
+    if (data !== expected_result)
+      fail($sformatf("BIST_RESULT %h, expected %h", data, expected_result));
+    repeat (3) @(posedge pclk);
+    if (bist_done !== 1'b1 || bist_fail !== (expected_result != 0))
+      fail($sformatf("bist_done %b, bist_fail %b", bist_done, bist_fail));
+
+    if (failures == 0)
+      $display("bist_netlist: PASS, session done in %0d core cycles, BIST_RESULT %h as expected", done_cycle, data);
+    else
+      $error("bist_netlist: FAIL, %0d findings", failures);
+    $finish;
+  end
+endmodule
