@@ -67,6 +67,27 @@ validate:
 	signoff validate signoff/mxu_partition.toml
 	signoff validate signoff/mxu_top.toml
 
+# Full sign-off
+# Every level is rebuilt to GDS from the sources, sign-off judges the partition and then the top, and the
+# project's own checks run on the routed netlists with the parasitics that sign-off extracted (the kit has one
+# set of extraction rules, so the slow corner's file serves both corners). Every step runs
+# even when one before it fails, and the target fails if any did.
+SIGNOFF_OUT := $(BUILD)/signoff
+
+signoff:
+	@failed=""; \
+	$(MAKE) --no-print-directory route-partition || failed="$$failed route-partition"; \
+	echo "signoff: mxu_partition"; \
+	signoff run signoff/mxu_partition.toml -j $(THREADS) --out $(SIGNOFF_OUT)/mxu_partition || failed="$$failed mxu_partition"; \
+	$(MAKE) --no-print-directory route-top || failed="$$failed route-top"; \
+	echo "signoff: mxu_top"; \
+	signoff run signoff/mxu_top.toml -j $(THREADS) --out $(SIGNOFF_OUT)/mxu_top || failed="$$failed mxu_top"; \
+	$(MAKE) --no-print-directory checks CHECKS_STAGE=final \
+	  CHECKS_PARTITION_SPEF=$(SIGNOFF_OUT)/mxu_partition/parasitics/SS.spef \
+	  CHECKS_TOP_SPEF=$(SIGNOFF_OUT)/mxu_top/parasitics/SS.spef || failed="$$failed checks"; \
+	if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed"; exit 1; fi; \
+	echo "signoff: PASS, both levels and the project's checks"
+
 # Continuous integration
 # Each step runs even when an earlier one failed, so that one run shows every failure.
 CI_STEPS ?= check place-partition equiv-partition abstract-partition place-top early floorplan-check floorplan-check-bad
@@ -85,6 +106,8 @@ ci:
 help:
 	@echo "Targets:"
 	@echo "  ci               the continuous-integration steps: $(CI_STEPS)"
+	@echo "  signoff          every level to GDS, sign-off of both levels and the project's checks"
+	@echo "  checks           the project's own checks; checks-bad shows each failing on a bad input"
 	@echo "  synth-partition  synthesize mxu_partition alone"
 	@echo "  synth-top        synthesize mxu_top with the partition as a hardened block"
 	@echo "  equiv-partition  prove the partition's last netlist equal to its RTL"
@@ -94,4 +117,4 @@ help:
 	@echo "  validate         read both sign-off configurations"
 	@echo "Tools and their versions are listed in tools/README.rst."
 
-.PHONY: check early validate help ci
+.PHONY: check early validate help ci signoff

@@ -34,8 +34,6 @@ checks_bench = $(call checks_simulation,$(1),$(2),$(3),$(4),$(5)); status=$$?; \
 # Every check runs even when one before it fails, and the target fails if any did.
 CHECKS_LIST := scan-check reset-check slvt-check timing-check bist-check
 
-signoff: checks
-
 checks:
 	@failed=""; \
 	for check in $(CHECKS_LIST); do \
