@@ -4,7 +4,8 @@ Run records
 Each row is one run of the flow on the full-size design at the slow corner
 (SS, 0.63 V, 100 C), with OCV, uncertainty, scan flops and clock gates in.
 Slack is the worst setup slack of the flow's own timing after the stage,
-with placement-estimated parasitics up to routing. Hold is at the fast
+with placement-estimated parasitics up to routing, and sign-off's figure
+where the stage reached is a sign-off run. Hold is at the fast
 corner where the stage reports it. The records listed under the table
 explain each run that decided something.
 
@@ -81,6 +82,96 @@ explain each run that decided something.
      - not run
      - 17,604
      - 36,255 (73%)
+   * - R1
+     - partition
+     - sign-off
+     - +31.5
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 22,971
+     - 2,945 (56.2%)
+   * - R2
+     - partition
+     - SIGNOFF PASS
+     - +29.3
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 22,944
+     - 2,952 (56.3%)
+   * - T2
+     - top
+     - global route
+     - -42.7
+     - not kept
+     - -147.2
+     - 84 edges
+     - not routed
+     - 31,765
+     - not kept
+   * - T3
+     - top
+     - sign-off
+     - +225.6
+     - 0
+     - +6.1
+     - 12 edges
+     - 576 (deck)
+     - 19,092
+     - not kept
+   * - T4
+     - top
+     - routed
+     - +146.8
+     - 0
+     - +8.2
+     - 3 edges
+     - 0
+     - 19,825
+     - not kept
+   * - T5
+     - top
+     - routed
+     - +208.4
+     - 0
+     - +8.4
+     - 7 edges
+     - not run
+     - 20,628
+     - not kept
+   * - T6
+     - top
+     - sign-off
+     - +173.1
+     - 0
+     - +9.7 (flow), -1.9 (sign-off)
+     - 2 edges
+     - 0
+     - 19,226
+     - not kept
+   * - T7
+     - top
+     - sign-off, IR open
+     - +188.8
+     - 0
+     - +14.9
+     - 7 edges
+     - 0
+     - 20,643
+     - not kept
+   * - T8
+     - top
+     - sign-off
+     - +173.6
+     - 0
+     - +15.6
+     - 4 edges
+     - 0
+     - 19,409
+     - 2,772
 
 Records:
 
@@ -89,3 +180,12 @@ Records:
 - ``partition-place.rst``: runs P1 and P2, the lane stage that missed the
   clock and its fix.
 - ``top-place.rst``: run T1, the top floorplan with four partitions.
+- ``partition-route.rst``: runs R1 and R2, the partition from its clock tree
+  to GDS and its sign-off.
+- ``top-route.rst``: runs T2 to T8, the top from its clock tree to GDS,
+  the router's crosstalk repair, the supply grid and its IR drop.
+
+From R1 and T3 on, WNS, hold and DRC are sign-off's own figures (setup at
+SS, hold at FF, with extracted parasitics); the DRC column counts markers
+beyond those that stock blocks also have. The sign-off command keeps its
+recorded figures in ``signoff.csv``.

@@ -44,7 +44,7 @@ pdngen -reset
 set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name mesh -existing
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {mxu_partition}
-add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 1.056 -pitch 3.2 -offset 0.8
+add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.656 -pitch 2.4 -offset 0.8
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid partitions -layers {M7 M8} -cut_pitch 0.114
 
