@@ -222,7 +222,20 @@ runs/mxu_top_place.png: $(TOP_LAYOUT)/3_place.odb flow/lib/picture.tcl
 	  $(LAYOUT_VIEWER) -no_init -no_splash -exit flow/lib/picture.tcl > $(TOP_LAYOUT)/picture.log 2>&1 \
 	  || { tail $(TOP_LAYOUT)/picture.log; exit 1; }
 
-pictures: runs/mxu_partition_place.png runs/mxu_top_place.png
+# Pictures of the routed levels; the small one of the top opens the README
+runs/mxu_partition_final.png: $(PARTITION_LAYOUT)/final.odb flow/lib/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=520 PICTURE_DEF=$(PARTITION_LAYOUT)/final.def PICTURE_FILE=$@ \
+	  PICTURE_LEFS="$(platform_lefs) $(kit_lefs)/fakeregfile_128x64.lef" \
+	  $(LAYOUT_VIEWER) -no_init -no_splash -exit flow/lib/picture.tcl > $(PARTITION_LAYOUT)/picture_final.log 2>&1 \
+	  || { tail $(PARTITION_LAYOUT)/picture_final.log; exit 1; }
+
+runs/mxu_top_small.png: $(TOP_LAYOUT)/final.odb flow/lib/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=560 PICTURE_DEF=$(TOP_LAYOUT)/final.def PICTURE_FILE=$@ \
+	  PICTURE_LEFS="$(platform_lefs) $(kit_lefs)/fakeram7_64x256.lef $(kit_lefs)/fakeram7_256x32.lef $(PARTITION_VIEWS)/mxu_partition.lef" \
+	  $(LAYOUT_VIEWER) -no_init -no_splash -exit flow/lib/picture.tcl > $(TOP_LAYOUT)/picture_final.log 2>&1 \
+	  || { tail $(TOP_LAYOUT)/picture_final.log; exit 1; }
+
+pictures: runs/mxu_partition_place.png runs/mxu_top_place.png runs/mxu_partition_final.png runs/mxu_top_small.png
 
 .PHONY: place-partition abstract-partition clock-partition place-top clock-top global-route-partition route-partition \
   global-route-top route-top floorplan-check floorplan-check-bad pictures
