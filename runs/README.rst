@@ -189,3 +189,35 @@ From R1 and T3 on, WNS, hold and DRC are sign-off's own figures (setup at
 SS, hold at FF, with extracted parasitics); the DRC column counts markers
 beyond those that stock blocks also have. The sign-off command keeps its
 recorded figures in ``signoff.csv``.
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit that declares it, after runs R2 and T8 gave
+SIGNOFF PASS on both levels. The last RTL changes before the freeze were the
+lane's restructured sum stage (run P1), and the arming of the assertions
+behind a held reset, which gate-level simulation from a random start state
+called for. Coverage joins the source checks in CI from here on. A later
+change to the RTL goes in as an ECO patch.
+
+.. list-table:: Outline at freeze (runs R2 and T8)
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - Die area (um2)
+     - Core (um)
+     - Core area (um2)
+   * - ``mxu_partition``
+     - 76.356 x 86.940
+     - 6,638
+     - 74.196 x 84.780
+     - 6,290
+   * - ``mxu_top``
+     - 272.916 x 186.300
+     - 50,844
+     - 270.756 x 184.140
+     - 49,857
+
+The partition starts at 51.7% utilization and ends at 56.3% after routing.
+

@@ -79,8 +79,12 @@ def read_spef(path):
                 net.caps.append([resolve(words[1]), words[2]])
             elif section == "*CAP" and len(words) == 4:
                 # Ground a coupling capacitor at this net's node, as the timer does by default, so that no node
-                # names a net that is joined and renamed here
-                net.caps.append([resolve(words[1]), words[3]])
+                # names a net that is joined and renamed here. The extractor writes either node first.
+                first = resolve(words[1])
+                second = resolve(words[2])
+                pins = {conn[1] for conn in net.conns}
+                own = first if first.rpartition(":")[0] == net.name or first in pins else second
+                net.caps.append([own, words[3]])
             elif section == "*RES" and len(words) == 4:
                 net.resistors.append([resolve(word) for word in words[1:3]] + words[3:])
             else:
