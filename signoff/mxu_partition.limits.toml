@@ -31,3 +31,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+# Outline at RTL freeze: 52% utilization at placement
+[[goal]]
+figure = "die_area_um2"
+max = 6639

@@ -80,3 +80,8 @@ load_ff = 5
 [[goal]]
 figure = "bench_pass_cycles"
 max = 1024
+
+# Outline at RTL freeze: partitions at 52% utilization, channels of at most 10 um, about 1.4:1
+[[goal]]
+figure = "die_area_um2"
+max = 50845
