@@ -32,7 +32,7 @@ checks_bench = $(call checks_simulation,$(1),$(2),$(3),$(4),$(5)); status=$$?; \
 
 # All checks
 # Every check runs even when one before it fails, and the target fails if any did.
-CHECKS_LIST := scan-check reset-check slvt-check timing-check bist-check
+CHECKS_LIST := scan-check reset-check slvt-check timing-check bist-check shift-inert-check
 
 checks:
 	@failed=""; \
@@ -122,7 +122,8 @@ timing-check:
 	@mkdir -p $(CHECKS)/timing
 	@routed_spef() { if [ -n "$(CHECKS_PARTITION_SPEF)" ] && [ -n "$(CHECKS_TOP_SPEF)" ]; then \
 	    if [ $$1 = mxu_partition ]; then ls $(CHECKS_PARTITION_SPEF); else ls $(CHECKS_TOP_SPEF); fi; \
-	  else ls $(CHECKS_SIGNOFF)/$$1/parasitics/$$2.spef $(CHECKS_SIGNOFF)/$$1/*/parasitics/$$2.spef 2>/dev/null | head -1; fi; }; \
+	  else tag=$$(case $$2 in slow) echo SS;; fast) echo FF;; *) echo TT;; esac); \
+	    ls $(CHECKS_SIGNOFF)/$$1/parasitics/$$tag.spef $(CHECKS_SIGNOFF)/$$1/*/parasitics/$$tag.spef 2>/dev/null | head -1; fi; }; \
 	parasitics=routed; \
 	for level in mxu_partition mxu_top; do for corner in $(CHECKS_CORNERS); do \
 	  [ -n "$$(routed_spef $$level $$corner)" ] || parasitics=placement; \
@@ -168,23 +169,48 @@ timing-check:
 	echo "timing-check: PASS, no negative setup or hold slack in $(CHECKS_MODES) at $(CHECKS_CORNERS), $$parasitics parasitics"
 
 # BIST session on the flat netlist
-# The second run plants a stuck bit in u_bank_b1, which BIST_RESULT must show in bit 3 and nowhere else.
-CHECKS_BIST_FAULT ?= u_bank_b1
-CHECKS_BIST_FAULT_RESULT ?= 00000008
+# Each fault run plants a stuck bit in the memory that it names, which BIST_RESULT must show in that memory's bit
+# alone. The abort run resets the core domain during a session with u_bank_b1 faulted, whose result must read zero,
+# and then runs a second session to its end.
+CHECKS_BIST_FAULTS ?= u_bank_b1:00000008 u_scale_b:00000020 u_partition_se.u_accumulator1:00002000
+CHECKS_BIST_ABORT_FAULT ?= u_bank_b1:00000008
+CHECKS_BIST_ABORT_AT ?= 1200
+bist_sources = $(CHECKS)/bist/cells.v $(checks_macro_models) $(checks_netlists) tests/bist_netlist_tb.sv
 
 bist-check:
 	@$(call checks_require,$(checks_netlists))
 	@mkdir -p $(CHECKS)/bist
 	@$(checks_cell_models) --netlist $(checks_netlists) --out $(CHECKS)/bist/cells.v
 	@echo "bist-check: session without faults on $(CHECKS_TOP_NETLIST) and $(CHECKS_PARTITION_NETLIST)"
-	@$(call checks_bench,bist_netlist_tb,$(CHECKS)/bist/cells.v $(checks_macro_models) $(checks_netlists) tests/bist_netlist_tb.sv,,\
-	  +expect_result=00000000,$(CHECKS)/bist/clean.log,bist_netlist: PASS)
+	@$(call checks_bench,bist_netlist_tb,$(bist_sources),,+expect_result=00000000,$(CHECKS)/bist/clean.log,bist_netlist: PASS)
 	@grep "^bist_netlist:" $(CHECKS)/bist/clean.log
-	@echo "bist-check: session with a fault in $(CHECKS_BIST_FAULT)"
-	@$(call checks_bench,bist_netlist_tb,$(CHECKS)/bist/cells.v $(checks_macro_models) $(checks_netlists) tests/bist_netlist_tb.sv,,\
-	  +memory_fault=$(CHECKS_BIST_FAULT) +expect_result=$(CHECKS_BIST_FAULT_RESULT),$(CHECKS)/bist/fault.log,bist_netlist: PASS)
-	@grep "stuck\|^bist_netlist:" $(CHECKS)/bist/fault.log
-	@echo "bist-check: PASS, all 14 memories pass, and the fault shows as BIST_RESULT $(CHECKS_BIST_FAULT_RESULT)"
+	@for fault in $(CHECKS_BIST_FAULTS); do \
+	  name=$${fault%%:*}; result=$${fault##*:}; \
+	  echo "bist-check: session with a fault in $$name"; \
+	  $(call checks_bench,bist_netlist_tb,$(bist_sources),,+memory_fault=$$name +expect_result=$$result,$(CHECKS)/bist/fault_$$name.log,bist_netlist: PASS); \
+	  grep "stuck\|^bist_netlist:" $(CHECKS)/bist/fault_$$name.log; \
+	done
+	@fault=$(CHECKS_BIST_ABORT_FAULT); name=$${fault%%:*}; result=$${fault##*:}; \
+	echo "bist-check: core reset $(CHECKS_BIST_ABORT_AT) core cycles into a session with a fault in $$name"; \
+	$(call checks_bench,bist_netlist_tb,$(bist_sources),,+memory_fault=$$name +abort_at=$(CHECKS_BIST_ABORT_AT) +expect_result=$$result,$(CHECKS)/bist/abort.log,bist_netlist: PASS); \
+	grep "^bist_netlist:" $(CHECKS)/bist/abort.log
+	@echo "bist-check: PASS, all 14 memories pass, each fault shows in its own bit alone, and a core reset aborts a session"
+
+# Memories inert during scan shift
+# The flat netlist runs random traffic or a BIST session, then enters scan mode and shifts every chain, while the
+# enable pins of every macro are sampled at each rising edge of its own clock pins.
+shift_inert_log = $(CHECKS)/shift_inert/shift.log
+
+shift-inert-check:
+	@$(call checks_require,$(checks_netlists))
+	@mkdir -p $(CHECKS)/shift_inert
+	@$(checks_cell_models) --netlist $(checks_netlists) --out $(CHECKS)/shift_inert/cells.v
+	@echo "shift-inert-check: shift after traffic and BIST on $(CHECKS_TOP_NETLIST) and $(CHECKS_PARTITION_NETLIST)"
+	@($(call checks_bench,shift_inert_tb,$(CHECKS)/shift_inert/cells.v $(checks_macro_models) $(checks_netlists) tests/shift_inert_tb.sv,\
+	  SHIFT_CYCLES=$(scan_cycles),,$(shift_inert_log),shift_inert: PASS)) \
+	  || { grep "^shift_inert: FAIL" $(shift_inert_log); echo "$@: FAIL, see $(shift_inert_log)"; exit 1; }
+	@grep "^shift_inert:" $(shift_inert_log) | grep -v "cycles shifted"
+	@echo "shift-inert-check: PASS, no memory enable active in $(scan_cycles) shift cycles of each episode"
 
 # Bad cases
 # Each check must refuse its bad input, for the reason that the case names.
@@ -223,8 +249,16 @@ timing-check-bad:
 	  $(CHECKS)/bad/timing.log,$(CHECKS_BAD)/timing_bad_expected.txt)
 
 bist-check-bad:
-	$(call expect_refusal,$(MAKE) --no-print-directory bist-check CHECKS=$(CHECKS)/bad CHECKS_BIST_FAULT=u_partition_sw CHECKS_BIST_FAULT_RESULT=00000000,\
+	$(call expect_refusal,$(MAKE) --no-print-directory bist-check CHECKS=$(CHECKS)/bad CHECKS_BIST_FAULTS=u_partition_sw:00000000,\
 	  $(CHECKS)/bad/bist.log,$(CHECKS_BAD)/bist_bad_expected.txt)
+
+shift-inert-check-bad:
+	@mkdir -p $(CHECKS)/bad/shift_inert
+	@sed -f $(CHECKS_BAD)/shift_inert_bad.sed $(CHECKS_TOP_NETLIST) > $(CHECKS)/bad/shift_inert/mxu_top.v
+	@test "$$(grep -cF ".ce_in(1'b1)" $(CHECKS)/bad/shift_inert/mxu_top.v)" = 1 \
+	  || { echo "$@: FAIL, the bank A0 enable was not tied in the copy of $(CHECKS_TOP_NETLIST)"; exit 1; }
+	$(call expect_refusal,$(MAKE) --no-print-directory shift-inert-check CHECKS=$(CHECKS)/bad \
+	  CHECKS_TOP_NETLIST=$(CHECKS)/bad/shift_inert/mxu_top.v,$(CHECKS)/bad/shift_inert.log,$(CHECKS_BAD)/shift_inert_bad_expected.txt)
 
 missing-check-bad:
 	$(call expect_refusal,$(MAKE) --no-print-directory slvt-check CHECKS=$(CHECKS)/bad CHECKS_STAGE=no_such_stage,\
@@ -239,7 +273,7 @@ timeout-check-bad:
 	  $(CHECKS)/bad/timeout.log,$(CHECKS_BAD)/timeout_bad_expected.txt)
 
 CHECKS_BAD_LIST := scan-check-bad reset-check-bad slvt-check-bad timing-check-bad bist-check-bad \
-  missing-check-bad simulator-check-bad timeout-check-bad
+  shift-inert-check-bad missing-check-bad simulator-check-bad timeout-check-bad
 
 checks-bad:
 	@failed=""; \

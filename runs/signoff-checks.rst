@@ -20,7 +20,9 @@ both corners.
    * - Flat timing, top with four partitions, routed parasitics
      - PASS, see below
    * - BIST session from APB on the routed flat netlist
-     - PASS: all 14 memories pass, done 2,670 core cycles after the start; with ``+memory_fault=u_bank_b1`` BIST_RESULT reads 0x00000008 and nothing else
+     - PASS: all 14 memories pass in 2,646 core cycles, each planted fault shows in its own bit alone, and a core reset aborts a session, see below
+   * - Memories inert during scan shift, routed flat netlist
+     - PASS: 14 macros, no enable active at any of 2,400 clock edges each, see below
    * - Clock slew at every pin of the tree
      - not written: no SDC sets ``set_max_transition -clock_path``
 
@@ -69,5 +71,137 @@ view. The fast-corner hold of +5.4 ps here is within the 6 ps that the
 partition keeps for flat timing, on the same kind of path.
 
 Mbist mode has the same constraints as func, so its figures are the same.
-No check shows that the SRAMs stay inert during shift; the four-state run
-watches the memory enables in functional mode only.
+
+BIST session
+------------
+
+``make bist-check`` simulates the routed flat netlist (the top of T8 with the
+partition of R2 under its four instances) with cell models from the kit's
+Liberty views and behavioural models of the three macros. The core clock
+runs at 1.111 ns and ``pclk`` at 10 ns, with its edges 0.37 ns after those of
+the core clock, and the core ports stay idle. Each run writes START over APB
+and polls BIST_STATUS until DONE.
+
+The session length is counted in core clock cycles, from the ``pclk`` edge
+that completes the START write (``apb_psel``, ``apb_penable``, ``apb_pwrite``
+and ``apb_pready`` high) to the rise of ``bist_done``. It is 2,646 cycles
+against the limit of 20,000. Beside the session in the core domain, it
+covers the crossings of the request and the result between the two clocks.
+The core domain's share alone was not measured.
+
+A fault run names a memory with ``+memory_fault``, and its model then reads
+bit 0 of word 5 as 1. The abort run plants the same fault in ``u_bank_b1``
+and pulls ``rst_n`` low for 40 ns about 1,200 core cycles into the session,
+so that a zero result after the abort cannot come from clean memories. It
+then starts a second session, which must run to its end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Fault
+     - BIST_STATUS
+     - BIST_RESULT
+     - Session (clk cycles)
+   * - clean
+     - none
+     - 0x02
+     - 0x00000000
+     - 2,646
+   * - fault
+     - ``u_bank_b1``
+     - 0x06
+     - 0x00000008
+     - 2,646
+   * - fault
+     - ``u_scale_b``
+     - 0x06
+     - 0x00000020
+     - 2,646
+   * - fault
+     - ``u_partition_se`` ``u_accumulator1``
+     - 0x06
+     - 0x00002000
+     - 2,646
+   * - abort, core reset 1,215 cycles after the START write
+     - ``u_bank_b1``
+     - 0x12
+     - 0x00000000
+     - n/a
+   * - second session after the abort
+     - ``u_bank_b1``
+     - 0x06
+     - 0x00000008
+     - 2,646
+
+.. code-block:: text
+
+   bist_netlist: core reset asserted 1215 core cycles after the START write
+   bist_netlist: DONE read 1277 core cycles after the start, BIST_STATUS 00000012
+   bist_netlist: BIST_RESULT 00000000
+   bist_netlist: aborted, BUSY low with DONE and ABORTED set, BIST_RESULT zero
+
+``make bist-check-bad`` faults both accumulators of ``u_partition_sw`` and
+expects a clean result. The check refuses it with BIST_RESULT 0x00000c00.
+
+Three of the 14 fail bits were seen set by the check, one of each macro
+type, and bits 10 and 11 by its bad case. The stuck bit is the only fault model, and the core reset was applied
+at one point of the session only. A core reset in the last cycles, after the
+session has ended in the core domain but before DONE is set, was not run on
+the netlist.
+
+Memories in scan shift
+----------------------
+
+``make shift-inert-check`` runs the same flat netlist through three episodes,
+each from a reset of both domains:
+
+- random loads and micro-ops for 408 core cycles;
+- a BIST session up to the first core cycle at which all 14 memories are
+  enabled;
+- a BIST session for a random 507 core cycles.
+
+Then ``scan_en`` and ``test_mode`` rise together half a core period before a
+rising edge, the core clock slows to the 10 ns shift clock, and every one of
+the 48 chains takes random bits for 800 cycles (the longest is 246 flops).
+A probe bound to every macro instance samples its enable pins at each rising
+edge of its own clock pins: ``ce_in`` of ``fakeram7_64x256`` and
+``fakeram7_256x32``, which enables both reads and writes, and ``ren_in`` and
+``wen_in`` of ``fakeregfile_128x64``. Any value other than 0, the first edge
+after ``scan_en`` rises included, fails the check, and so do fewer than 14
+macros found or a macro that saw no edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Episode
+     - Memories enabled as ``scan_en`` rose
+     - Enables active in shift
+   * - traffic
+     - 4 of 14
+     - none
+   * - BIST, every memory enabled
+     - 14 of 14
+     - none
+   * - BIST, random entry
+     - 10 of 14
+     - none
+
+Every macro was checked at 2,400 edges, on each of ``ren_in`` and ``wen_in``
+for the accumulators. ``make shift-inert-check-bad`` ties ``ce_in`` of
+``u_bank_a0.u_sram`` high in a copy of the routed top netlist, and the check
+refuses it:
+
+.. code-block:: text
+
+   shift_inert: FAIL, u_bank_a0.u_sram ce_in active at edge 1 of the shift (traffic)
+   shift_inert: u_bank_a0.u_sram, 2400 ce_in edges, 2400 active
+
+The traffic episode took only one micro-op and two load beats. That MMA
+reads B bank 0 for its whole pass, and the next beat, for B bank 0, waits
+for the pass to end, as does the next MMA. The enables before the scan
+gating are not observed in shift, so the run shows how often the gating was
+needed only at the first edge. The simulator's random two-state start was not used, and the state in
+shift comes from the stimulus and the shifted data. The simulation has no
+delays, and the timing of ``scan_en`` is left to the shift mode of the flat
+timing check.

@@ -1,9 +1,11 @@
 // BIST session testbench for the netlist
-`timescale 1ns / 1ps
+`timescale 1ns / 100fs
 module bist_netlist_tb;
   localparam real CLK_PERIOD = 1.111;
   localparam real PCLK_PERIOD = 10.0;
+  localparam real RESET_LENGTH = 40.0;
   localparam int SESSION_LIMIT = 20000;
+  localparam logic [11:0] STATUS = 12'h008;
   localparam logic [11:0] BIST_CONTROL = 12'h010;
   localparam logic [11:0] BIST_STATUS = 12'h014;
   localparam logic [11:0] BIST_RESULT = 12'h018;
@@ -83,6 +85,41 @@ module bist_netlist_tb;
     $display("bist_netlist: FAIL, %s", message);
   endtask
 
+  // Measure both clock periods as simulated
+  realtime clk_period;
+  realtime pclk_period;
+  initial begin
+    realtime first;
+    @(posedge clk);
+    first = $realtime;
+    @(posedge clk);
+    clk_period = $realtime - first;
+    @(posedge pclk);
+    first = $realtime;
+    @(posedge pclk);
+    pclk_period = $realtime - first;
+  end
+
+  // Note the core cycle of the pclk edge that completes a START write, and of bist_done rising
+  longint start_write_cycle;
+  longint done_rise_cycle;
+  initial begin
+    start_write_cycle = -1;
+    done_rise_cycle = -1;
+  end
+
+  always @(posedge pclk) begin
+    if (apb_pready === 1'b1 && apb_psel && apb_penable && apb_pwrite && apb_paddr == BIST_CONTROL && apb_pwdata[0]) begin
+      start_write_cycle = cycle;
+      done_rise_cycle = -1;
+    end
+  end
+
+  always @(posedge bist_done) begin
+    if (bist_done === 1'b1 && start_write_cycle >= 0 && done_rise_cycle < 0)
+      done_rise_cycle = cycle;
+  end
+
   // One APB access, inputs driven 1 ns after the pclk edge
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
                             output logic [31:0] read_data, output logic slverr);
@@ -112,17 +149,102 @@ module bist_netlist_tb;
     apb_pwrite = 1'b0;
   endtask
 
-  // Start a session, wait for DONE, and compare the status and result with the expected fail bits
-  initial begin
-    logic [31:0] expected_result;
+  // Pulse the core reset for its minimum length, with the APB domain left running
+  task automatic core_reset();
+    $display("bist_netlist: core reset asserted %0d core cycles after the START write", cycle - start_write_cycle);
+    rst_n = 1'b0;
+    #(RESET_LENGTH);
+    rst_n = 1'b1;
+  endtask
+
+  // Poll BIST_STATUS until DONE, within the session limit and some margin for the polling
+  task automatic wait_done(input longint start_cycle, output logic [31:0] status);
+    logic slverr;
+    int polls;
+    polls = 0;
+    do begin
+      apb_access(1'b0, BIST_STATUS, 32'h0, status, slverr);
+      polls++;
+      if (polls % 50 == 0)
+        $display("bist_netlist: core cycle %0d, BIST_STATUS %h", cycle - start_cycle, status);
+    end while (status[1] !== 1'b1 && cycle - start_cycle < SESSION_LIMIT + 1000);
+    $display("bist_netlist: DONE read %0d core cycles after the start, BIST_STATUS %h", cycle - start_cycle, status);
+    if (status[1] !== 1'b1)
+      fail($sformatf("no DONE within %0d core cycles", SESSION_LIMIT + 1000));
+  endtask
+
+  // Start a session, optionally abort it by a core reset, and compare the status and result
+  task automatic run_session(input logic [31:0] expected_result, input int abort_at);
     logic [31:0] data;
+    logic [31:0] expected_status;
     logic slverr;
     longint start_cycle;
-    longint done_cycle;
+    longint session;
+
+    apb_access(1'b1, BIST_CONTROL, 32'h1, data, slverr);
+    start_cycle = cycle;
+    if (slverr !== 1'b0)
+      fail("the start write got pslverr");
+    $display("bist_netlist: start written at core cycle %0d", start_cycle);
+
+    if (abort_at > 0) begin
+      while (cycle - start_write_cycle < abort_at)
+        apb_access(1'b0, BIST_STATUS, 32'h0, data, slverr);
+      if (data[1:0] !== 2'b01)
+        fail($sformatf("BIST_STATUS %h before the core reset, expected BUSY only", data));
+      core_reset();
+      expected_result = 32'h0;
+      expected_status = 32'h12;
+    end else begin
+      expected_status = {29'd0, expected_result != 0, 2'b10};
+    end
+
+    wait_done(start_cycle, data);
+    if (data !== expected_status)
+      fail($sformatf("BIST_STATUS %h, expected %h", data, expected_status));
+
+    apb_access(1'b0, BIST_RESULT, 32'h0, data, slverr);
+    $display("bist_netlist: BIST_RESULT %h", data);
+    if (data !== expected_result)
+      fail($sformatf("BIST_RESULT %h, expected %h", data, expected_result));
+    repeat (3) @(posedge pclk);
+    if (bist_done !== 1'b1 || bist_fail !== (expected_result != 0))
+      fail($sformatf("bist_done %b, bist_fail %b", bist_done, bist_fail));
+
+    if (abort_at > 0) begin
+      $display("bist_netlist: aborted, BUSY low with DONE and ABORTED set, BIST_RESULT zero");
+    end else if (done_rise_cycle < 0) begin
+      fail("bist_done did not rise after the START write");
+    end else begin
+      session = done_rise_cycle - start_write_cycle;
+      $display("bist_netlist: session %0d clk cycles from the START write to bist_done", session);
+      if (session > SESSION_LIMIT)
+        fail($sformatf("the session took %0d core cycles, over %0d", session, SESSION_LIMIT));
+    end
+  endtask
+
+  // Wait until STATUS shows the core domain out of reset
+  task automatic wait_core_ready();
+    logic [31:0] data;
+    logic slverr;
     int polls;
+    polls = 0;
+    do begin
+      apb_access(1'b0, STATUS, 32'h0, data, slverr);
+      polls++;
+    end while (data[0] !== 1'b0 && polls < 20);
+    if (data[0] !== 1'b0)
+      fail($sformatf("STATUS %h, the core domain stays in reset", data));
+  endtask
+
+  initial begin
+    logic [31:0] expected_result;
+    int abort_at;
     failures = 0;
     if (!$value$plusargs("expect_result=%h", expected_result))
       expected_result = 32'h0;
+    if (!$value$plusargs("abort_at=%d", abort_at))
+      abort_at = 0;
     apb_psel = 1'b0;
     apb_penable = 1'b0;
     apb_pwrite = 1'b0;
@@ -134,41 +256,19 @@ module bist_netlist_tb;
     rst_n = 1'b1;
     presetn = 1'b1;
     repeat (10) @(posedge pclk);
-    $display("bist_netlist: resets released, expecting BIST_RESULT %h", expected_result);
+    $display("bist_netlist: resets released, clk period %.3f ns, pclk period %.3f ns", clk_period, pclk_period);
 
-    apb_access(1'b1, BIST_CONTROL, 32'h1, data, slverr);
-    start_cycle = cycle;
-    if (slverr !== 1'b0)
-      fail("the start write got pslverr");
-    $display("bist_netlist: start written at core cycle %0d", start_cycle);
-
-    // Poll BIST_STATUS until DONE, within the session limit and some margin for the polling
-    polls = 0;
-    do begin
-      apb_access(1'b0, BIST_STATUS, 32'h0, data, slverr);
-      polls++;
-      if (polls % 50 == 0)
-        $display("bist_netlist: core cycle %0d, BIST_STATUS %h", cycle - start_cycle, data);
-    end while (data[1] !== 1'b1 && cycle - start_cycle < SESSION_LIMIT + 1000);
-    done_cycle = cycle - start_cycle;
-    $display("bist_netlist: DONE read %0d core cycles after the start, BIST_STATUS %h", done_cycle, data);
-    if (data[1] !== 1'b1)
-      fail($sformatf("no DONE within %0d core cycles", SESSION_LIMIT + 1000));
-    else if (done_cycle > SESSION_LIMIT)
-      fail($sformatf("the session took %0d core cycles, over %0d", done_cycle, SESSION_LIMIT));
-    if (data[4:0] !== {2'b00, expected_result != 0, 2'b10})
-      fail($sformatf("BIST_STATUS %h, expected DONE%s only", data, expected_result != 0 ? " and FAIL" : ""));
-
-    apb_access(1'b0, BIST_RESULT, 32'h0, data, slverr);
-    $display("bist_netlist: BIST_RESULT %h", data);
-    if (data !== expected_result)
-      fail($sformatf("BIST_RESULT %h, expected %h", data, expected_result));
-    repeat (3) @(posedge pclk);
-    if (bist_done !== 1'b1 || bist_fail !== (expected_result != 0))
-      fail($sformatf("bist_done %b, bist_fail %b", bist_done, bist_fail));
+    // Abort a first session by a core reset, then run the next to its end
+    if (abort_at > 0) begin
+      $display("bist_netlist: session to be aborted by a core reset %0d core cycles after the START write", abort_at);
+      run_session(32'h0, abort_at);
+      wait_core_ready();
+    end
+    $display("bist_netlist: session expecting BIST_RESULT %h", expected_result);
+    run_session(expected_result, 0);
 
     if (failures == 0)
-      $display("bist_netlist: PASS, session done in %0d core cycles, BIST_RESULT %h as expected", done_cycle, data);
+      $display("bist_netlist: PASS, BIST_RESULT %h as expected%s", expected_result, abort_at > 0 ? " after the aborted session" : "");
     else
       $error("bist_netlist: FAIL, %0d findings", failures);
     $finish;
