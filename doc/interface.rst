@@ -44,9 +44,16 @@ once the port opens. It is never lost.
 A core reset alone clears the micro-op queue, the pass pipeline, the drain,
 the load port and the scale write buffer, and aborts a BIST session. It
 leaves the APB registers as they are, apart from the BIST status that the
-abort sets (see `BIST`_). The contents of the element, scale and accumulator
-memories are undefined after a core reset, except that they are not written
-by it.
+abort sets (see `BIST`_). The reset itself writes no memory. The contents of
+the element and scale memories are undefined after a core reset.
+
+The partitions take the core reset two ``clk`` cycles after the spine, so a
+pass in flight when ``rst_n`` falls goes on writing accumulator words up to
+and including the fifth rising edge of ``clk`` after the fall. From the sixth
+edge on, no accumulator word is written until an MMA is accepted or a BIST
+session starts after the reset. Every value of a tile that an accepted MMA had not finished writing
+is undefined afterwards. The other tile keeps its values, and when no pass
+is in flight both tiles keep them.
 
 An APB reset alone returns the APB registers to their reset values and
 clears every crossing between the two domains. Micro-ops, loads and drains in
@@ -468,8 +475,7 @@ Writing START = 1 while ``CONTROL`` and the core domain are out of reset:
    queue, the pass pipeline, the drain and the scale write buffer are empty.
 3. If they are not, the start is refused: the ports reopen, and BUSY falls
    with REFUSED and DONE set. Nothing else changes.
-4. Otherwise the session runs, with both ports closed, and ends within
-   20,000 ``clk`` cycles of the request reaching the core domain. BUSY falls,
+4. Otherwise the session runs with both ports closed. BUSY falls,
    DONE is set, BIST_RESULT holds each memory's fail bit, FAIL is their OR,
    and the ports reopen. Every word of every memory then reads zero, so the
    element banks, scale slots and both accumulator tiles hold zeros.
@@ -481,10 +487,17 @@ and ABORTED set, and BIST_RESULT is zero. A core reset that arrives after the
 session has ended in the core domain, but before DONE is set, does not abort
 it, and the result is reported.
 
-From the request reaching the core domain to the ports reopening, a session
-takes 2,583 ``clk`` cycles: one to raise the port hold, four to settle and
-check, one to clear the fail bits, 2,560 March operations and 17 to drain
-the compare pipelines.
+The length of a session is counted in ``clk`` cycles, from the APB write
+that starts it to ``bist_done`` rising. The write counts at the rising edge
+of ``pclk`` that completes its access phase, with ``apb_psel``,
+``apb_penable``, ``apb_pwrite`` and ``apb_pready`` all high. A session must
+not last more than 20,000 cycles. On an idle unit it lasts 2,646 cycles in
+the testbench run ``+test=bist``. Of these, 2,583 pass in the core domain
+between the request reaching it and the ports reopening: one to raise the
+port hold, four to settle and check, one to clear the fail bits, 2,560 March
+operations and 17 to drain the compare pipelines. The rest are the two
+crossings and the registered status on ``pclk``, and depend on the phase
+between the two clocks.
 
 ``bist_done`` and ``bist_fail`` are registered copies of DONE and FAIL on
 ``pclk``.

@@ -35,11 +35,11 @@ Runs
    * - ``+test=ordering``
      - Scale loads followed at once by an MMA on that slot, in both beat orders; a reload of a slot that a running pass uses; the deadlock sequence of review finding R8; DRAIN then MMA on one tile; DRAIN of a busy tile then of an idle one; back-to-back passes on one tile and on alternating tiles; two loads to one address.
    * - ``+test=bist``
-     - A session on an idle unit, closed ports, zeros afterwards, traffic after DONE; refusal during a pass and during a stalled drain; a START next to a micro-op handshake.
+     - A session on an idle unit, closed ports, zeros afterwards, traffic after DONE; refusal during a pass and during a stalled drain; a START next to a micro-op handshake. Prints ``FIGURE bist_cycles N``, the session length as the interface guide defines it, and fails above 20,000.
    * - ``+test=bist_fault`` with ``+memory_fault=u_bank_b1``, ``=u_partition_se.u_accumulator1`` and ``=u_``
      - An injected fault fails exactly the named memory's bit, or all 14.
    * - ``+test=reset_core +seed=3``
-     - ``rst_n`` alone in mid-traffic and mid-session, at the minimum length and longer, at several phases of the BIST crossing, with offers in the first cycle after the reset.
+     - ``rst_n`` alone in mid-traffic and mid-session, at the minimum length and longer, at several phases of the BIST crossing, with offers in the first cycle after the reset. ``rst_n`` early, midway and during the last writes of a pass on one tile, after which the other tile must drain with the values that it held.
    * - ``+test=reset_apb +seed=4``
      - ``presetn`` alone and both resets together, mid-session and mid-traffic, with an APB access in the first cycle after the reset.
    * - ``+test=apb``
@@ -51,6 +51,45 @@ and that each partition writes word 0 of every sub-block six cycles after
 its phase-1 beat. Together they keep the first accumulator write within 16
 cycles.
 
+Surviving mutants
+-----------------
+
+The mutant check of each level draws its mutants with the default seed. On
+the current RTL and bench, 29 of the top's 30 mutants over all modules and
+19 of its 20 control mutants are caught, and 29 of 30 and 16 of 20 at the
+partition's level, so both levels pass their bars. The seven survivors below
+change nothing at the unit's ports under the interface guide, as argued from
+the RTL. None is proved. The equivalence job ``tools/mutant_proof.sh``
+compares a partition mutant with the RTL after ``rst_n`` has been held for
+40 ns, with each accumulator macro seen through its enabled pins. For the
+convert and add clock gates it ended without an answer after about 640 s,
+and the other mutants were not run through it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, number
+     - Mutant
+     - Why no test can see it
+   * - Top 6
+     - The add-stage clock gate of ``u_partition_se`` is always enabled.
+     - The adder registers load on extra edges, but each is read only at the write-stage edge that follows one of its enabled loads. Otherwise only the write data register differs, in the cycles of a reset, while the macro's write enable is low.
+   * - Partition 25
+     - The convert-stage clock gate is always enabled.
+     - The old word and contribution registers are read only at the add-stage edge that follows one of their enabled loads.
+   * - Partition 93
+     - The write-stage clock gate is always enabled.
+     - The write data register loads on every edge, but the macro takes it only in a cycle with the write enable high, and both are set at the same edge.
+   * - Partition 99, 103
+     - The partition's drain read register loads 1 out of reset, or is held at 1.
+     - The accumulator read port reads the drain address in every cycle that no pass read uses, and the partition's drain data changes in every cycle. The pass read keeps the address, and the drain collector takes the partition's drain data only in the one cycle after each real read, in which it is the same. Only power changes.
+   * - Partition 100
+     - The partition's BIST enable register has no reset.
+     - Its source is held low by the spine's reset a cycle before the partition's reset starts, so the register is low in every cycle of the partition's reset but the first.
+   * - Top 93
+     - The reset register of ``u_partition_ne`` is held at 1.
+     - The partition's pass pipeline empties by itself, because the spine sends no beat, drain read or BIST control while it is in reset. Its extra writes after the fifth edge go only to the tile of the pass in flight, which the reset rule makes undefined. Its sticky BIST fail bits are cleared by every session before it compares.
+
 Known gaps
 ----------
 
@@ -60,20 +99,12 @@ stay open.
 - Scan shift is never exercised by the bench, since ``scan_en`` and
   ``test_mode`` are held low. The scan shift simulation covers the chains
   instead.
-- Seven mutants survive the last draw, each argued from the RTL rather than
-  proved. Three hold a clock-gate enable of the partition's add, convert or
-  write stage on; each gated register is read only at the edge after one of
-  its enabled loads, so the extra loads change nothing that is read. One
-  leaves the partition's BIST enable register out of reset; during reset and
-  the cycle after it both of its sources are idle. Two hold the partition's
-  drain read on; the pass read keeps priority and the drain data is right in
-  the one cycle that the timing contract defines, so only power changes. One
-  leaves the north-east partition's reset inactive; its in-flight beats
-  write only accumulators, which are undefined after a core reset.
-- The interface guide does not say whether a pass already in flight may
-  still write the accumulators after a core reset asserts. The bench reads
-  it as undefined. A stricter reading would make the last survivor above a
-  design fault.
+- The bench sees only the ports, so it does not check that the last
+  accumulator write after ``rst_n`` falls comes at the fifth edge. That edge
+  was read from the RTL and seen in one simulation of ``+test=reset_core``
+  with a probe on the partitions' write enables. The bench checks the
+  port-level part of the reset rule, that a tile with no pass in flight
+  keeps its values.
 - After the first drain mismatch the bench's beat check stops advancing, so
   only the first failure of a run is meaningful.
 - The first-write limit of 16 cycles is seen only by the RTL assertions,

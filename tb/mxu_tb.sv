@@ -655,6 +655,18 @@ module mxu_tb;
 
   // BIST helpers
 
+  // Mark the completing access phase of every START write and each rise of bist_done
+  longint start_write_cycle;
+  longint done_rise_cycle;
+
+  always @(posedge pclk)
+    if (apb_psel && apb_penable && apb_pwrite && apb_pready === 1'b1 && apb_paddr == REG_BIST_CONTROL
+        && apb_pwdata[0])
+      start_write_cycle = cycle;
+
+  always @(posedge bist_done)
+    done_rise_cycle = cycle;
+
   task automatic bist_start(output longint start_cycle);
     apb_write(REG_BIST_CONTROL, 32'h1);
     start_cycle = apb_access_cycle;
@@ -1273,11 +1285,14 @@ module mxu_tb;
   // Session on an idle unit; traffic offered during it must wait until it ends
   task automatic idle_session(input logic [13:0] expected_result, input bit probe);
     longint start;
-    longint done_cycle;
+    longint start_write;
+    longint session_cycles;
     logic [31:0] status;
     logic [31:0] data;
     logic slverr;
     bist_start(start);
+    start_write = start_write_cycle;
+    done_rise_cycle = -1;
     apb_read(REG_BIST_STATUS, status);
     if (status !== BIST_BUSY)
       fail($sformatf("BIST_STATUS %h right after START, expected BUSY alone", status));
@@ -1291,12 +1306,18 @@ module mxu_tb;
       load_queue.push_back(beat_of(a_bank_address(0, 0), random_word(0)));
       uop_queue.push_back(drain(0));
     end
-    while (bist_done !== 1'b1 && cycle - start < BIST_LIMIT_CYCLES + 500)
+
+    // Count clk edges from the START write's access phase to bist_done rising
+    while (done_rise_cycle < 0 && cycle - start_write <= BIST_LIMIT_CYCLES)
       @(posedge clk);
-    done_cycle = cycle;
-    $display("FIGURE bist_cycles %0d", done_cycle - start);
-    if (done_cycle - start > BIST_LIMIT_CYCLES + 100)
-      fail($sformatf("bist_done rose %0d cycles after START", done_cycle - start));
+    if (done_rise_cycle < 0)
+      fail($sformatf("bist_done still low %0d cycles after the START write", cycle - start_write));
+    else begin
+      session_cycles = done_rise_cycle - start_write;
+      $display("FIGURE bist_cycles %0d", session_cycles);
+      if (session_cycles > BIST_LIMIT_CYCLES)
+        fail($sformatf("bist_done rose %0d cycles after the START write", session_cycles));
+    end
     bist_wait(start, status);
     check_session_result(status, expected_result != 0 ? (BIST_DONE | BIST_FAIL) : BIST_DONE,
                          expected_result, "idle session");
@@ -1568,6 +1589,34 @@ module mxu_tb;
         fail("BIST_STATUS.BUSY set after both resets");
       check_probe(variant % 2);
       $display("reset: both resets together, variant %0d", variant);
+    end
+
+    // rst_n in a pass spoils only the tile of that pass
+    mma_waits_for_loads = 1;
+    for (int variant = 0; variant < 3; variant++) begin
+      int tile;
+      int mmas_before;
+      int delay;
+      tile = variant % 2;
+      wait_idle();
+      recovery_pass(1 - tile);
+      queue_operands(0, 0, 0, 0);
+      wait_loads_sent();
+      mmas_before = mma_count;
+      uop_queue.push_back(mma(tile, variant == 2, 0, 0, 0, 0, random_format(), random_format()));
+      wait_mma_accepted(mmas_before);
+      delay = variant == 2 ? $urandom_range(1030, 1010) : $urandom_range(1000, 2);
+      wait_cycles(delay);
+      #($urandom_range(1000) * 0.001 * clk_period_ns);
+      core_reset_pulse(40.0);
+      wait_core_open();
+
+      // Restore the tile that no pass was writing, which the model forgot at the reset
+      model.tile_known[1 - tile] = 1;
+      uop_queue.push_back(drain(1 - tile));
+      wait_drains_done();
+      $display("reset: rst_n %0d cycles into a pass on tile %0d, tile %0d drained as it was", delay, tile,
+               1 - tile);
     end
   endtask
 
