@@ -164,77 +164,82 @@ names = [
 reason = "micro-op bits 63:20 are ignored, register addresses are word addresses so apb_paddr[1:0] is ignored, and every writable register field is bit 0"
 
 # Supply feed from the core's bumps
-# The bumps are 16 um pads, 50 um apart for each rail, in rows 50 um apart from y = 25 um, VDD from x = 25 um and
-# VSS from x = 50 um, between them. Each feeds the M9 straps of its rail beneath it (VDD at 6.28 um and VSS at
-# 3.08 um, then every 6.4 um), at the pad's middle and 7.5 um to either side.
+# The bumps are 16 um pads, 50 um apart for each rail, in rows 50 um apart from y = 25 um, VSS from x = 25 um and
+# VDD from x = 50 um, between them. Each feeds the M9 straps of its rail that lie wholly beneath it (VDD at 6.28 um
+# and VSS at 3.08 um, then every 6.4 um), at the pad's middle and 7.5 um to either side. The arrays are written by
+#   scripts/bump_sources.py --die 272.916 186.3 --vdd-first 50 --vss-first 25 --vdd-strap 6.28 --vss-strap 3.08 \
+#     --config signoff/mxu_top.toml
+# VSS stands on the columns from x = 25 um, because the analysis takes each partition's current at its centre line,
+# and with VDD there both partition columns stood nearer a fed VDD strap than a fed VSS one (run T8: VSS 1.85%,
+# VDD 1.25%).
 [power]
 sources.VDD = [
-  ["M9", 19.08, 17.5], ["M9", 19.08, 25.0], ["M9", 19.08, 32.5], ["M9", 25.48, 17.5],
-  ["M9", 25.48, 25.0], ["M9", 25.48, 32.5], ["M9", 31.88, 17.5], ["M9", 31.88, 25.0],
-  ["M9", 31.88, 32.5], ["M9", 19.08, 67.5], ["M9", 19.08, 75.0], ["M9", 19.08, 82.5],
-  ["M9", 25.48, 67.5], ["M9", 25.48, 75.0], ["M9", 25.48, 82.5], ["M9", 31.88, 67.5],
-  ["M9", 31.88, 75.0], ["M9", 31.88, 82.5], ["M9", 19.08, 117.5], ["M9", 19.08, 125.0],
-  ["M9", 19.08, 132.5], ["M9", 25.48, 117.5], ["M9", 25.48, 125.0], ["M9", 25.48, 132.5],
-  ["M9", 31.88, 117.5], ["M9", 31.88, 125.0], ["M9", 31.88, 132.5], ["M9", 19.08, 167.5],
-  ["M9", 19.08, 175.0], ["M9", 19.08, 182.5], ["M9", 25.48, 167.5], ["M9", 25.48, 175.0],
-  ["M9", 25.48, 182.5], ["M9", 31.88, 167.5], ["M9", 31.88, 175.0], ["M9", 31.88, 182.5],
-  ["M9", 70.28, 17.5], ["M9", 70.28, 25.0], ["M9", 70.28, 32.5], ["M9", 76.68, 17.5],
-  ["M9", 76.68, 25.0], ["M9", 76.68, 32.5], ["M9", 70.28, 67.5], ["M9", 70.28, 75.0],
-  ["M9", 70.28, 82.5], ["M9", 76.68, 67.5], ["M9", 76.68, 75.0], ["M9", 76.68, 82.5],
-  ["M9", 70.28, 117.5], ["M9", 70.28, 125.0], ["M9", 70.28, 132.5], ["M9", 76.68, 117.5],
-  ["M9", 76.68, 125.0], ["M9", 76.68, 132.5], ["M9", 70.28, 167.5], ["M9", 70.28, 175.0],
-  ["M9", 70.28, 182.5], ["M9", 76.68, 167.5], ["M9", 76.68, 175.0], ["M9", 76.68, 182.5],
-  ["M9", 121.48, 17.5], ["M9", 121.48, 25.0], ["M9", 121.48, 32.5], ["M9", 127.88, 17.5],
-  ["M9", 127.88, 25.0], ["M9", 127.88, 32.5], ["M9", 121.48, 67.5], ["M9", 121.48, 75.0],
-  ["M9", 121.48, 82.5], ["M9", 127.88, 67.5], ["M9", 127.88, 75.0], ["M9", 127.88, 82.5],
-  ["M9", 121.48, 117.5], ["M9", 121.48, 125.0], ["M9", 121.48, 132.5], ["M9", 127.88, 117.5],
-  ["M9", 127.88, 125.0], ["M9", 127.88, 132.5], ["M9", 121.48, 167.5], ["M9", 121.48, 175.0],
-  ["M9", 121.48, 182.5], ["M9", 127.88, 167.5], ["M9", 127.88, 175.0], ["M9", 127.88, 182.5],
-  ["M9", 172.68, 17.5], ["M9", 172.68, 25.0], ["M9", 172.68, 32.5], ["M9", 179.08, 17.5],
-  ["M9", 179.08, 25.0], ["M9", 179.08, 32.5], ["M9", 172.68, 67.5], ["M9", 172.68, 75.0],
-  ["M9", 172.68, 82.5], ["M9", 179.08, 67.5], ["M9", 179.08, 75.0], ["M9", 179.08, 82.5],
-  ["M9", 172.68, 117.5], ["M9", 172.68, 125.0], ["M9", 172.68, 132.5], ["M9", 179.08, 117.5],
-  ["M9", 179.08, 125.0], ["M9", 179.08, 132.5], ["M9", 172.68, 167.5], ["M9", 172.68, 175.0],
-  ["M9", 172.68, 182.5], ["M9", 179.08, 167.5], ["M9", 179.08, 175.0], ["M9", 179.08, 182.5],
-  ["M9", 223.88, 17.5], ["M9", 223.88, 25.0], ["M9", 223.88, 32.5], ["M9", 230.28, 17.5],
-  ["M9", 230.28, 25.0], ["M9", 230.28, 32.5], ["M9", 223.88, 67.5], ["M9", 223.88, 75.0],
-  ["M9", 223.88, 82.5], ["M9", 230.28, 67.5], ["M9", 230.28, 75.0], ["M9", 230.28, 82.5],
-  ["M9", 223.88, 117.5], ["M9", 223.88, 125.0], ["M9", 223.88, 132.5], ["M9", 230.28, 117.5],
-  ["M9", 230.28, 125.0], ["M9", 230.28, 132.5], ["M9", 223.88, 167.5], ["M9", 223.88, 175.0],
-  ["M9", 223.88, 182.5], ["M9", 230.28, 167.5], ["M9", 230.28, 175.0], ["M9", 230.28, 182.5],
+  ["M9", 44.68, 17.5], ["M9", 44.68, 25], ["M9", 44.68, 32.5], ["M9", 51.08, 17.5],
+  ["M9", 51.08, 25], ["M9", 51.08, 32.5], ["M9", 44.68, 67.5], ["M9", 44.68, 75],
+  ["M9", 44.68, 82.5], ["M9", 51.08, 67.5], ["M9", 51.08, 75], ["M9", 51.08, 82.5],
+  ["M9", 44.68, 117.5], ["M9", 44.68, 125], ["M9", 44.68, 132.5], ["M9", 51.08, 117.5],
+  ["M9", 51.08, 125], ["M9", 51.08, 132.5], ["M9", 44.68, 167.5], ["M9", 44.68, 175],
+  ["M9", 44.68, 182.5], ["M9", 51.08, 167.5], ["M9", 51.08, 175], ["M9", 51.08, 182.5],
+  ["M9", 95.88, 17.5], ["M9", 95.88, 25], ["M9", 95.88, 32.5], ["M9", 102.28, 17.5],
+  ["M9", 102.28, 25], ["M9", 102.28, 32.5], ["M9", 95.88, 67.5], ["M9", 95.88, 75],
+  ["M9", 95.88, 82.5], ["M9", 102.28, 67.5], ["M9", 102.28, 75], ["M9", 102.28, 82.5],
+  ["M9", 95.88, 117.5], ["M9", 95.88, 125], ["M9", 95.88, 132.5], ["M9", 102.28, 117.5],
+  ["M9", 102.28, 125], ["M9", 102.28, 132.5], ["M9", 95.88, 167.5], ["M9", 95.88, 175],
+  ["M9", 95.88, 182.5], ["M9", 102.28, 167.5], ["M9", 102.28, 175], ["M9", 102.28, 182.5],
+  ["M9", 147.08, 17.5], ["M9", 147.08, 25], ["M9", 147.08, 32.5], ["M9", 153.48, 17.5],
+  ["M9", 153.48, 25], ["M9", 153.48, 32.5], ["M9", 147.08, 67.5], ["M9", 147.08, 75],
+  ["M9", 147.08, 82.5], ["M9", 153.48, 67.5], ["M9", 153.48, 75], ["M9", 153.48, 82.5],
+  ["M9", 147.08, 117.5], ["M9", 147.08, 125], ["M9", 147.08, 132.5], ["M9", 153.48, 117.5],
+  ["M9", 153.48, 125], ["M9", 153.48, 132.5], ["M9", 147.08, 167.5], ["M9", 147.08, 175],
+  ["M9", 147.08, 182.5], ["M9", 153.48, 167.5], ["M9", 153.48, 175], ["M9", 153.48, 182.5],
+  ["M9", 198.28, 17.5], ["M9", 198.28, 25], ["M9", 198.28, 32.5], ["M9", 204.68, 17.5],
+  ["M9", 204.68, 25], ["M9", 204.68, 32.5], ["M9", 198.28, 67.5], ["M9", 198.28, 75],
+  ["M9", 198.28, 82.5], ["M9", 204.68, 67.5], ["M9", 204.68, 75], ["M9", 204.68, 82.5],
+  ["M9", 198.28, 117.5], ["M9", 198.28, 125], ["M9", 198.28, 132.5], ["M9", 204.68, 117.5],
+  ["M9", 204.68, 125], ["M9", 204.68, 132.5], ["M9", 198.28, 167.5], ["M9", 198.28, 175],
+  ["M9", 198.28, 182.5], ["M9", 204.68, 167.5], ["M9", 204.68, 175], ["M9", 204.68, 182.5],
+  ["M9", 243.08, 17.5], ["M9", 243.08, 25], ["M9", 243.08, 32.5], ["M9", 249.48, 17.5],
+  ["M9", 249.48, 25], ["M9", 249.48, 32.5], ["M9", 255.88, 17.5], ["M9", 255.88, 25],
+  ["M9", 255.88, 32.5], ["M9", 243.08, 67.5], ["M9", 243.08, 75], ["M9", 243.08, 82.5],
+  ["M9", 249.48, 67.5], ["M9", 249.48, 75], ["M9", 249.48, 82.5], ["M9", 255.88, 67.5],
+  ["M9", 255.88, 75], ["M9", 255.88, 82.5], ["M9", 243.08, 117.5], ["M9", 243.08, 125],
+  ["M9", 243.08, 132.5], ["M9", 249.48, 117.5], ["M9", 249.48, 125], ["M9", 249.48, 132.5],
+  ["M9", 255.88, 117.5], ["M9", 255.88, 125], ["M9", 255.88, 132.5], ["M9", 243.08, 167.5],
+  ["M9", 243.08, 175], ["M9", 243.08, 182.5], ["M9", 249.48, 167.5], ["M9", 249.48, 175],
+  ["M9", 249.48, 182.5], ["M9", 255.88, 167.5], ["M9", 255.88, 175], ["M9", 255.88, 182.5],
 ]
 sources.VSS = [
-  ["M9", 47.88, 17.5], ["M9", 47.88, 25.0], ["M9", 47.88, 32.5], ["M9", 54.28, 17.5],
-  ["M9", 54.28, 25.0], ["M9", 54.28, 32.5], ["M9", 47.88, 67.5], ["M9", 47.88, 75.0],
-  ["M9", 47.88, 82.5], ["M9", 54.28, 67.5], ["M9", 54.28, 75.0], ["M9", 54.28, 82.5],
-  ["M9", 47.88, 117.5], ["M9", 47.88, 125.0], ["M9", 47.88, 132.5], ["M9", 54.28, 117.5],
-  ["M9", 54.28, 125.0], ["M9", 54.28, 132.5], ["M9", 47.88, 167.5], ["M9", 47.88, 175.0],
-  ["M9", 47.88, 182.5], ["M9", 54.28, 167.5], ["M9", 54.28, 175.0], ["M9", 54.28, 182.5],
-  ["M9", 99.08, 17.5], ["M9", 99.08, 25.0], ["M9", 99.08, 32.5], ["M9", 105.48, 17.5],
-  ["M9", 105.48, 25.0], ["M9", 105.48, 32.5], ["M9", 99.08, 67.5], ["M9", 99.08, 75.0],
-  ["M9", 99.08, 82.5], ["M9", 105.48, 67.5], ["M9", 105.48, 75.0], ["M9", 105.48, 82.5],
-  ["M9", 99.08, 117.5], ["M9", 99.08, 125.0], ["M9", 99.08, 132.5], ["M9", 105.48, 117.5],
-  ["M9", 105.48, 125.0], ["M9", 105.48, 132.5], ["M9", 99.08, 167.5], ["M9", 99.08, 175.0],
-  ["M9", 99.08, 182.5], ["M9", 105.48, 167.5], ["M9", 105.48, 175.0], ["M9", 105.48, 182.5],
-  ["M9", 143.88, 17.5], ["M9", 143.88, 25.0], ["M9", 143.88, 32.5], ["M9", 150.28, 17.5],
-  ["M9", 150.28, 25.0], ["M9", 150.28, 32.5], ["M9", 156.68, 17.5], ["M9", 156.68, 25.0],
-  ["M9", 156.68, 32.5], ["M9", 143.88, 67.5], ["M9", 143.88, 75.0], ["M9", 143.88, 82.5],
-  ["M9", 150.28, 67.5], ["M9", 150.28, 75.0], ["M9", 150.28, 82.5], ["M9", 156.68, 67.5],
-  ["M9", 156.68, 75.0], ["M9", 156.68, 82.5], ["M9", 143.88, 117.5], ["M9", 143.88, 125.0],
-  ["M9", 143.88, 132.5], ["M9", 150.28, 117.5], ["M9", 150.28, 125.0], ["M9", 150.28, 132.5],
-  ["M9", 156.68, 117.5], ["M9", 156.68, 125.0], ["M9", 156.68, 132.5], ["M9", 143.88, 167.5],
-  ["M9", 143.88, 175.0], ["M9", 143.88, 182.5], ["M9", 150.28, 167.5], ["M9", 150.28, 175.0],
-  ["M9", 150.28, 182.5], ["M9", 156.68, 167.5], ["M9", 156.68, 175.0], ["M9", 156.68, 182.5],
-  ["M9", 195.08, 17.5], ["M9", 195.08, 25.0], ["M9", 195.08, 32.5], ["M9", 201.48, 17.5],
-  ["M9", 201.48, 25.0], ["M9", 201.48, 32.5], ["M9", 195.08, 67.5], ["M9", 195.08, 75.0],
-  ["M9", 195.08, 82.5], ["M9", 201.48, 67.5], ["M9", 201.48, 75.0], ["M9", 201.48, 82.5],
-  ["M9", 195.08, 117.5], ["M9", 195.08, 125.0], ["M9", 195.08, 132.5], ["M9", 201.48, 117.5],
-  ["M9", 201.48, 125.0], ["M9", 201.48, 132.5], ["M9", 195.08, 167.5], ["M9", 195.08, 175.0],
-  ["M9", 195.08, 182.5], ["M9", 201.48, 167.5], ["M9", 201.48, 175.0], ["M9", 201.48, 182.5],
-  ["M9", 246.28, 17.5], ["M9", 246.28, 25.0], ["M9", 246.28, 32.5], ["M9", 252.68, 17.5],
-  ["M9", 252.68, 25.0], ["M9", 252.68, 32.5], ["M9", 246.28, 67.5], ["M9", 246.28, 75.0],
-  ["M9", 246.28, 82.5], ["M9", 252.68, 67.5], ["M9", 252.68, 75.0], ["M9", 252.68, 82.5],
-  ["M9", 246.28, 117.5], ["M9", 246.28, 125.0], ["M9", 246.28, 132.5], ["M9", 252.68, 117.5],
-  ["M9", 252.68, 125.0], ["M9", 252.68, 132.5], ["M9", 246.28, 167.5], ["M9", 246.28, 175.0],
-  ["M9", 246.28, 182.5], ["M9", 252.68, 167.5], ["M9", 252.68, 175.0], ["M9", 252.68, 182.5],
+  ["M9", 22.28, 17.5], ["M9", 22.28, 25], ["M9", 22.28, 32.5], ["M9", 28.68, 17.5],
+  ["M9", 28.68, 25], ["M9", 28.68, 32.5], ["M9", 22.28, 67.5], ["M9", 22.28, 75],
+  ["M9", 22.28, 82.5], ["M9", 28.68, 67.5], ["M9", 28.68, 75], ["M9", 28.68, 82.5],
+  ["M9", 22.28, 117.5], ["M9", 22.28, 125], ["M9", 22.28, 132.5], ["M9", 28.68, 117.5],
+  ["M9", 28.68, 125], ["M9", 28.68, 132.5], ["M9", 22.28, 167.5], ["M9", 22.28, 175],
+  ["M9", 22.28, 182.5], ["M9", 28.68, 167.5], ["M9", 28.68, 175], ["M9", 28.68, 182.5],
+  ["M9", 73.48, 17.5], ["M9", 73.48, 25], ["M9", 73.48, 32.5], ["M9", 79.88, 17.5],
+  ["M9", 79.88, 25], ["M9", 79.88, 32.5], ["M9", 73.48, 67.5], ["M9", 73.48, 75],
+  ["M9", 73.48, 82.5], ["M9", 79.88, 67.5], ["M9", 79.88, 75], ["M9", 79.88, 82.5],
+  ["M9", 73.48, 117.5], ["M9", 73.48, 125], ["M9", 73.48, 132.5], ["M9", 79.88, 117.5],
+  ["M9", 79.88, 125], ["M9", 79.88, 132.5], ["M9", 73.48, 167.5], ["M9", 73.48, 175],
+  ["M9", 73.48, 182.5], ["M9", 79.88, 167.5], ["M9", 79.88, 175], ["M9", 79.88, 182.5],
+  ["M9", 118.28, 17.5], ["M9", 118.28, 25], ["M9", 118.28, 32.5], ["M9", 124.68, 17.5],
+  ["M9", 124.68, 25], ["M9", 124.68, 32.5], ["M9", 131.08, 17.5], ["M9", 131.08, 25],
+  ["M9", 131.08, 32.5], ["M9", 118.28, 67.5], ["M9", 118.28, 75], ["M9", 118.28, 82.5],
+  ["M9", 124.68, 67.5], ["M9", 124.68, 75], ["M9", 124.68, 82.5], ["M9", 131.08, 67.5],
+  ["M9", 131.08, 75], ["M9", 131.08, 82.5], ["M9", 118.28, 117.5], ["M9", 118.28, 125],
+  ["M9", 118.28, 132.5], ["M9", 124.68, 117.5], ["M9", 124.68, 125], ["M9", 124.68, 132.5],
+  ["M9", 131.08, 117.5], ["M9", 131.08, 125], ["M9", 131.08, 132.5], ["M9", 118.28, 167.5],
+  ["M9", 118.28, 175], ["M9", 118.28, 182.5], ["M9", 124.68, 167.5], ["M9", 124.68, 175],
+  ["M9", 124.68, 182.5], ["M9", 131.08, 167.5], ["M9", 131.08, 175], ["M9", 131.08, 182.5],
+  ["M9", 169.48, 17.5], ["M9", 169.48, 25], ["M9", 169.48, 32.5], ["M9", 175.88, 17.5],
+  ["M9", 175.88, 25], ["M9", 175.88, 32.5], ["M9", 169.48, 67.5], ["M9", 169.48, 75],
+  ["M9", 169.48, 82.5], ["M9", 175.88, 67.5], ["M9", 175.88, 75], ["M9", 175.88, 82.5],
+  ["M9", 169.48, 117.5], ["M9", 169.48, 125], ["M9", 169.48, 132.5], ["M9", 175.88, 117.5],
+  ["M9", 175.88, 125], ["M9", 175.88, 132.5], ["M9", 169.48, 167.5], ["M9", 169.48, 175],
+  ["M9", 169.48, 182.5], ["M9", 175.88, 167.5], ["M9", 175.88, 175], ["M9", 175.88, 182.5],
+  ["M9", 220.68, 17.5], ["M9", 220.68, 25], ["M9", 220.68, 32.5], ["M9", 227.08, 17.5],
+  ["M9", 227.08, 25], ["M9", 227.08, 32.5], ["M9", 220.68, 67.5], ["M9", 220.68, 75],
+  ["M9", 220.68, 82.5], ["M9", 227.08, 67.5], ["M9", 227.08, 75], ["M9", 227.08, 82.5],
+  ["M9", 220.68, 117.5], ["M9", 220.68, 125], ["M9", 220.68, 132.5], ["M9", 227.08, 117.5],
+  ["M9", 227.08, 125], ["M9", 227.08, 132.5], ["M9", 220.68, 167.5], ["M9", 220.68, 175],
+  ["M9", 220.68, 182.5], ["M9", 227.08, 167.5], ["M9", 227.08, 175], ["M9", 227.08, 182.5],
 ]
