@@ -135,7 +135,7 @@ $(TOP_LAYOUT)/5_2_route.odb: $(TOP_LAYOUT)/5_1_grt.odb $(call content_stamp,$(TO
 
 $(TOP_LAYOUT)/5_3_eco.odb: $(TOP_LAYOUT)/5_2_route.odb $(call content_stamp,$(TOP_LAYOUT)/eco.inputs,\
     $(layout_common) $(top_settings) $(routed_timing) flow/lib/stage_eco.tcl flow/lib/eco_round.tcl flow/mxu_top/eco.tcl flow/mxu_top/route.tcl $(TOP_ROUTER_SETTINGS),)
-	$(call layout_stage,$(top_env) LAYOUT_CORNERS="slow fast",eco,$(@D)/eco.log)
+	$(call layout_stage,$(top_env) LAYOUT_CORNER=fast,eco,$(@D)/eco.log)
 
 $(TOP_LAYOUT)/final.odb $(TOP_LAYOUT)/final.def &: $(TOP_LAYOUT)/5_3_eco.odb \
     $(call content_stamp,$(TOP_LAYOUT)/finish.inputs,$(layout_common) $(top_settings) $(routed_timing) flow/lib/stage_finish.tcl,)
