@@ -88,24 +88,6 @@ signoff:
 	if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed"; exit 1; fi; \
 	echo "signoff: PASS, both levels and the project's checks"
 
-# Hand-off views
-# GDS, abstract LEF, Liberty at three corners, netlists, parasitics and constraints of both levels, and the pin
-# order of each, gathered from the routed layouts and the last sign-off run.
-HANDOFF := $(BUILD)/handoff
-
-handoff: route-partition route-top
-	@mkdir -p $(HANDOFF)/mxu_partition $(HANDOFF)/mxu_top
-	cp build/layout/mxu_partition/final.gds build/layout/mxu_partition/final.v $(HANDOFF)/mxu_partition/
-	cp build/layout/mxu_partition/views/mxu_partition.lef build/layout/mxu_partition/views/mxu_partition_*.lib $(HANDOFF)/mxu_partition/
-	cp constraints/mxu_partition.sdc constraints/mxu_partition_views.sdc $(HANDOFF)/mxu_partition/
-	cp build/layout/mxu_top/final.gds build/layout/mxu_top/final.v constraints/mxu_top.sdc $(HANDOFF)/mxu_top/
-	for level in mxu_partition mxu_top; do \
-	  for corner in SS TT FF; do cp $(SIGNOFF_OUT)/$$level/parasitics/$$corner.spef $(HANDOFF)/$$level/$$level.$$corner.spef || exit 1; done; \
-	  $(PYTHON) scripts/pin_order.py build/layout/$$level/final.def --out doc/$$level.pins || exit 1; \
-	  cp doc/$$level.pins $(HANDOFF)/$$level/; \
-	done
-	@echo "handoff: views of both levels in $(HANDOFF)"
-
 # Continuous integration
 # Each step runs even when an earlier one failed, so that one run shows every failure.
 CI_STEPS ?= check place-partition equiv-partition abstract-partition place-top early floorplan-check floorplan-check-bad
@@ -136,4 +118,4 @@ help:
 	@echo "  validate         read both sign-off configurations"
 	@echo "Tools and their versions are listed in tools/README.rst."
 
-.PHONY: check early validate help ci signoff handoff
+.PHONY: check early validate help ci signoff

@@ -38,7 +38,10 @@ if {$mode in {func mbist}} {
 }
 
 # Boundary drive and load
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+# Timing views leave out the driving cell, because the core counts its own driver into every arc.
+if {![info exists ::top_views]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # On-chip variation

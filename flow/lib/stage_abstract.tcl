@@ -4,7 +4,16 @@ source [file join [file dirname [info script]] setup.tcl]
 set stage $::env(LAYOUT_ABSTRACT_STAGE)
 read_db $out/$stage.odb
 
-# Read the constraints without the driving cell, because the top counts its own driver into every arc
+# Write the views beside the layout, or into the folder that make names
+# A named folder also takes the extracted wires, so that the layout folder is only read.
+set views $out/views
+if {[info exists ::env(LAYOUT_VIEWS)] && $::env(LAYOUT_VIEWS) ne ""} {
+  set views $::env(LAYOUT_VIEWS)
+  set out $views
+}
+file mkdir $views
+
+# Read the constraints without the driving cell, because the level above counts its own driver into every arc
 # A routed layout is timed on its extracted wires behind its built tree, an earlier one on estimates.
 if {$stage eq "final"} {
   set sdc_file $::env(LAYOUT_VIEW_SDC)
@@ -31,8 +40,6 @@ proc mark_view {file note} {
 # Write the timing view
 # Before routing the arcs hold estimated wires, and a placed partition also has ideal clock latency and the
 # load of its whole clock net on the clock pin, which suits placement of the top but not its clock tree.
-set views $out/views
-file mkdir $views
 set view $views/${level}_$corner.lib
 if {$stage eq "final"} {
   write_timing_model -library_name ${level}_$corner $view

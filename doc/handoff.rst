@@ -1,0 +1,303 @@
+Ilorin-MXU integration notes
+============================
+
+Ilorin-MXU is delivered as one hard block, ``mxu_top``, a 272.916 x 186.300
+um rectangle that holds the spine and four placed copies of the hardened
+``mxu_partition``. Its signals use M1 to M7, and its supply mesh is on M8 and
+M9. These notes tell you how to place it in the core, feed it, clock it, test
+it and time it. Figures come from the signed-off runs R2 (partition) and T8
+(top), or from the hand-off run (run record "Hand-off set").
+
+Hand-off set
+------------
+
+You build the set with ``make handoff`` after ``make signoff``. It takes the
+routed layouts and the sign-off runs as they stand and never reruns a layout
+stage. It stops when any input is missing. ``HANDOFF=DIR`` puts the set
+elsewhere than ``build/handoff``. Each level has a folder of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``LEVEL.gds``
+     - Layout. The top's GDS holds the four partitions merged in. The SRAMs stay empty cells.
+   * - ``LEVEL.lef``
+     - Abstract with pins and routing blockages.
+   * - ``LEVEL_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - Timing views, written one corner a session from the routed layout.
+   * - ``LEVEL.v``, ``LEVEL_supply.v``
+     - Routed netlist, without and with supply pins.
+   * - ``LEVEL.def``
+     - Routed DEF.
+   * - ``LEVEL_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - Parasitics extracted by sign-off. The kit has one set of extraction rules, so the three files are equal.
+   * - ``LEVEL_func.sdc``, ``_mbist.sdc``, ``_shift.sdc``
+     - Constraints of each mode, written by the timer at the slow corner.
+   * - ``LEVEL_scan.txt``
+     - Scan chains, traced in the routed netlist.
+   * - ``LEVEL.pins``
+     - Pin order along each edge.
+   * - ``mxu_top_liberty_compare.txt``
+     - The top's Liberty against its own timing, by port group and corner.
+   * - ``MANIFEST.tsv``
+     - Size and SHA-256 of every file, the commit, and the verdict of each sign-off run.
+
+The manifest marks each file that equals an input that sign-off judged. The
+constraints files source nothing and name no path of the build machine. Their
+port budgets refer to a register clock pin inside the block, so they serve
+for timing the block from its own netlist. At the core you time the block
+from its Liberty.
+
+Outline and pins
+----------------
+
+The die is 272.916 x 186.300 um (T8). The pin order is listed in
+``doc/mxu_top.pins``, written from the routed DEF by ``scripts/pin_order.py``
+(``mxu_top.pins`` in the hand-off set is the same list). All pins are on
+M5. The core ports (``uop_*``, ``load_*``, ``drain_*``, ``clk`` and
+``rst_n``) lie on the north edge within the spine's width. ``pclk``,
+``presetn``, APB, scan, ``test_mode`` and BIST ports lie on the south edge.
+Each core port is registered next to its pin, inside a 10 um strip below the
+north edge.
+
+Supply
+------
+
+The block has one supply, VDD and VSS, fed from the core's bumps onto its M9
+straps. The drop analysis of T8 assumes this feed:
+
+- bumps are 16 um pads on a 50 um pitch for each rail, in rows 50 um apart
+  from y = 25 um, VDD from x = 25 um and VSS from x = 50 um;
+- each bump feeds the M9 straps of its rail beneath it, at the pad's middle
+  and 7.5 um to either side;
+- M9 straps are 1.6 um wide on a 6.4 um pitch, the first VDD strap at
+  x = 6.28 um and the first VSS strap at x = 3.08 um. M8 straps are 1.6 um
+  wide on a 12 um pitch.
+
+The exact source points are listed under ``[power]`` in the top's sign-off
+configuration. For the drop analysis each 64x256 and 128x64 SRAM draws 3 mW
+and each 256x32 SRAM 1.5 mW. Static drop was 1.85% at the top (T8) and 0.30%
+in the partition (R2), against shares of 1.9% and 0.6% of the 2.5% limit. If
+your bumps sit elsewhere, the top's figure no longer holds and the drop must
+be analysed again.
+
+Monitor keep-out
+----------------
+
+Your droop and temperature monitor goes in the spine at x = 125.96 to 146.96
+um and y = 51.60 to 72.60 um (T8 floorplan). This 21 x 21 um square is the
+15 um monitor with its 3 um halo. The block puts no cells, no M1 to M5
+signal routing and no supply metal below M6 in it. M6 and M7 signals and
+the M8 and M9 supply straps pass over it, so you can reach the monitor only
+on M1 to M5.
+
+Clocks
+------
+
+``clk`` enters on the north edge and ``pclk`` on the south edge. Each drives
+its own tree inside the block, and the partitions' clock pins are balanced
+into the ``clk`` tree. Your tree treats each clock pin as a single sink whose
+insertion delay is given below. The Liberty carries the same figures as its
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs.
+
+.. list-table:: Clock arrival at the spine's register clock pins (T8)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Mean (ps)
+     - Earliest (ps)
+     - Latest (ps)
+     - Spread (ps)
+   * - ``clk``
+     - SS
+     - 349.9
+     - 337.3
+     - 370.4
+     - 33.1
+   * - ``clk``
+     - TT
+     - 252.6
+     - 242.1
+     - 266.1
+     - 24.0
+   * - ``clk``
+     - FF
+     - 197.4
+     - 187.8
+     - 207.5
+     - 19.7
+   * - ``pclk``
+     - SS
+     - 79.4
+     - 78.1
+     - 104.9
+     - 26.8
+   * - ``pclk``
+     - TT
+     - 56.6
+     - 55.5
+     - 82.0
+     - 26.5
+   * - ``pclk``
+     - FF
+     - 44.1
+     - 42.9
+     - 68.7
+     - 25.8
+
+The ``clk`` figures cover 3,688 register clock pins and the ``pclk``
+figures 85. The Liberty's ``max_clock_tree_path`` of ``clk`` at an ideal
+input slew is 346.8, 251.1 and 197.8 ps at the slow, typical and fast
+corners, and its ``min_clock_tree_path`` is 244.6, 181.9 and 146.5 ps (hand-off
+run). The minimum is lower than the earliest register in the table above.
+The cause has not been traced, so take the table's figures for balancing.
+
+Port budgets
+------------
+
+Every budget is counted from the clock edge as it arrives at the block's
+registers (their mean arrival above), not from the clock pin. Your logic
+that drives or takes a port must therefore see the same clock arrival as the
+block's registers, within the spread above. The top's constraints assume a
+``BUFx2_ASAP7_75t_L`` driver on every input and a 5 fF load on every output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Budget at the block's side
+   * - ``uop_valid``, ``uop_data``, ``load_valid``, ``load_addr``, ``load_data``, ``drain_ready``
+     - ``clk``
+     - input arrives by 450 ps
+   * - ``uop_ready``, ``load_ready``, ``drain_valid``, ``drain_data``, ``drain_last``
+     - ``clk``
+     - output valid 500 ps before the next edge
+   * - APB inputs
+     - ``pclk``
+     - input arrives by 4.5 ns (45% of the period)
+   * - APB outputs, ``bist_done``, ``bist_fail``
+     - ``pclk``
+     - output valid 4.5 ns before the next edge
+   * - ``scan_en``, ``test_mode``, ``scan_in[46:0]``, ``scan_out[46:0]``
+     - ``clk``
+     - 20% of the period (222 ps in func and mbist, 2 ns in shift)
+   * - ``scan_in[47]``, ``scan_out[47]``
+     - ``pclk``
+     - 20% of the period (2 ns)
+   * - ``rst_n``, ``presetn``
+     - none
+     - at most 1.111 ns from the pin to the reset synchronizers
+
+Hold is met with the inputs changing at the clock edge (0 ps minimum input
+delay) and the outputs taken at the edge.
+
+Resets
+------
+
+Both resets are active low and asynchronous at the pins. Each must stay low
+for at least 40 ns, so that every clock, pipeline and handshake it must
+clear has seen it. The logic behind a reset enters reset at the third rising
+edge of its own clock after the pin falls, and leaves it at the third edge
+after the pin rises. While the core domain is in reset, ``uop_ready``,
+``load_ready`` and ``drain_valid`` are low, and while the APB domain is in
+reset, ``apb_pready`` is low. The effect of each reset alone is specified in
+the interface guide (Ilorin-MXU interface, section "Clocks and resets").
+
+Memory BIST
+-----------
+
+One BIST session tests all 14 SRAMs at once with March C- at the core clock.
+You run it through three APB registers: BIST_CONTROL (0x010), BIST_STATUS
+(0x014) and BIST_RESULT (0x018). Their fields and the bit order of
+BIST_RESULT are specified in the interface guide (Ilorin-MXU interface,
+sections "APB registers" and "BIST").
+
+To run a session:
+
+1. Make sure that STATUS.CORE_RESET is 0 and that no micro-op, load or drain
+   is in flight (STATUS.IDLE is 1).
+2. Write 1 to BIST_CONTROL.START.
+3. Wait for BIST_STATUS.DONE, or for ``bist_done`` to rise.
+4. Read BIST_STATUS. REFUSED means that the unit was not idle and nothing
+   was tested. ABORTED means that a core reset ended the session.
+   Otherwise FAIL is the OR of the fail bits in BIST_RESULT.
+
+A session takes 2,583 ``clk`` cycles from the request reaching the core
+domain to the ports reopening. The sign-off bench measured 2,647 cycles for
+its session (T8, ``bench_bist_cycles``), within the limit of 20,000. While
+the session runs, ``uop_ready`` and ``load_ready`` stay low. Afterwards every
+SRAM word reads zero, so you must load the banks again before the next MMA.
+
+Scan
+----
+
+The block has 48 chains. Chains 0 to 31 pass straight through the
+partitions, eight to each of ``u_partition_nw``, ``u_partition_ne``,
+``u_partition_sw`` and ``u_partition_se`` in that order. Chains 32 to 46 run
+through the spine's ``clk`` registers, and chain 47 through its ``pclk``
+registers.
+
+.. list-table:: Chains (hand-off run)
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Cells
+   * - 0 to 31
+     - ``clk``
+     - 226 or 227
+   * - 32 to 46
+     - ``clk``
+     - 245 or 246
+   * - 47
+     - ``pclk``
+     - 85
+
+``mxu_top_scan.txt`` lists every chain with its ports, clock, length and
+cell order, with the partitions' cells under each instance name. The scan
+cells have an inverted output only, so the file also gives each cell's
+polarity from ``scan_in``. To shift, hold ``scan_en`` and ``test_mode`` high
+and run both clocks at 10 ns. ``test_mode`` passes the reset pins straight
+through their synchronizers, and ``scan_en`` opens every clock gate and
+keeps every SRAM inert. In functional and BIST operation both must be held
+low.
+
+Timing views
+------------
+
+The Liberty views are written from the routed layout, one corner a session,
+from the top's constraints without the input driving cell, because your
+timer counts its own driver into every arc. They are written in the flow's
+mode, which leaves ``scan_en`` and ``test_mode`` free, so the arcs cover the
+functional and the shift paths together. The hand-off run compared each view
+with the top's own timing on the sign-off parasitics. The setup and hold
+arcs of inputs agree within 15.2 ps at every corner. The hold arcs of
+``scan_in`` read up to 6.8 ps less than the top's own timing at the slow
+corner and 4.0 ps less at the fast corner, so leave that much hold margin at
+those inputs. The clock-to-output arcs hold no on-chip variation. They read
+up to 54.5 ps less (late) and 32.5 ps more (early) than the top's own timing
+with its 5% derate, and within 10 ps of it without the derate, apart from
+``drain_data`` (27 ps). Apply a 5% late and early cell derate to the block's
+arcs at the core, and keep at least 30 ps of margin at the ``drain_data``
+receivers.
+
+Known limits
+------------
+
+- The SRAM views are typical only. Timing through them carries a 10% derate
+  in place of slow and fast views, so every figure that passes through an
+  SRAM is an estimate (R2, T8).
+- Crosstalk is not analysed. The router's repair against it is turned off at
+  the top, where it had added 27,293 buffers without any limit asking for it
+  (run T2), and no timing figure includes coupling.
+- The micro-op and load ports each take at most one transfer in three
+  cycles, because their ready is decided from the registered offer
+  (Ilorin-MXU interface, section "Rates").
+- The top's Liberty differs from its own timing by more than 5 ps in 45 of
+  78 group figures, as listed above (hand-off run).
+- The SPEF files of the three corners are equal, since the kit has one set
+  of extraction rules.

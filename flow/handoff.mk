@@ -1,0 +1,157 @@
+# Hand-off views
+# The hand-off takes the routed layouts and the last sign-off run as they stand, after make signoff. They are
+# named by absolute path, where no layout rule applies, so that a script changed since sign-off never reruns a
+# layout stage here, and a missing one stops the target.
+
+HANDOFF ?= $(BUILD)/handoff
+HANDOFF_WORK ?= $(HANDOFF)-work
+HANDOFF_LAYOUT ?= $(abspath $(BUILD)/layout)
+HANDOFF_SIGNOFF ?= $(abspath $(BUILD)/signoff)
+HANDOFF_TIMER ?= sta
+TOP_VIEWS ?= $(BUILD)/layout/mxu_top/views
+TOP_VIEW_SDC ?= constraints/mxu_top_views.sdc
+
+handoff_levels := mxu_partition mxu_top
+handoff_modes := func mbist shift
+handoff_corners := slow typical fast
+handoff_spef_corners := SS TT FF
+handoff_partition_views := $(HANDOFF_LAYOUT)/mxu_partition/views
+handoff_partition_slow_lib := $(handoff_partition_views)/mxu_partition_slow.lib
+handoff_spef_tag = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
+
+# Timing views and abstract of the top
+# They are written like the partition's, one corner a session, from constraints without the driving cell.
+top_view_scripts := flow/lib/setup.tcl flow/mxu_top/setup.tcl flow/lib/routed_timing.tcl flow/lib/stage_abstract.tcl \
+  constraints/mxu_top.sdc $(TOP_VIEW_SDC)
+top_view_env = $(top_env) LAYOUT_VIEW_SDC=$(TOP_VIEW_SDC) LAYOUT_ABSTRACT_STAGE=final LAYOUT_VIEWS=$(TOP_VIEWS)
+top_view_inputs := $(HANDOFF_LAYOUT)/mxu_top/final.odb $(foreach corner,$(handoff_corners),$(handoff_partition_views)/mxu_partition_$(corner).lib)
+
+$(TOP_VIEWS)/mxu_top_slow.lib $(TOP_VIEWS)/mxu_top.lef &: $(top_view_inputs) $(top_view_scripts)
+	$(call layout_stage,$(top_view_env) LAYOUT_CORNER=slow,abstract,$(TOP_VIEWS)/abstract_slow.log)
+
+$(TOP_VIEWS)/mxu_top_typical.lib: $(top_view_inputs) $(top_view_scripts)
+	$(call layout_stage,$(top_view_env) LAYOUT_CORNER=typical,abstract,$(TOP_VIEWS)/abstract_typical.log)
+
+$(TOP_VIEWS)/mxu_top_fast.lib: $(top_view_inputs) $(top_view_scripts)
+	$(call layout_stage,$(top_view_env) LAYOUT_CORNER=fast,abstract,$(TOP_VIEWS)/abstract_fast.log)
+
+top-views: $(foreach corner,$(handoff_corners),$(TOP_VIEWS)/mxu_top_$(corner).lib)
+
+# Copied files
+# $(call handoff_copy,TARGET,SOURCE)
+define handoff_copy
+$(1): $(2)
+	@mkdir -p $$(@D)
+	cp $$< $$@
+endef
+
+handoff_view_source = $(if $(filter mxu_top,$(1)),$(TOP_VIEWS),$(handoff_partition_views))
+
+$(foreach level,$(handoff_levels),\
+  $(eval $(call handoff_copy,$(HANDOFF)/$(level)/$(level).gds,$(HANDOFF_LAYOUT)/$(level)/final.gds))\
+  $(eval $(call handoff_copy,$(HANDOFF)/$(level)/$(level).def,$(HANDOFF_LAYOUT)/$(level)/final.def))\
+  $(eval $(call handoff_copy,$(HANDOFF)/$(level)/$(level).lef,$(call handoff_view_source,$(level))/$(level).lef))\
+  $(foreach corner,$(handoff_corners),\
+    $(eval $(call handoff_copy,$(HANDOFF)/$(level)/$(level)_$(corner).lib,$(call handoff_view_source,$(level))/$(level)_$(corner).lib)))\
+  $(foreach corner,$(handoff_spef_corners),\
+    $(eval $(call handoff_copy,$(HANDOFF)/$(level)/$(level)_$(corner).spef,$(HANDOFF_SIGNOFF)/$(level)/parasitics/$(corner).spef))))
+
+# Routed netlists, with and without supply pins
+define handoff_netlists
+$(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_supply.v &: $(HANDOFF_LAYOUT)/$(1)/final.odb scripts/handoff_netlist.tcl
+	@mkdir -p $$(@D) $(HANDOFF_WORK)
+	@echo "handoff: netlists of $(1)"
+	@env HANDOFF_DB=$(HANDOFF_LAYOUT)/$(1)/final.odb HANDOFF_NETLIST=$(HANDOFF)/$(1)/$(1).v \
+	  HANDOFF_SUPPLY_NETLIST=$(HANDOFF)/$(1)/$(1)_supply.v \
+	  $$(call router_command,$(HANDOFF_WORK)/$(1)_netlist.log,scripts/handoff_netlist.tcl) > $(HANDOFF_WORK)/$(1)_netlist.out 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/$(1)_netlist.out; echo "handoff: FAIL, netlists of $(1)"; exit 1; }
+endef
+
+$(foreach level,$(handoff_levels),$(eval $(call handoff_netlists,$(level))))
+
+# Stand-alone constraints, one file a mode
+# The timer writes what it holds after reading the project's constraints, so the file sources nothing and every
+# budget is a number. The check refuses a source command or an absolute path.
+handoff_sdc_check = ! grep -nE '^[[:space:]]*source[[:space:]]|(^|[[:space:]{"])/[^[:space:]}"]+' $(1) \
+  || { echo "handoff: FAIL, $(1) sources a file or names an absolute path"; exit 1; }
+
+define handoff_sdc
+$(HANDOFF)/$(1)/$(1)_$(2).sdc: $(HANDOFF)/$(1)/$(1).v $(HANDOFF_SIGNOFF)/$(1)/parasitics/SS.spef constraints/$(1).sdc \
+    scripts/handoff_sdc.tcl $(if $(filter mxu_top,$(1)),$(handoff_partition_slow_lib))
+	@mkdir -p $(HANDOFF_WORK)
+	@echo "handoff: $(2) constraints of $(1)"
+	@env HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_SDC_OUT=$$@.written HANDOFF_NETLIST=$(HANDOFF)/$(1)/$(1).v \
+	  HANDOFF_SPEF=$(HANDOFF_SIGNOFF)/$(1)/parasitics/SS.spef HANDOFF_SDC=constraints/$(1).sdc \
+	  HANDOFF_BLOCK_LIBS="$(if $(filter mxu_top,$(1)),$(handoff_partition_slow_lib))" \
+	  $(HANDOFF_TIMER) -no_init -exit -threads 1 scripts/handoff_sdc.tcl > $(HANDOFF_WORK)/$(1)_$(2)_sdc.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/$(1)_$(2)_sdc.log; echo "handoff: FAIL, $(2) constraints of $(1)"; exit 1; }
+	@$$(call handoff_sdc_check,$$@.written)
+	@mv $$@.written $$@
+endef
+
+$(foreach level,$(handoff_levels),$(foreach mode,$(handoff_modes),$(eval $(call handoff_sdc,$(level),$(mode)))))
+
+# Refuse a written file that sources another or names a path of this machine
+handoff-sdc-bad:
+	@mkdir -p $(HANDOFF_WORK)
+	@printf 'source /opt/signoff/sdc.tcl\nread_sdc /work/constraints/extra.sdc\n' > $(HANDOFF_WORK)/bad.sdc
+	@echo "handoff-sdc-bad: the check must refuse $(HANDOFF_WORK)/bad.sdc"
+	@if ( $(call handoff_sdc_check,$(HANDOFF_WORK)/bad.sdc) ); then \
+	  echo "handoff-sdc-bad: FAIL, the bad file passed"; exit 1; fi
+	@echo "handoff-sdc-bad: PASS, the bad file was refused"
+
+# Scan chains and pin order
+$(HANDOFF)/mxu_partition/mxu_partition_scan.txt: $(HANDOFF_LAYOUT)/mxu_partition/scan_chains.txt \
+    $(HANDOFF)/mxu_partition/mxu_partition.v scripts/scan_description.py
+	$(PYTHON) scripts/scan_description.py --level mxu_partition --chains $< --netlist $(HANDOFF)/mxu_partition/mxu_partition.v --out $@
+
+$(HANDOFF)/mxu_top/mxu_top_scan.txt: $(HANDOFF_LAYOUT)/mxu_top/scan_chains.txt $(HANDOFF)/mxu_top/mxu_top.v \
+    $(HANDOFF_LAYOUT)/mxu_partition/scan_chains.txt $(HANDOFF)/mxu_partition/mxu_partition.v scripts/scan_description.py
+	$(PYTHON) scripts/scan_description.py --level mxu_top --chains $< --netlist $(HANDOFF)/mxu_top/mxu_top.v \
+	  --partition-chains $(HANDOFF_LAYOUT)/mxu_partition/scan_chains.txt --partition-netlist $(HANDOFF)/mxu_partition/mxu_partition.v \
+	  --out $@
+
+$(HANDOFF)/%.pins: $(HANDOFF)/%.def scripts/pin_order.py
+	$(PYTHON) scripts/pin_order.py $< --out $@
+
+# Liberty of the top against its own timing
+# The routed top is timed at each corner on the sign-off parasitics, and each port group's largest difference
+# from its Liberty arcs is listed. A difference is a finding, not a failure, but a port left unmatched fails.
+HANDOFF_COMPARE_LIMIT ?= 5
+handoff_compare := $(HANDOFF)/mxu_top/mxu_top_liberty_compare.txt
+
+$(HANDOFF_WORK)/mxu_top_%_ports.tsv: $(HANDOFF)/mxu_top/mxu_top.v $(HANDOFF_SIGNOFF)/mxu_top/parasitics/SS.spef \
+    $(HANDOFF_SIGNOFF)/mxu_top/parasitics/TT.spef $(HANDOFF_SIGNOFF)/mxu_top/parasitics/FF.spef \
+    constraints/mxu_top.sdc $(TOP_VIEW_SDC) scripts/liberty_compare.tcl $(handoff_partition_views)/mxu_partition_%.lib
+	@mkdir -p $(@D)
+	@echo "handoff-compare: timing the routed top at the $* corner"
+	@env COMPARE_CORNER=$* COMPARE_NETLIST=$(HANDOFF)/mxu_top/mxu_top.v COMPARE_OUT=$@.partial \
+	  COMPARE_SPEF=$(HANDOFF_SIGNOFF)/mxu_top/parasitics/$(call handoff_spef_tag,$*).spef \
+	  COMPARE_SDC=$(TOP_VIEW_SDC) COMPARE_BLOCK_LIB=$(handoff_partition_views)/mxu_partition_$*.lib \
+	  $(HANDOFF_TIMER) -no_init -exit -threads 1 scripts/liberty_compare.tcl > $(HANDOFF_WORK)/mxu_top_$*_ports.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/mxu_top_$*_ports.log; echo "handoff-compare: FAIL, timing at the $* corner"; exit 1; }
+	@tail -2 $(HANDOFF_WORK)/mxu_top_$*_ports.log
+	@mv $@.partial $@
+
+$(handoff_compare): $(foreach corner,$(handoff_corners),$(HANDOFF_WORK)/mxu_top_$(corner)_ports.tsv \
+    $(HANDOFF)/mxu_top/mxu_top_$(corner).lib) scripts/liberty_compare.py
+	$(PYTHON) scripts/liberty_compare.py --limit $(HANDOFF_COMPARE_LIMIT) --out $@ \
+	  $(foreach corner,$(handoff_corners),--corner $(corner) $(HANDOFF)/mxu_top/mxu_top_$(corner).lib $(HANDOFF_WORK)/mxu_top_$(corner)_ports.tsv)
+
+handoff-compare: $(handoff_compare)
+
+# The hand-off folder and its manifest
+handoff_files := $(foreach level,$(handoff_levels),$(addprefix $(HANDOFF)/$(level)/$(level),\
+  .gds .lef .def .v _supply.v .pins _scan.txt $(foreach corner,$(handoff_corners),_$(corner).lib) \
+  $(foreach corner,$(handoff_spef_corners),_$(corner).spef) $(foreach mode,$(handoff_modes),_$(mode).sdc))) \
+  $(handoff_compare)
+handoff_reports := $(foreach level,$(handoff_levels),$(HANDOFF_SIGNOFF)/$(level)/report.json)
+
+$(HANDOFF)/MANIFEST.tsv: $(handoff_files) $(handoff_reports) scripts/handoff_manifest.py
+	$(PYTHON) scripts/handoff_manifest.py --folder $(HANDOFF) --out $@ \
+	  $(foreach level,$(handoff_levels),--run $(level)=$(HANDOFF_SIGNOFF)/$(level)/report.json)
+
+handoff: $(HANDOFF)/MANIFEST.tsv
+	@echo "handoff: $(words $(handoff_files)) files of both levels in $(HANDOFF), listed in $(HANDOFF)/MANIFEST.tsv"
+
+.PHONY: handoff handoff-compare handoff-sdc-bad top-views
