@@ -130,3 +130,181 @@ the acceptance edge.
 
 A drain read and a pass never use the same macro in one cycle, because the
 spine drains only a tile on which no pass is writing.
+
+Port budgets in the flat design
+-------------------------------
+
+Every port has the budget that the plan sets (section Timing budgets): an
+input arrives by 60% of the ``clk`` period and an output leaves by 40%. The
+partition's constraints state it as a port delay of 60% of the period
+(667 ps) outside the partition, counted from the mean clock arrival at the
+partition's registers, with the setup uncertainty of 35 ps charged to the
+partition's own side. The minimum port delay is 0, so for hold the partition
+promises its outputs for the 8 ps of hold uncertainty after its clock, and
+expects its inputs no earlier than its clock.
+
+In the flat design each pin is measured against that budget, with times
+counted from the mean arrival of ``clk`` at the instance's registers (late
+for setup, early for hold, accumulator macros left out):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Pin
+     - Figure
+     - Budget
+   * - Setup
+     - input
+     - latest arrival
+     - at most 667 ps
+   * - Setup
+     - output
+     - earliest required time
+     - at least 409 ps (40% of the period less the setup uncertainty)
+   * - Hold
+     - input
+     - earliest arrival
+     - at least 0 ps
+   * - Hold
+     - output
+     - latest hold requirement
+     - at most 8 ps
+
+A pin is read at the cell pins just inside the partition, so the short
+partition wire between the pin and its first cell counts on the top's side.
+``make budget-report`` writes the figures, and the tables below give the
+worst pin of each group at each instance, with its slack to the budget in
+parentheses. They come from the routed layouts of runs R2 and T8 with their
+sign-off parasitics, in functional mode, where ``scan_en`` and ``test_mode``
+are constant and untimed.
+
+.. list-table:: Setup at the slow corner (ps)
+   :header-rows: 1
+
+   * - Pins
+     - Budget (ps)
+     - ``u_partition_nw``
+     - ``u_partition_ne``
+     - ``u_partition_sw``
+     - ``u_partition_se``
+   * - ``op_*``
+     - arrival at most 667
+     - 484.5 (+182.1)
+     - 428.8 (+237.8)
+     - 394.2 (+272.4)
+     - 404.7 (+261.9)
+   * - ``drain_read``, ``drain_tile``, ``drain_addr``
+     - arrival at most 667
+     - 340.4 (+326.2)
+     - 375.2 (+291.4)
+     - 290.3 (+376.3)
+     - 348.4 (+318.2)
+   * - ``bist_*`` inputs
+     - arrival at most 667
+     - 370.2 (+296.4)
+     - 418.4 (+248.2)
+     - 409.8 (+256.8)
+     - 412.3 (+254.3)
+   * - ``rst_n``
+     - arrival at most 667
+     - 393.0 (+273.6)
+     - 442.6 (+224.0)
+     - 466.5 (+200.1)
+     - 511.7 (+154.9)
+   * - ``scan_in``
+     - arrival at most 667
+     - 361.6 (+305.0)
+     - 378.6 (+288.0)
+     - 281.5 (+385.1)
+     - 288.3 (+378.3)
+   * - ``drain_data``
+     - required at least 409
+     - 923.6 (+514.2)
+     - 888.7 (+479.3)
+     - 935.4 (+526.0)
+     - 940.4 (+531.0)
+   * - ``bist_fail``
+     - required at least 409
+     - 917.7 (+508.3)
+     - 930.6 (+521.2)
+     - 985.6 (+576.2)
+     - 980.9 (+571.5)
+   * - ``scan_out``
+     - required at least 409
+     - 681.5 (+272.1)
+     - 690.5 (+281.1)
+     - 754.3 (+344.9)
+     - 765.6 (+356.2)
+
+.. list-table:: Hold at the fast corner (ps)
+   :header-rows: 1
+
+   * - Pins
+     - Budget (ps)
+     - ``u_partition_nw``
+     - ``u_partition_ne``
+     - ``u_partition_sw``
+     - ``u_partition_se``
+   * - ``op_*``
+     - arrival at least 0
+     - 83.9 (+83.9)
+     - 86.9 (+86.9)
+     - 69.3 (+69.3)
+     - 77.2 (+77.2)
+   * - ``drain_read``, ``drain_tile``, ``drain_addr``
+     - arrival at least 0
+     - 116.5 (+116.5)
+     - 128.3 (+128.3)
+     - 91.5 (+91.5)
+     - 107.8 (+107.8)
+   * - ``bist_*`` inputs
+     - arrival at least 0
+     - 97.6 (+97.6)
+     - 102.4 (+102.4)
+     - 113.8 (+113.8)
+     - 120.2 (+120.2)
+   * - ``rst_n``
+     - arrival at least 0
+     - 160.6 (+160.6)
+     - 180.4 (+180.4)
+     - 194.2 (+194.2)
+     - 215.6 (+215.6)
+   * - ``scan_in``
+     - arrival at least 0
+     - 48.6 (+48.6)
+     - 52.9 (+52.9)
+     - 24.0 (+24.0)
+     - 30.0 (+30.0)
+   * - ``drain_data``
+     - requirement at most 8
+     - 25.5 (-17.5)
+     - 38.2 (-30.2)
+     - 30.4 (-22.4)
+     - 27.5 (-19.5)
+   * - ``bist_fail``
+     - requirement at most 8
+     - -21.4 (+29.4)
+     - -15.9 (+23.9)
+     - 9.9 (-1.9)
+     - 16.5 (-8.5)
+   * - ``scan_out``
+     - requirement at most 8
+     - -48.6 (+56.6)
+     - -48.5 (+56.5)
+     - -3.8 (+11.8)
+     - 1.6 (+6.4)
+
+Every group meets its setup budget by 150 ps or more. Two groups use more
+than their hold budget, because the top clocks its capture registers after
+the partition's registers:
+
+- ``drain_data`` of every instance, by 17.5 to 30.2 ps,
+- ``bist_fail`` of ``u_partition_sw`` and ``u_partition_se``, by 1.9 and
+  8.5 ps.
+
+The flat design still meets hold on these pins, because the partition's
+registers take longer than the requirement from clock to output, but the
+partition's constraints do not hold that margin. The run record Flat clock
+tree, crosstalk bound and partition budgets gives the clock offsets behind
+it.

@@ -32,7 +32,7 @@ checks_bench = $(call checks_simulation,$(1),$(2),$(3),$(4),$(5)); status=$$?; \
 
 # All checks
 # Every check runs even when one before it fails, and the target fails if any did.
-CHECKS_LIST := scan-check reset-check slvt-check timing-check bist-check shift-inert-check
+CHECKS_LIST := scan-check reset-check slvt-check timing-check bist-check shift-inert-check clock-check xtalk-check
 
 checks:
 	@failed=""; \
@@ -273,7 +273,7 @@ timeout-check-bad:
 	  $(CHECKS)/bad/timeout.log,$(CHECKS_BAD)/timeout_bad_expected.txt)
 
 CHECKS_BAD_LIST := scan-check-bad reset-check-bad slvt-check-bad timing-check-bad bist-check-bad \
-  shift-inert-check-bad missing-check-bad simulator-check-bad timeout-check-bad
+  shift-inert-check-bad clock-check-bad xtalk-check-bad missing-check-bad simulator-check-bad timeout-check-bad
 
 checks-bad:
 	@failed=""; \

@@ -23,7 +23,7 @@ class Net:
 
 
 # Read the header and the nets of one SPEF
-def read_spef(path):
+def read_spef(path, coupling_scale=1.0):
     header = {"ports": [], "lines": []}
     nets = []
     names = {}
@@ -84,7 +84,14 @@ def read_spef(path):
                 second = resolve(words[2])
                 pins = {conn[1] for conn in net.conns}
                 own = first if first.rpartition(":")[0] == net.name or first in pins else second
-                net.caps.append([own, words[3]])
+                if coupling_scale == 1.0:
+                    net.caps.append([own, words[3]])
+                else:
+                    # Scale the grounded coupling to bound crosstalk, and keep the net's total in step with it
+                    value = float(words[3])
+                    net.total += (coupling_scale - 1.0) * value
+                    if coupling_scale > 0.0:
+                        net.caps.append([own, f"{coupling_scale * value:g}"])
             elif section == "*RES" and len(words) == 4:
                 net.resistors.append([resolve(word) for word in words[1:3]] + words[3:])
             else:
@@ -116,14 +123,20 @@ def main():
     parser.add_argument("--partition", required=True)
     parser.add_argument("--instances", nargs="+", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--coupling-scale", type=float, default=1.0,
+                        help="factor on each coupling capacitor as it is grounded (2 and 0 bound crosstalk)")
     options = parser.parse_args()
+    if options.coupling_scale < 0.0:
+        fail(f"coupling scale {options.coupling_scale:g} is negative")
 
-    top_header, top_nets = read_spef(options.top)
-    partition_header, partition_nets = read_spef(options.partition)
+    top_header, top_nets = read_spef(options.top, options.coupling_scale)
+    partition_header, partition_nets = read_spef(options.partition, options.coupling_scale)
     for key in UNITS:
         if top_header.get(key) != partition_header.get(key):
             fail(f"{key} differs: {top_header.get(key)} at the top, {partition_header.get(key)} in the partition")
     print(f"flat_spef: {len(top_nets)} top nets, {len(partition_nets)} partition nets, {len(options.instances)} instances")
+    if options.coupling_scale != 1.0:
+        print(f"flat_spef: coupling capacitors grounded at {options.coupling_scale:g} times their value")
 
     # Find the partition net behind each port
     port_nets = {}

@@ -88,6 +88,25 @@ if {[llength $loaded] > 0} {
   exit 1
 }
 
+# Read the times of one clock's rising edge at a pin
+# Gives {early rise, late rise, early fall, late fall} of the data or clock at the pin, from a report such as
+# report_arrival or report_required, with "" where a transition has no time, or {} where the clock has none.
+proc flat_edge_times {report pin {clock clk}} {
+  with_output_to_variable text [list $report -digits 3 $pin]
+  foreach line [split $text "\n"] {
+    if {[regexp "^\\($clock \\^\\) r (\\S+):(\\S+) f (\\S+):(\\S+)" $line -> rise_early rise_late fall_early fall_late]} {
+      return [lmap time [list $rise_early $rise_late $fall_early $fall_late] {expr {$time eq "---" ? "" : $time}}]
+    }
+  }
+  return {}
+}
+
+# Stop here where a report of its own sources this script
+if {[info exists ::flat_timing_setup_only] && $::flat_timing_setup_only} {
+  puts "flat_timing: design, parasitics and constraints read"
+  return
+}
+
 # Report the worst paths and the worst slack of each kind
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1
