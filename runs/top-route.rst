@@ -272,10 +272,121 @@ The first whole run on T8 passed every check, and failed only because the
 pending row for the drop no longer had anything under it. The row was
 removed and the run repeated.
 
+T9: the bank channels, the supply asymmetry and the ECO's hold margin
+---------------------------------------------------------------------
+
+Run T9 is a series of top layouts on the partition of R2, each judged at
+global route and by sign-off's drop analysis alone, from the floorplan of T8.
+
+Global route of T8 ended 4 tracks over on M6 in the bank channels. Over a
+bank M6 is the only horizontal layer, and the report put every overflowed
+gcell beside a bank's pin edge, in a row under an M8 strap. There the stack
+from a bank's M5 column to M8 left 3 to 5 of the 9 M6 tracks of the gcell:
+
+.. code-block:: text
+
+   violation type: Horizontal congestion
+       comment: capacity:4 usage:5 congestion:1
+       bbox = (127.1100, 146.4900) - (127.6800, 147.0600)
+   VDD M5 120 STRIPE 115328 80880 115328 126184
+   VDD M6 0 STRIPE 115328 125832 via6_7_120_704_4_1_114_114
+
+The banks' columns stood 0.3 um inside each edge, so the last column sat
+beside the pins, where the nets that cross a bank on M6 come down. Of the M6
+wire over the A banks, 58% belonged to the north-west partition, whose pins
+all face that column, and over the scale banks most belonged to nets of the
+element banks' pins, such as the write data that each bank shares with its
+twin across the spine. The
+columns now keep 1.2 um off the edges, and the scale banks have a grid of
+their own at a 1.2 um pitch, so that each still has five columns of each
+rail. Two other changes were tried at global route and left out: standing
+the scale banks at the middle of the columns moved the overflow to M3 at the
+gap between the banks of a column, where each bank's read data meets its
+twin's at the bank-select logic, and a density cap in the channels spread
+that logic and overflowed 12 edges.
+
+The drop map of T8 read VSS 0.6 points worse than VDD at all four
+partitions, and the currents showed why. The analysis takes a partition's
+current at its centre line, from the M6 pin straps, which are 1.3 ohm/um.
+There a VSS strap on M7 passed 1.0 um from that line and a VDD strap 0.2 um,
+and the M8 and M9 mesh over the partitions carried 1.5 to 3 times VDD's I2R
+loss for VSS, because both partition columns stood nearer a fed VDD strap
+than a fed VSS one (east 3.4 um against 12.6 um). The partitions' M7 straps
+now stand 1.6 um apart with the centre line midway between a VDD and a VSS
+strap, and the rails' bump columns are exchanged, VSS from x = 25 um and VDD
+from x = 50 um, on the same 50 um pitch and outline.
+
+.. list-table:: Sign-off's drop analysis alone, at the top
+   :header-rows: 1
+
+   * - Layout and feed
+     - VDD
+     - VSS
+   * - T8
+     - 1.25%
+     - 1.85%
+   * - M7 straps centred
+     - 1.50% (scale bank)
+     - 1.68%
+   * - and the scale banks' own grid
+     - 1.26%
+     - 1.68%
+   * - and the bump columns exchanged
+     - 1.40%
+     - 1.49%
+   * - final T9 layout, bump columns exchanged
+     - 1.32%
+     - 1.49%
+
+The ECO stage of T8 repaired hold to 12 ps with the slow and fast corners
+loaded together, because that session picks the port delays' reference
+register for both corners at once, where sign-off picks one at each corner.
+It inserted 693 buffers for the three endpoints under that margin, and most
+went to scan shift paths between 11 and 12 ps. The stage now loads the fast
+corner alone, so that its pick is sign-off's, and repairs to the level's
+3 ps beyond the uncertainty. On the T9 layout it found +5.0 ps and inserted
+nothing. Most hold buffers stand on the scan chains, between a flop and the
+next one's scan input, where the two sit on different leaves of the tree.
+
+.. list-table:: Hold buffers of the spine by what they delay
+   :header-rows: 1
+
+   * - Figure
+     - T8
+     - T9
+   * - Scan shift paths (flop to scan input)
+     - 1,612
+     - 1,111
+   * - Input ports to their registers
+     - 520
+     - 493
+   * - Other paths, the partitions' outputs among them
+     - 1,140
+     - 930
+   * - Inserted by the ECO stage
+     - 693
+     - 0
+   * - Hold buffers in all
+     - 3,272
+     - 2,534
+   * - Spine cells
+     - 19,409
+     - 18,712
+   * - Global route overflow, before and after repair
+     - 4 tracks (M6)
+     - none
+   * - Hold slack before the ECO stage, flow
+     - +11.0 ps (both corners loaded)
+     - +5.0 ps (fast corner alone)
+   * - Worst setup slack after routing, flow
+     - +180.8 ps
+     - +213.3 ps
+
 What is left
 ------------
 
-VSS keeps only 0.05 points of margin to its 1.9% share. Flat timing
-across both levels, with the partitions' own parasitics, is the project's
-own check and is recorded in ``signoff-checks.rst``. Global route still ends with 2 to 7 gcell edges
-over on M6 in the bank channels, which detailed routing clears.
+The top's layout of T9 is rebuilt from the committed scripts in the release
+run (``release.rst``), which signs it off. The partitions' registers are
+clocked 40 to 58 ps before the spine's at the slow corner (``flat-clock.rst``),
+because the tree balances each partition's clock pin by the latest clock path
+of its timing view rather than its registers' mean.
