@@ -32,7 +32,8 @@ partition_env = LAYOUT_LEVEL=mxu_partition LAYOUT_DIR=$(PARTITION_LAYOUT) LAYOUT
 top_env = LAYOUT_LEVEL=mxu_top LAYOUT_DIR=$(TOP_LAYOUT) LAYOUT_THREADS=$(LAYOUT_THREADS) LAYOUT_ROUTER_SETTINGS=$(TOP_ROUTER_SETTINGS) \
   LAYOUT_NETLIST=$(TOP_LAYOUT_NETLIST) LAYOUT_SDC=$(TOP_SDC) \
   PARTITION_LEF=$(PARTITION_VIEWS)/mxu_partition.lef PARTITION_SLOW_LIB=$(PARTITION_VIEWS)/mxu_partition_slow.lib \
-  PARTITION_FAST_LIB=$(PARTITION_VIEWS)/mxu_partition_fast.lib PARTITION_TYPICAL_LIB=$(PARTITION_VIEWS)/mxu_partition_typical.lib
+  PARTITION_FAST_LIB=$(PARTITION_VIEWS)/mxu_partition_fast.lib PARTITION_TYPICAL_LIB=$(PARTITION_VIEWS)/mxu_partition_typical.lib \
+  PARTITION_LATENCY=$(PARTITION_VIEWS)/mxu_partition_slow.latency
 
 # $(call layout_stage,ENVIRONMENT,STAGE,LOG)
 # A stage passes only if the router ends cleanly and its log holds no error and no constraint that matches nothing.
@@ -92,7 +93,7 @@ $(PARTITION_VIEWS)/mxu_partition.gds: $(PARTITION_LAYOUT)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(PARTITION_VIEWS)/mxu_partition_slow.lib $(PARTITION_VIEWS)/mxu_partition.lef &: \
+$(PARTITION_VIEWS)/mxu_partition_slow.lib $(PARTITION_VIEWS)/mxu_partition.lef $(PARTITION_VIEWS)/mxu_partition_slow.latency &: \
     $(PARTITION_LAYOUT)/$(PARTITION_ABSTRACT_STAGE).odb $(call content_stamp,$(PARTITION_LAYOUT)/abstract.inputs,\
     $(layout_common) $(partition_settings) $(routed_timing) $(PARTITION_VIEW_SDC) flow/lib/stage_abstract.tcl,\
     $(PARTITION_ABSTRACT_STAGE))
@@ -105,7 +106,7 @@ $(PARTITION_VIEWS)/mxu_partition_typical.lib: $(PARTITION_LAYOUT)/$(PARTITION_AB
 	$(call layout_stage,$(partition_env) LAYOUT_CORNER=typical,abstract,$(PARTITION_LAYOUT)/abstract_typical.log)
 
 # Top
-partition_views = $(PARTITION_VIEWS)/mxu_partition.lef \
+partition_views = $(PARTITION_VIEWS)/mxu_partition.lef $(PARTITION_VIEWS)/mxu_partition_slow.latency \
   $(foreach corner,slow fast typical,$(PARTITION_VIEWS)/mxu_partition_$(corner).lib)
 
 $(TOP_LAYOUT)/2_1_floorplan.odb: $(TOP_LAYOUT_NETLIST) $(partition_views) $(call content_stamp,$(TOP_LAYOUT)/floorplan.inputs,\

@@ -50,6 +50,16 @@ if {$stage eq "final"} {
   mark_view $view "/* Early view of $level at the $corner corner, from $source */"
 }
 
+# Write the mean clock arrival at the registers, which the level above balances the block's clock pin to
+# The view's clock tree paths give only the earliest and latest register, each with its derate. Before the tree
+# the clock is ideal, and the mean is 0.
+set latency_file $views/${level}_$corner.latency
+set channel [open $latency_file w]
+puts $channel "# Mean arrival of clk at the registers of $level at the $corner corner, from its clock pin, in ps"
+puts $channel [format "clk %.1f" [mean_clock_arrival clk]]
+close $channel
+puts "abstract: wrote $latency_file"
+
 # Write the abstract once, with the slow view
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$level.lef

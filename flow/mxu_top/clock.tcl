@@ -18,6 +18,45 @@ read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Give the midpoint of the early and late arrival of clk's rising edge at a pin, at one corner
+proc clock_arrival {pin corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "clock: no arrival of clk at [get_full_name $pin] at the $corner corner"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+# Delay each partition's clock pin until its registers' mean arrival meets the spine's, at the slow corner
+# The tree balances a partition by the latest clock path of its timing view, which left the partitions' registers
+# 40 to 58 ps before the spine's (run T8), and their drain outputs holding longer than their budget. The partition's
+# own layout gives the mean from its clock pin, and each buffer before the pin adds about 20 ps.
+set channel [open $::env(PARTITION_LATENCY) r]
+regexp -line {^clk ([-0-9.]+)} [read $channel] -> partition_latency
+close $channel
+set spine_mean [mean_clock_arrival clk slow]
+puts [format "clock: spine registers at %.1f ps, partition registers %.1f ps behind their clock pin" $spine_mean $partition_latency]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne "mxu_partition"} {
+    continue
+  }
+  set name [$inst getName]
+  set pin [get_pins $name/clk]
+  set step 20.0
+  set delays 0
+  set gap [expr {$spine_mean - [clock_arrival $pin slow] - $partition_latency}]
+  while {$gap > $step / 2 && $delays < 6} {
+    incr delays
+    insert_buffer -load_pins $pin -buffer_cell $partition_delay_cell \
+      -buffer_name ${name}_clock_delay$delays -net_name ${name}_clock_delay$delays
+    estimate_parasitics -placement
+    set before $gap
+    set gap [expr {$spine_mean - [clock_arrival $pin slow] - $partition_latency}]
+    set step [expr {max($before - $gap, 1.0)}]
+  }
+  puts [format "clock: %s registers %.1f ps from the spine's mean after %d delay buffers" $name [expr {-$gap}] $delays]
+}
+
 # Repair setup, then hold to the margin beyond the uncertainty
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin

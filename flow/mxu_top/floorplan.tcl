@@ -89,9 +89,13 @@ set bank_places [dict create \
   b1 [list [expr {$spine_right - $bank_width}] [expr {$bank_top - 2 * $bank_height - $bank_spacing}] R0]]
 
 # Stand the scale banks back to back in the middle of the channel, each facing its own element banks
+# Their tops stand below the element banks', so that the nets from the port strip can spread across the middle of
+# the spine before they go down the two channels. Level with the element banks, global route overflowed on M5 at
+# the west channel's mouth.
 lassign [size_of [dict get $scales a]] scale_width scale_height
-dict set bank_places scale_a [list [expr {$spine_middle - $scale_width - $bank_spacing / 2}] [expr {$bank_top - $scale_height}] R0]
-dict set bank_places scale_b [list [expr {$spine_middle + $bank_spacing / 2}] [expr {$bank_top - $scale_height}] MY]
+set scale_top [expr {$bank_top - $scale_drop}]
+dict set bank_places scale_a [list [expr {$spine_middle - $scale_width - $bank_spacing / 2}] [expr {$scale_top - $scale_height}] R0]
+dict set bank_places scale_b [list [expr {$spine_middle + $bank_spacing / 2}] [expr {$scale_top - $scale_height}] MY]
 dict set banks scale_a [dict get $scales a]
 dict set banks scale_b [dict get $scales b]
 dict for {bank place} $bank_places {

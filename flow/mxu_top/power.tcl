@@ -26,20 +26,15 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.114 -max_rows 4
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Join the banks' M4 rails to M5 columns of their own, and those to M8
-# The core's columns stop at each bank's halo. The element banks' columns stand 1.8 um apart, and the scale banks',
-# only 8.4 um wide, 1.2 um apart, so that each keeps five of each rail. The columns keep 1.2 um off the banks'
-# edges, because each stack from M5 to M8 takes most of the M6 tracks of its gcell row, and M6 is the only
-# horizontal layer over a bank. At 0.3 um the stacks stood beside the pin edges, where the nets that cross a bank
-# come down to its pins, and global route ended over capacity on M6 there (run T8).
-define_pdn_grid -name banks -voltage_domains CORE -macro -cells {fakeram7_64x256} -halo $macro_halo
+# Join the banks' M4 rails to M5 columns of their own, 1.8 um apart, and those to M8
+# The core's columns stop at each bank's halo. The columns keep 1.2 um off the banks' edges, because each stack from
+# M5 to M8 takes most of the M6 tracks of its gcell row, and M6 is the only horizontal layer over a bank. At 0.3 um
+# the stacks stood beside the pin edges, where the nets that cross a bank come down to its pins, and global route
+# ended over capacity on M6 there (run T8). Columns 1.2 um apart on the scale banks did the same over them.
+define_pdn_grid -name banks -voltage_domains CORE -macro -cells {fakeram7_64x256 fakeram7_256x32} -halo $macro_halo
 add_pdn_stripe -grid banks -layer M5 -width 0.12 -spacing 0.072 -pitch 1.8 -offset 1.2
 add_pdn_connect -grid banks -layers {M4 M5}
 add_pdn_connect -grid banks -layers {M5 M8} -cut_pitch 0.114 -max_rows 4
-define_pdn_grid -name scales -voltage_domains CORE -macro -cells {fakeram7_256x32} -halo $macro_halo
-add_pdn_stripe -grid scales -layer M5 -width 0.12 -spacing 0.072 -pitch 1.2 -offset 1.2
-add_pdn_connect -grid scales -layers {M4 M5}
-add_pdn_connect -grid scales -layers {M5 M8} -cut_pitch 0.114 -max_rows 4
 
 pdngen
 

@@ -19,6 +19,7 @@ set tap_distance 25
 # The banks stand below a strip for the north port registers.
 set port_strip 10.0
 set bank_spacing 1.0
+set scale_drop 4.0
 
 # Monitor keep-out: 15 um square with a 3 um halo, a third of the way up
 set monitor_size 15.0
@@ -50,6 +51,9 @@ set scan_chain_limit 350
 set scan_first_chain 32
 set scan_edge bottom
 set scan_domains [concat [lrepeat 15 clk] pclk]
+
+# Buffer that delays a partition's clock pin
+set partition_delay_cell BUFx4_ASAP7_75t_L
 
 # Hold repair after the tree and in routing
 set hold_margin 3
