@@ -69,9 +69,9 @@ The block has one supply, VDD and VSS, fed from the core's bumps onto its M9
 straps. The drop analysis of T8 assumes this feed:
 
 - bumps are 16 um pads on a 50 um pitch for each rail, in rows 50 um apart
-  from y = 25 um, VDD from x = 25 um and VSS from x = 50 um;
-- each bump feeds the M9 straps of its rail beneath it, at the pad's middle
-  and 7.5 um to either side;
+  from y = 25 um, VSS from x = 25 um and VDD from x = 50 um;
+- each bump feeds the M9 straps of its rail that lie wholly beneath it, at
+  the pad's middle and 7.5 um to either side;
 - M9 straps are 1.6 um wide on a 6.4 um pitch, the first VDD strap at
   x = 6.28 um and the first VSS strap at x = 3.08 um. M8 straps are 1.6 um
   wide on a 12 um pitch.
@@ -226,9 +226,10 @@ To run a session:
    was tested. ABORTED means that a core reset ended the session.
    Otherwise FAIL is the OR of the fail bits in BIST_RESULT.
 
-A session takes 2,583 ``clk`` cycles from the request reaching the core
-domain to the ports reopening. The sign-off bench measured 2,647 cycles for
-its session (T8, ``bench_bist_cycles``), within the limit of 20,000. While
+A session lasts 2,646 ``clk`` cycles, counted from the APB write that starts
+it to the rise of ``bist_done``, as the interface guide defines it, against
+the limit of 20,000. The testbench run ``+test=bist`` and the BIST check on
+the routed flat netlist both measure that figure. While
 the session runs, ``uop_ready`` and ``load_ready`` stay low. Afterwards every
 SRAM word reads zero, so you must load the banks again before the next MMA.
 

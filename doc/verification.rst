@@ -61,9 +61,15 @@ partition's level, so both levels pass their bars. The seven survivors below
 change nothing at the unit's ports under the interface guide, as argued from
 the RTL. None is proved. The equivalence job ``tools/mutant_proof.sh``
 compares a partition mutant with the RTL after ``rst_n`` has been held for
-40 ns, with each accumulator macro seen through its enabled pins. For the
-convert and add clock gates it ended without an answer after about 640 s,
-and the other mutants were not run through it.
+40 ns, with each accumulator macro seen through its enabled pins. It ended
+without an answer for the convert and add clock gates (about 640 s each),
+the write clock gate (1,607 s) and the BIST enable register (1,432 s). For
+the drain read register (partition 99) and the held partition reset (top 93)
+it found a difference at the partition's own pins within a minute, which is
+expected: the drain data changes in cycles that the drain collector does not
+sample, and the accumulators are written after the reset. For those two only
+the argument at the unit's ports below stands. Partition 103 has no entry in
+the job.
 
 .. list-table::
    :header-rows: 1

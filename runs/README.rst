@@ -172,6 +172,16 @@ explain each run that decided something.
      - 0
      - 19,409
      - 2,772
+   * - T9
+     - top
+     - routed, drop analysis
+     - +202.5 (flow)
+     - 0
+     - +9.6 (flow)
+     - 0 edges
+     - 0 (router)
+     - 18,935
+     - not kept
 
 Records:
 
@@ -182,8 +192,14 @@ Records:
 - ``top-place.rst``: run T1, the top floorplan with four partitions.
 - ``partition-route.rst``: runs R1 and R2, the partition from its clock tree
   to GDS and its sign-off.
-- ``top-route.rst``: runs T2 to T8, the top from its clock tree to GDS,
-  the router's crosstalk repair, the supply grid and its IR drop.
+- ``top-route.rst``: runs T2 to T9, the top from its clock tree to GDS,
+  the router's crosstalk repair, the supply grid and its IR drop, the bank
+  channels and the ECO's hold margin.
+- ``flat-clock.rst``: the clock tree across both levels, the crosstalk bound
+  and the partition pin budgets in the flat design.
+- ``handoff.rst``: the hand-off set and the top's Liberty against its own
+  timing.
+- ``signoff-checks.rst``: the project's own checks on the routed netlists.
 
 From R1 and T3 on, WNS, hold and DRC are sign-off's own figures (setup at
 SS, hold at FF, with extracted parasitics); the DRC column counts markers
