@@ -272,11 +272,12 @@ The first whole run on T8 passed every check, and failed only because the
 pending row for the drop no longer had anything under it. The row was
 removed and the run repeated.
 
-T9: the bank channels, the supply asymmetry and the ECO's hold margin
----------------------------------------------------------------------
+T9: the bank channels, the supply asymmetry and the clock of the partitions
+--------------------------------------------------------------------------
 
 Run T9 is a series of top layouts on the partition of R2, each judged at
 global route and by sign-off's drop analysis alone, from the floorplan of T8.
+Its last layout is the one that the release run rebuilds and signs off.
 
 Global route of T8 ended 4 tracks over on M6 in the bank channels. Over a
 bank M6 is the only horizontal layer, and the report put every overflowed
@@ -296,14 +297,19 @@ beside the pins, where the nets that cross a bank on M6 come down. Of the M6
 wire over the A banks, 58% belonged to the north-west partition, whose pins
 all face that column, and over the scale banks most belonged to nets of the
 element banks' pins, such as the write data that each bank shares with its
-twin across the spine. The
-columns now keep 1.2 um off the edges, and the scale banks have a grid of
-their own at a 1.2 um pitch, so that each still has five columns of each
-rail. Two other changes were tried at global route and left out: standing
-the scale banks at the middle of the columns moved the overflow to M3 at the
-gap between the banks of a column, where each bank's read data meets its
-twin's at the bank-select logic, and a density cap in the channels spread
-that logic and overflowed 12 edges.
+twin across the spine. The columns now keep 1.2 um off the edges, which
+cleared M6. A grid of its own for the scale banks, with columns 1.2 um
+apart, took the M6 tracks over them and was dropped again. Standing the
+scale banks at the middle of the columns moved the overflow to M3 at the gap
+between the banks of a column, where each bank's read data meets its twin's
+at the bank-select logic, and a density cap in the channels spread that
+logic and overflowed 12 edges; neither was kept. The last overflow, on M5 at
+the mouth of the west channel under the port strip, went once the scale
+banks' tops stood 4 um below the element banks', so that the nets from the
+strip spread across the middle of the spine. Global route now ends with no
+overflow on any layer. The incremental route after repair leaves one gcell
+edge over the scale banks one track above its adjusted capacity, with free
+tracks, and detailed routing ends with no violation.
 
 The drop map of T8 read VSS 0.6 points worse than VDD at all four
 partitions, and the currents showed why. The analysis takes a partition's
@@ -314,7 +320,8 @@ loss for VSS, because both partition columns stood nearer a fed VDD strap
 than a fed VSS one (east 3.4 um against 12.6 um). The partitions' M7 straps
 now stand 1.6 um apart with the centre line midway between a VDD and a VSS
 strap, and the rails' bump columns are exchanged, VSS from x = 25 um and VDD
-from x = 50 um, on the same 50 um pitch and outline.
+from x = 50 um, on the same 50 um pitch and outline. The exchange moved the
+VDD bumps off the scale banks, which are now the worst VDD point.
 
 .. list-table:: Sign-off's drop analysis alone, at the top
    :header-rows: 1
@@ -334,9 +341,18 @@ from x = 50 um, on the same 50 um pitch and outline.
    * - and the bump columns exchanged
      - 1.40%
      - 1.49%
-   * - final T9 layout, bump columns exchanged
-     - 1.32%
+   * - last T9 layout, with the bump columns exchanged
+     - 1.62% (scale bank)
      - 1.49%
+
+The flat clock report of R2 and T8 (``flat-clock.rst``) put every
+partition's registers 40 to 58 ps before the spine's at the slow corner. The
+tree balances a partition by the latest clock path of its timing view, where
+its registers' mean lies about 40 ps earlier. The partition's abstract stage
+now writes that mean (150.3 ps from its clock pin at the slow corner), and
+the top's clock stage delays each partition's clock pin until the mean meets
+the spine's: two buffers each, which leave the partitions 7 to 10 ps before
+the spine.
 
 The ECO stage of T8 repaired hold to 12 ps with the slow and fast corners
 loaded together, because that session picks the port delays' reference
@@ -344,9 +360,10 @@ register for both corners at once, where sign-off picks one at each corner.
 It inserted 693 buffers for the three endpoints under that margin, and most
 went to scan shift paths between 11 and 12 ps. The stage now loads the fast
 corner alone, so that its pick is sign-off's, and repairs to the level's
-3 ps beyond the uncertainty. On the T9 layout it found +5.0 ps and inserted
-nothing. Most hold buffers stand on the scan chains, between a flop and the
-next one's scan input, where the two sit on different leaves of the tree.
+3 ps beyond the uncertainty. On the last T9 layout it found +6.9 ps and
+inserted nothing. Most hold buffers stand on the scan chains, between a flop
+and the next one's scan input, where the two sit on different leaves of the
+tree.
 
 .. list-table:: Hold buffers of the spine by what they delay
    :header-rows: 1
@@ -356,37 +373,34 @@ next one's scan input, where the two sit on different leaves of the tree.
      - T9
    * - Scan shift paths (flop to scan input)
      - 1,612
-     - 1,111
+     - 1,151
    * - Input ports to their registers
      - 520
-     - 493
+     - 229
    * - Other paths, the partitions' outputs among them
      - 1,140
-     - 930
+     - 1,088
    * - Inserted by the ECO stage
      - 693
      - 0
    * - Hold buffers in all
      - 3,272
-     - 2,534
+     - 2,468
    * - Spine cells
      - 19,409
-     - 18,712
-   * - Global route overflow, before and after repair
+     - 18,935
+   * - Global route overflow
      - 4 tracks (M6)
      - none
    * - Hold slack before the ECO stage, flow
      - +11.0 ps (both corners loaded)
-     - +5.0 ps (fast corner alone)
+     - +6.9 ps (fast corner alone)
    * - Worst setup slack after routing, flow
      - +180.8 ps
-     - +213.3 ps
+     - +202.5 ps
 
 What is left
 ------------
 
-The top's layout of T9 is rebuilt from the committed scripts in the release
-run (``release.rst``), which signs it off. The partitions' registers are
-clocked 40 to 58 ps before the spine's at the slow corner (``flat-clock.rst``),
-because the tree balances each partition's clock pin by the latest clock path
-of its timing view rather than its registers' mean.
+The last layout of T9 is rebuilt from the committed scripts in the release
+run (``release.rst``), which signs it off.
