@@ -5,8 +5,9 @@ Ilorin-MXU is delivered as one hard block, ``mxu_top``, a 272.916 x 186.300
 um rectangle that holds the spine and four placed copies of the hardened
 ``mxu_partition``. Its signals use M1 to M7, and its supply mesh is on M8 and
 M9. These notes tell you how to place it in the core, feed it, clock it, test
-it and time it. Figures come from the signed-off runs R2 (partition) and T8
-(top), or from the hand-off run (run record "Hand-off set").
+it and time it. Figures come from the release run of release 1.0, whose
+layouts R3 (partition) and T10 (top) gave SIGNOFF PASS, or from the hand-off
+run on the same build (run records "Release run" and "Hand-off set").
 
 Hand-off set
 ------------
@@ -53,7 +54,7 @@ from its Liberty.
 Outline and pins
 ----------------
 
-The die is 272.916 x 186.300 um (T8). The pin order is listed in
+The die is 272.916 x 186.300 um (T10). The pin order is listed in
 ``doc/mxu_top.pins``, written from the routed DEF by ``scripts/pin_order.py``
 (``mxu_top.pins`` in the hand-off set is the same list). All pins are on
 M5. The core ports (``uop_*``, ``load_*``, ``drain_*``, ``clk`` and
@@ -66,7 +67,7 @@ Supply
 ------
 
 The block has one supply, VDD and VSS, fed from the core's bumps onto its M9
-straps. The drop analysis of T8 assumes this feed:
+straps. The drop analysis of T10 assumes this feed:
 
 - bumps are 16 um pads on a 50 um pitch for each rail, in rows 50 um apart
   from y = 25 um, VSS from x = 25 um and VDD from x = 50 um;
@@ -78,8 +79,9 @@ straps. The drop analysis of T8 assumes this feed:
 
 The exact source points are listed under ``[power]`` in the top's sign-off
 configuration. For the drop analysis each 64x256 and 128x64 SRAM draws 3 mW
-and each 256x32 SRAM 1.5 mW. Static drop was 1.85% at the top (T8) and 0.30%
-in the partition (R2), against shares of 1.9% and 0.6% of the 2.5% limit. If
+and each 256x32 SRAM 1.5 mW. Static drop was 1.62% on VDD and 1.49% on VSS at
+the top (T10) and 0.30% in the partition (R3), against shares of 1.9% and
+0.6% of the 2.5% limit, so the flat bound is 1.92% and 1.79%. If
 your bumps sit elsewhere, the top's figure no longer holds and the drop must
 be analysed again.
 
@@ -87,7 +89,7 @@ Monitor keep-out
 ----------------
 
 Your droop and temperature monitor goes in the spine at x = 125.96 to 146.96
-um and y = 51.60 to 72.60 um (T8 floorplan). This 21 x 21 um square is the
+um and y = 51.60 to 72.60 um (T10 floorplan). This 21 x 21 um square is the
 15 um monitor with its 3 um halo. The block puts no cells, no M1 to M5
 signal routing and no supply metal below M6 in it. M6 and M7 signals and
 the M8 and M9 supply straps pass over it, so you can reach the monitor only
@@ -102,7 +104,7 @@ into the ``clk`` tree. Your tree treats each clock pin as a single sink whose
 insertion delay is given below. The Liberty carries the same figures as its
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs.
 
-.. list-table:: Clock arrival at the spine's register clock pins (T8)
+.. list-table:: Clock arrival at the block's register clock pins (release run, flat clock report)
    :header-rows: 1
 
    * - Clock
@@ -113,47 +115,53 @@ insertion delay is given below. The Liberty carries the same figures as its
      - Spread (ps)
    * - ``clk``
      - SS
-     - 349.9
-     - 337.3
-     - 370.4
-     - 33.1
+     - 345.0
+     - 334.7
+     - 369.9
+     - 35.2
    * - ``clk``
      - TT
-     - 252.6
-     - 242.1
-     - 266.1
-     - 24.0
+     - 254.1
+     - 247.4
+     - 271.7
+     - 24.3
    * - ``clk``
      - FF
-     - 197.4
-     - 187.8
-     - 207.5
-     - 19.7
+     - 201.4
+     - 195.2
+     - 215.3
+     - 20.1
    * - ``pclk``
      - SS
-     - 79.4
-     - 78.1
-     - 104.9
-     - 26.8
+     - 142.9
+     - 141.5
+     - 145.7
+     - 4.1
    * - ``pclk``
      - TT
-     - 56.6
-     - 55.5
-     - 82.0
-     - 26.5
+     - 103.0
+     - 101.2
+     - 105.7
+     - 4.6
    * - ``pclk``
      - FF
-     - 44.1
-     - 42.9
-     - 68.7
-     - 25.8
+     - 80.6
+     - 78.3
+     - 83.1
+     - 4.8
 
-The ``clk`` figures cover 3,688 register clock pins and the ``pclk``
-figures 85. The Liberty's ``max_clock_tree_path`` of ``clk`` at an ideal
-input slew is 346.8, 251.1 and 197.8 ps at the slow, typical and fast
-corners, and its ``min_clock_tree_path`` is 244.6, 181.9 and 146.5 ps (hand-off
-run). The minimum is lower than the earliest register in the table above.
-The cause has not been traced, so take the table's figures for balancing.
+The ``clk`` figures cover the spine's 3,688 register clock pins. The
+partitions' registers are balanced to them: their means lie 0.4 to 3.2 ps
+later at the slow corner and 1.6 to 5.5 ps later at the fast corner, and the
+skew over every ``clk`` sink, the SRAMs included, is 66.2 ps at SS and
+39.5 ps at FF. The ``pclk`` figures cover its 85 registers. The Liberty's
+``max_clock_tree_path`` of ``clk`` at an ideal input slew is 390.9, 288.1
+and 229.1 ps at the slow, typical and fast corners, and its
+``min_clock_tree_path`` is 315.6, 232.4 and 184.2 ps (hand-off run). These
+are the latest and earliest registers with the 5% derate, so balance your
+tree to the table's mean. The table counts the ``BUFx2_ASAP7_75t_L`` driver
+that the top's constraints put on ``clk``; with an ideal edge at the pin the
+mean is 330.1, 243.7 and 193.8 ps, as the latency files written with the views give.
 
 Port budgets
 ------------
@@ -276,13 +284,12 @@ timer counts its own driver into every arc. They are written in the flow's
 mode, which leaves ``scan_en`` and ``test_mode`` free, so the arcs cover the
 functional and the shift paths together. The hand-off run compared each view
 with the top's own timing on the sign-off parasitics. The setup and hold
-arcs of inputs agree within 15.2 ps at every corner. The hold arcs of
-``scan_in`` read up to 6.8 ps less than the top's own timing at the slow
-corner and 4.0 ps less at the fast corner, so leave that much hold margin at
+arcs of inputs agree within 8.2 ps at every corner. The hold arcs of
+``scan_in`` read up to 5.0 ps less than the top's own timing at the slow
+corner and 3.0 ps less at the fast corner, so leave that much hold margin at
 those inputs. The clock-to-output arcs hold no on-chip variation. They read
-up to 54.5 ps less (late) and 32.5 ps more (early) than the top's own timing
-with its 5% derate, and within 10 ps of it without the derate, apart from
-``drain_data`` (27 ps). Apply a 5% late and early cell derate to the block's
+up to 46.2 ps less (late) and 36.5 ps more (early) than the top's own timing
+with its 5% derate. Apply a 5% late and early cell derate to the block's
 arcs at the core, and keep at least 30 ps of margin at the ``drain_data``
 receivers.
 
@@ -291,14 +298,20 @@ Known limits
 
 - The SRAM views are typical only. Timing through them carries a 10% derate
   in place of slow and fast views, so every figure that passes through an
-  SRAM is an estimate (R2, T8).
-- Crosstalk is not analysed. The router's repair against it is turned off at
-  the top, where it had added 27,293 buffers without any limit asking for it
-  (run T2), and no timing figure includes coupling.
+  SRAM is an estimate (R3, T10).
+- Crosstalk is bounded, not analysed. The router's repair against it is
+  turned off at the top, where it had added 27,293 buffers without any limit
+  asking for it (run T2). Flat timing with every coupling capacitor counted
+  twice for setup and not at all for hold leaves +4.8 ps of setup at the slow
+  corner and +3.6 ps of hold at the fast corner (release run).
+- The partitions' ``drain_data`` outputs need to hold 22 to 28 ps after the
+  partition's clock at the fast corner, more than the partition's
+  constraints promise; the flat design meets it with 36 ps or more to spare
+  (Partition interface, section Port budgets in the flat design).
 - The micro-op and load ports each take at most one transfer in three
   cycles, because their ready is decided from the registered offer
   (Ilorin-MXU interface, section "Rates").
-- The top's Liberty differs from its own timing by more than 5 ps in 45 of
+- The top's Liberty differs from its own timing by more than 5 ps in 41 of
   78 group figures, as listed above (hand-off run).
 - The SPEF files of the three corners are equal, since the kit has one set
   of extraction rules.

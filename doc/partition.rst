@@ -175,8 +175,8 @@ A pin is read at the cell pins just inside the partition, so the short
 partition wire between the pin and its first cell counts on the top's side.
 ``make budget-report`` writes the figures, and the tables below give the
 worst pin of each group at each instance, with its slack to the budget in
-parentheses. They come from the routed layouts of runs R2 and T8 with their
-sign-off parasitics, in functional mode, where ``scan_en`` and ``test_mode``
+parentheses. They come from the routed layouts of the release run (R3 and
+T10) with their sign-off parasitics, in functional mode, where ``scan_en`` and ``test_mode``
 are constant and untimed.
 
 .. list-table:: Setup at the slow corner (ps)
@@ -190,52 +190,52 @@ are constant and untimed.
      - ``u_partition_se``
    * - ``op_*``
      - arrival at most 667
-     - 484.5 (+182.1)
-     - 428.8 (+237.8)
-     - 394.2 (+272.4)
-     - 404.7 (+261.9)
+     - 436.9 (+229.7)
+     - 381.8 (+284.8)
+     - 276.3 (+390.3)
+     - 307.2 (+359.4)
    * - ``drain_read``, ``drain_tile``, ``drain_addr``
      - arrival at most 667
-     - 340.4 (+326.2)
-     - 375.2 (+291.4)
-     - 290.3 (+376.3)
-     - 348.4 (+318.2)
+     - 362.6 (+304.0)
+     - 370.7 (+295.9)
+     - 251.5 (+415.1)
+     - 302.6 (+364.0)
    * - ``bist_*`` inputs
      - arrival at most 667
-     - 370.2 (+296.4)
-     - 418.4 (+248.2)
-     - 409.8 (+256.8)
-     - 412.3 (+254.3)
+     - 398.5 (+268.1)
+     - 383.8 (+282.8)
+     - 372.7 (+293.9)
+     - 384.7 (+281.9)
    * - ``rst_n``
      - arrival at most 667
-     - 393.0 (+273.6)
-     - 442.6 (+224.0)
-     - 466.5 (+200.1)
-     - 511.7 (+154.9)
+     - 363.0 (+303.6)
+     - 360.7 (+305.9)
+     - 417.5 (+249.1)
+     - 420.7 (+245.9)
    * - ``scan_in``
      - arrival at most 667
-     - 361.6 (+305.0)
-     - 378.6 (+288.0)
-     - 281.5 (+385.1)
-     - 288.3 (+378.3)
+     - 353.1 (+313.5)
+     - 370.6 (+296.0)
+     - 259.7 (+406.9)
+     - 261.6 (+405.0)
    * - ``drain_data``
      - required at least 409
-     - 923.6 (+514.2)
-     - 888.7 (+479.3)
-     - 935.4 (+526.0)
-     - 940.4 (+531.0)
+     - 899.2 (+489.8)
+     - 897.4 (+488.0)
+     - 942.3 (+532.9)
+     - 946.5 (+537.1)
    * - ``bist_fail``
      - required at least 409
-     - 917.7 (+508.3)
-     - 930.6 (+521.2)
-     - 985.6 (+576.2)
-     - 980.9 (+571.5)
+     - 920.2 (+510.8)
+     - 835.2 (+425.8)
+     - 908.7 (+499.3)
+     - 919.8 (+510.4)
    * - ``scan_out``
      - required at least 409
-     - 681.5 (+272.1)
-     - 690.5 (+281.1)
-     - 754.3 (+344.9)
-     - 765.6 (+356.2)
+     - 689.1 (+279.7)
+     - 663.5 (+254.1)
+     - 798.8 (+389.4)
+     - 800.6 (+391.2)
 
 .. list-table:: Hold at the fast corner (ps)
    :header-rows: 1
@@ -248,63 +248,62 @@ are constant and untimed.
      - ``u_partition_se``
    * - ``op_*``
      - arrival at least 0
-     - 83.9 (+83.9)
-     - 86.9 (+86.9)
-     - 69.3 (+69.3)
-     - 77.2 (+77.2)
+     - 61.1 (+61.1)
+     - 62.1 (+62.1)
+     - 51.9 (+51.9)
+     - 54.6 (+54.6)
    * - ``drain_read``, ``drain_tile``, ``drain_addr``
      - arrival at least 0
-     - 116.5 (+116.5)
-     - 128.3 (+128.3)
-     - 91.5 (+91.5)
-     - 107.8 (+107.8)
+     - 106.1 (+106.1)
+     - 105.9 (+105.9)
+     - 59.9 (+59.9)
+     - 69.9 (+69.9)
    * - ``bist_*`` inputs
      - arrival at least 0
-     - 97.6 (+97.6)
-     - 102.4 (+102.4)
-     - 113.8 (+113.8)
-     - 120.2 (+120.2)
+     - 91.2 (+91.2)
+     - 92.4 (+92.4)
+     - 93.8 (+93.8)
+     - 92.7 (+92.7)
    * - ``rst_n``
      - arrival at least 0
-     - 160.6 (+160.6)
-     - 180.4 (+180.4)
-     - 194.2 (+194.2)
-     - 215.6 (+215.6)
+     - 149.2 (+149.2)
+     - 150.1 (+150.1)
+     - 170.2 (+170.2)
+     - 174.9 (+174.9)
    * - ``scan_in``
      - arrival at least 0
-     - 48.6 (+48.6)
-     - 52.9 (+52.9)
-     - 24.0 (+24.0)
-     - 30.0 (+30.0)
+     - 50.6 (+50.6)
+     - 53.0 (+53.0)
+     - 11.9 (+11.9)
+     - 14.2 (+14.2)
    * - ``drain_data``
      - requirement at most 8
-     - 25.5 (-17.5)
-     - 38.2 (-30.2)
-     - 30.4 (-22.4)
-     - 27.5 (-19.5)
+     - 22.0 (-14.0)
+     - 21.9 (-13.9)
+     - 25.6 (-17.6)
+     - 27.7 (-19.7)
    * - ``bist_fail``
      - requirement at most 8
-     - -21.4 (+29.4)
-     - -15.9 (+23.9)
-     - 9.9 (-1.9)
-     - 16.5 (-8.5)
+     - -30.0 (+38.0)
+     - -28.1 (+36.1)
+     - -10.0 (+18.0)
+     - -13.2 (+21.2)
    * - ``scan_out``
      - requirement at most 8
-     - -48.6 (+56.6)
-     - -48.5 (+56.5)
-     - -3.8 (+11.8)
-     - 1.6 (+6.4)
+     - -46.0 (+54.0)
+     - -47.4 (+55.4)
+     - -16.3 (+24.3)
+     - -14.0 (+22.0)
 
-Every group meets its setup budget by 150 ps or more. Two groups use more
-than their hold budget, because the top clocks its capture registers after
-the partition's registers:
-
-- ``drain_data`` of every instance, by 17.5 to 30.2 ps,
-- ``bist_fail`` of ``u_partition_sw`` and ``u_partition_se``, by 1.9 and
-  8.5 ps.
-
-The flat design still meets hold on these pins, because the partition's
-registers take longer than the requirement from clock to output, but the
-partition's constraints do not hold that margin. The run record Flat clock
-tree, crosstalk bound and partition budgets gives the clock offsets behind
-it.
+Every group meets its setup budget by 150 ps or more, and every group but
+one meets its hold budget. ``drain_data`` of every instance needs the
+partition's outputs held 22 to 28 ps after the partition's clock at the fast
+corner, 14 to 20 ps more than the 8 ps that the partition's constraints
+promise. The top clocks the partitions within 11 ps of its own registers
+(run T9), so the requirement is the drain collector's own hold time and
+uncertainty, which its short paths from the pins do not cover. The flat
+design meets hold on these paths with 36 ps or more to spare, because the
+partition's registers take longer than that from clock to output, but the
+partition's constraints do not state it. A minimum output delay on
+``drain_data`` in the partition's constraints would. The run record Flat
+clock tree, crosstalk bound and partition budgets gives the clock offsets.

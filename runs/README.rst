@@ -182,6 +182,26 @@ explain each run that decided something.
      - 0 (router)
      - 18,935
      - not kept
+   * - R3
+     - partition
+     - SIGNOFF PASS (release run)
+     - +29.3
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 22,944
+     - 2,952 (56.3%)
+   * - T10
+     - top
+     - SIGNOFF PASS (release run)
+     - +209.8
+     - 0
+     - +9.6
+     - 0 edges
+     - 0
+     - 18,935
+     - 2,736
 
 Records:
 
@@ -200,6 +220,8 @@ Records:
 - ``handoff.rst``: the hand-off set and the top's Liberty against its own
   timing.
 - ``signoff-checks.rst``: the project's own checks on the routed netlists.
+- ``release.rst``: the release run of release 1.0, runs R3 and T10, from a
+  clean checkout to both verdicts and the project's checks.
 
 From R1 and T3 on, WNS, hold and DRC are sign-off's own figures (setup at
 SS, hold at FF, with extracted parasitics); the DRC column counts markers

@@ -8,6 +8,74 @@ joined at the instance pins. Each corner is timed in a session of its own.
 Sign-off counts the clock sinks of one level at a time, so the figures below
 are the only view of the tree across both levels.
 
+Release run
+-----------
+
+The release run (``release.rst``) ran ``clock-check`` and ``xtalk-check`` in
+``make checks`` on its layouts R3 and T10, after the top's clock stage had
+begun to delay each partition's clock pin to the spine's mean (run T9). The
+sections after this one record the first report, on R2 and T8, which found
+the offset.
+
+.. list-table:: ``clk`` in the release run, min / mean / max insertion delay (ps)
+   :header-rows: 1
+
+   * - Sinks
+     - Slow
+     - Typical
+     - Fast
+   * - Spine registers (3,688)
+     - 334.7 / 345.0 / 369.9
+     - 247.4 / 254.1 / 271.7
+     - 195.2 / 201.4 / 215.3
+   * - Spine SRAMs (6)
+     - 373.7 / 376.2 / 378.1
+     - 272.3 / 274.6 / 276.5
+     - 213.8 / 216.3 / 218.3
+   * - ``u_partition_nw`` registers (1,810)
+     - 340.4 / 345.4 / 364.5
+     - 251.7 / 255.8 / 268.4
+     - 200.3 / 203.9 / 212.7
+   * - ``u_partition_ne`` registers
+     - 340.5 / 345.5 / 364.6
+     - 251.4 / 255.5 / 268.1
+     - 199.4 / 203.0 / 211.8
+   * - ``u_partition_sw`` registers
+     - 343.2 / 348.2 / 367.3
+     - 254.4 / 258.5 / 271.1
+     - 203.3 / 206.9 / 215.7
+   * - ``u_partition_se`` registers
+     - 341.2 / 346.2 / 365.3
+     - 252.3 / 256.4 / 269.0
+     - 200.7 / 204.3 / 213.1
+   * - Accumulator clock pins (8 macros)
+     - 394.2 / 397.0 / 400.9
+     - 288.4 / 291.4 / 295.4
+     - 227.0 / 230.4 / 234.7
+   * - ``pclk`` registers (85)
+     - 141.5 / 142.9 / 145.7
+     - 101.2 / 103.0 / 105.7
+     - 78.3 / 80.6 / 83.1
+   * - Skew over every ``clk`` sink
+     - 66.2
+     - 47.9
+     - 39.5
+   * - Partition registers less spine registers, mean
+     - +0.4 to +3.2
+     - +1.4 to +4.5
+     - +1.6 to +5.5
+
+The worst clock transition at a sink at the typical corner is 46.3 ps, at the
+accumulators' ``rclk`` pins, against the limit of 60 ps. The overall skew
+now runs from a spine register to the accumulators' write clock, which the
+partition's own tree places about 50 ps after its registers.
+
+The crosstalk bound of the release run, in functional mode, leaves setup
++4.8 ps at the slow corner with coupling counted twice, and hold +27.5 ps at
+the slow corner and +3.6 ps at the fast corner with coupling left out; in
+shift mode hold keeps +31.7 and +9.4 ps. No path fails it. ``xtalk-check``
+is part of ``make checks``.
+
 Clock tree
 ----------
 
@@ -250,10 +318,8 @@ view:
              0.6   slack (MET)
 
 Mbist mode has the same constraints as functional mode and was not run again.
-``xtalk-check`` is left out of ``make checks``, because the specification sets
-no crosstalk limit and sign-off measures none, and because the bound is
-pessimistic by construction, so that a miss would call for analysis rather
-than mark a fault. It takes six timer sessions, about 15 minutes.
+``xtalk-check`` takes six timer sessions, about 15 minutes, and has since
+joined ``make checks``.
 
 Partition budgets
 -----------------
@@ -275,8 +341,9 @@ partition's constraints promise only the 8 ps of hold uncertainty (a minimum
 output delay of 0). The flat design still meets hold on these paths (43 ps
 or more on ``drain_data``), because the partition's registers take longer
 than that from clock to output, but nothing in the partition's constraints
-holds that margin. Either the partition's minimum output delay or the top's
-tree balance needs changing; neither was changed here.
+holds that margin. The top's tree balance was changed in run T9; in the
+release run ``drain_data`` still needs 14 to 20 ps more than the budget, as
+the Partition interface, section Port budgets in the flat design, records.
 
 Not checked
 -----------

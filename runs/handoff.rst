@@ -2,19 +2,19 @@ Hand-off set
 ============
 
 The hand-off run built the hand-off set of both levels from the layouts and
-sign-off runs of R2 and T8, with the top's timing views and abstract written
-for the first time. It ran as
-``make -j 3 LAYOUT_THREADS=1 handoff HANDOFF=build/h3/handoff TOP_VIEWS=build/h3/top-views``
-on a tree at commit c3f38a5 with uncommitted changes, and took 1 minute 41
-seconds. Each of the top's three views took 3 seconds, extraction included.
+sign-off runs of the release run (R3 and T10), with the top's timing views
+and abstract written one corner a session. It ran as ``make handoff`` in the
+release run's checkout of commit 7debe33, after the partition's bench
+figures had been recorded again and the pictures drawn, so the manifest
+marks the tree dirty in those two files. Each of the top's three views took
+about 5 seconds, extraction included.
 
 .. code-block:: text
 
-   # commit c3f38a5dcd6218e44d28d133fba20ed644b03e2d, tree dirty, 12 tracked files changed
-   # run mxu_partition: sign-off verdict PASS, .../signoff/mxu_partition/report.json, written 2026-12-24 01:09 UTC
-   # run mxu_top: sign-off verdict PASS, .../signoff/mxu_top/report.json, written 2026-12-24 02:15 UTC
-   mxu_top/mxu_top.gds   88350076  c97a2e4b...  mxu_top:build/layout/mxu_top/final.gds
-   handoff: 33 files of both levels in build/h3/handoff, listed in build/h3/handoff/MANIFEST.tsv
+   # commit 7debe335d2c91bdc47432dbae507cab2ccff68dd, tree dirty, 2 tracked files changed
+   # run mxu_partition: sign-off verdict PASS, .../signoff/mxu_partition/report.json, written 2026-12-24 05:41 UTC
+   # run mxu_top: sign-off verdict PASS, .../signoff/mxu_top/report.json, written 2026-12-24 06:09 UTC
+   handoff: 33 files of both levels in build/handoff, listed in build/handoff/MANIFEST.tsv
 
 The GDS, DEF and partition views in the set equal the files that sign-off
 judged. The written constraints of every mode passed the check for source
@@ -43,87 +43,85 @@ and late and early the outputs' clock-to-output arcs.
      - Fast
    * - ``uop_*``
      - setup, hold
-     - +2.1, -2.8
-     - +1.6, -1.6
-     - +1.4, -1.4
+     - +2.8, -3.5
+     - +2.2, -2.3
+     - +2.0, -2.2
    * - ``uop_*``
      - late, early
-     - -37.9, +19.3
-     - -26.3, +13.3
-     - -19.6, +9.8
+     - -27.8, +26.6
+     - -20.0, +18.4
+     - -16.0, +13.6
    * - ``load_*``
      - setup, hold
-     - +4.1, +15.2
-     - +2.9, +10.7
-     - +2.1, +7.6
+     - +3.8, +7.9
+     - +3.3, +8.2
+     - +2.6, +5.4
    * - ``load_*``
      - late, early
-     - -35.5, +25.5
-     - -25.7, +17.5
-     - -19.6, +12.4
+     - -35.9, +26.5
+     - -25.6, +18.2
+     - -20.4, +13.4
    * - ``drain_*``
      - setup, hold
-     - -0.9, -1.2
-     - -1.7, -1.1
-     - -1.6, -0.7
+     - -0.3, +2.0
+     - -0.2, +1.2
+     - +1.0, +1.1
    * - ``drain_*``
      - late, early
-     - -54.5, +27.5
-     - -37.2, +18.9
-     - -27.1, +14.3
+     - -46.2, +30.1
+     - -32.2, +20.3
+     - -24.4, +14.9
    * - ``apb_*``
      - setup, hold
-     - +5.7, +1.6
-     - +4.0, +1.7
-     - +3.1, +1.1
+     - +5.8, -4.0
+     - +5.0, -3.2
+     - +5.1, -2.6
    * - ``apb_*``
      - late, early
-     - -10.7, +13.3
-     - -7.3, +8.9
-     - -5.5, +6.2
+     - -15.8, +12.9
+     - -11.2, +8.5
+     - -8.7, +6.0
    * - ``bist_*``
      - late, early
-     - -9.7, +11.8
-     - -6.6, +7.8
-     - -5.0, +5.6
+     - -14.4, +10.4
+     - -10.4, +6.9
+     - -8.1, +4.9
    * - ``scan_in*``
      - setup, hold
-     - +8.5, -6.8
-     - +5.9, -5.1
-     - +4.2, -4.0
+     - +6.2, -5.0
+     - +4.1, -3.8
+     - +3.0, -3.0
    * - ``scan_out*``
      - late, early
-     - -36.9, +32.5
-     - -27.3, +22.3
-     - -21.8, +16.7
+     - -41.1, +36.5
+     - -29.8, +25.5
+     - -24.3, +18.6
    * - ``scan_en``
      - setup, hold
-     - +7.3, -3.5
-     - +4.2, -2.9
-     - +1.2, -2.4
+     - +0.4, -0.0
+     - -0.1, -0.1
+     - -0.1, -1.4
    * - ``test_mode``
      - setup, hold
-     - +11.1, -2.5
-     - +4.3, -2.1
-     - +3.1, -1.7
+     - +4.6, -1.6
+     - +2.8, -1.1
+     - +2.1, -0.7
 
-45 of the 78 figures lie beyond 5 ps, and each is a finding. Every late
-clock-to-output arc is below the top's own timing and every early one above
-it, by roughly the 5% on-chip variation. Timed again at the slow corner with
-every derate set to 1, the outputs agreed within 10 ps, apart from
-``drain_*`` at -27.0 ps, while the inputs' setup and hold arcs moved 12 to
-44 ps apart. The router therefore writes the constraint arcs with the
-constraints' derates and the clock-to-output arcs without them. The
-remaining ``drain_*`` difference is likely the output load. The view indexes
-its load from the pin's own wire capacitance, and reading it at the 5 fF
-that the constraints put on the port left a 27 ps gap. That reading was not
-checked against a timer that reads the view.
-
-The inputs' largest differences, ``load_*`` hold (+15.2 ps) and
-``test_mode`` setup (+11.1 ps), make the view pessimistic. ``scan_in*``
-hold (-6.8 ps at slow, -4.0 ps at fast) makes it optimistic. These were not
-traced to a cause. The integration notes ask for a 5% derate on the block's arcs and for margin at
-``scan_in`` and ``drain_data``.
+41 of the 78 figures lie beyond 5 ps, and each is a finding. All but five
+are clock-to-output arcs: every late one is below the top's own timing and
+every early one above it, by roughly the 5% on-chip variation, because the
+router writes the constraint arcs with the constraints' derates and the
+clock-to-output arcs without them (on R2 and T8, timed again with every
+derate at 1, the outputs agreed within 10 ps apart from ``drain_*``). The
+largest, on ``drain_*`` (-46.2 ps late at the slow corner), keeps a further
+gap that is likely the output load: the view indexes its load from the
+pin's own wire capacitance, and it was read at the 5 fF of the constraints.
+The five input figures beyond 5 ps are ``load_*`` hold (+7.9 ps at slow,
++8.2 at typical, +5.4 at fast), ``scan_in*`` setup (+6.2 ps at slow) and
+``apb_*`` setup (+5.8 and +5.1 ps), all pessimistic in the view. The
+``scan_in*`` hold arcs are optimistic by up to 5.0 ps. None of these was
+traced further. The integration notes ask for a 5% derate on the block's
+arcs and for margin at ``scan_in`` and ``drain_data``.
 
 The view also holds setup arcs of ``rst_n`` and ``presetn`` and a ``pclk``
 hold arc of ``scan_en`` that the comparison has no clocked path for, since
@@ -137,14 +135,15 @@ Not checked
 
 - The written constraints were not read back by sign-off. In the ``func``
   file the ``clk`` budgets refer to
-  ``u_drain_collector.north_align[56]$_DFF_P_/CLK``, where sign-off's own
-  copy of T8 chose ``u_load_port.forward_b_data[30]$_DFFE_PP_/CLK``. Both
-  are chosen as nearest the mean clock arrival. The arrival gap between them
-  was not measured.
+  ``u_drain_collector.return_last[3]$_DFF_P_/CLK``, where sign-off's own
+  session at the slow corner chose
+  ``u_drain_collector.g_entry[0].entry_data[65]$_DFF_P_/CLK``; the ``pclk``
+  budgets refer to the same register in both. Both are chosen as nearest the
+  mean clock arrival, the file's in a session that holds no parasitic
+  corner of its own. The arrival gap between them was not measured.
 - No timer read the top's Liberty in a wrapper, so the comparison rests on
   this record's own table lookup.
 - The netlists with and without supply pins were not proven equal to the
   sign-off netlist. They are written from the same routed database.
-- The Liberty's minimum clock tree path of ``clk`` (244.6 ps at slow) lies
-  below the earliest register arrival of T8 (337.3 ps). The cause was not
-  traced.
+- The Liberty's clock tree paths of ``clk`` are the earliest and latest
+  registers with the 5% derate (315.6 and 390.9 ps at slow), not their mean.

@@ -1,10 +1,17 @@
 Project checks at sign-off
 ==========================
 
-The project's own checks ran with ``make checks`` on the routed netlists of
-runs R2 and T8, with the parasitics that the sign-off runs extracted. The
-kit has one set of extraction rules, so the slow corner's parasitics serve
-both corners.
+The project's own checks ran with ``make checks`` in the release run
+(``release.rst``), on the routed netlists of runs R3 and T10, with the
+parasitics that the sign-off runs extracted. The kit has one set of
+extraction rules, so the slow corner's parasitics serve every corner. The
+BIST and scan shift sections below were first run on R2 and T8 and gave the
+same figures in the release run. ``make checks-bad`` then refused every bad
+case on the same build:
+
+.. code-block:: text
+
+   checks-bad: PASS, every check refused its bad case
 
 .. list-table::
    :header-rows: 1
@@ -23,6 +30,10 @@ both corners.
      - PASS: all 14 memories pass in 2,646 core cycles, each planted fault shows in its own bit alone, and a core reset aborts a session, see below
    * - Memories inert during scan shift, routed flat netlist
      - PASS: 14 macros, no enable active at any of 2,400 clock edges each, see below
+   * - Clock tree across both levels
+     - PASS: every class of sinks clocked, worst transition 46.3 ps at the typical corner against 60 ps (``flat-clock.rst``)
+   * - Crosstalk bound, coupling twice for setup and none for hold
+     - PASS: setup +4.8 ps at slow, hold +3.6 ps at fast; no SI analysis was run (``flat-clock.rst``)
    * - Clock slew at every pin of the tree
      - not written: no SDC sets ``set_max_transition -clock_path``
 
@@ -37,18 +48,18 @@ both corners.
    * - func
      - +29.3
      - +26.8
-     - +391.4
-     - +5.4
+     - +400.1
+     - +7.5
    * - mbist
      - +29.3
      - +26.8
-     - +391.4
-     - +5.4
+     - +400.1
+     - +7.5
    * - shift
-     - +5,020.3
-     - +37.3
-     - +5,242.8
-     - +12.5
+     - +4,993.0
+     - +34.2
+     - +5,234.4
+     - +10.5
 
 The first flat run stopped on its own check that the parasitics match the
 netlists:
@@ -67,16 +78,17 @@ that belongs to the net, and the run passed as above.
 An earlier flat run on a routed snapshot of the top, before its ECO stage
 repaired hold to 12 ps, read -3.5 ps of hold at the fast corner on input
 ports, where the port delay counts from a partition register in the flat
-view. The fast-corner hold of +5.4 ps here is within the 6 ps that the
-partition keeps for flat timing, on the same kind of path.
+view. On R2 and T8 the fast-corner hold was +5.4 ps, within the 6 ps that
+the partition keeps for flat timing; in the release run, with the partitions'
+clocks balanced to the spine, it is +7.5 ps.
 
 Mbist mode has the same constraints as func, so its figures are the same.
 
 BIST session
 ------------
 
-``make bist-check`` simulates the routed flat netlist (the top of T8 with the
-partition of R2 under its four instances) with cell models from the kit's
+``make bist-check`` simulates the routed flat netlist (the top with the
+partition under its four instances) with cell models from the kit's
 Liberty views and behavioural models of the three macros. The core clock
 runs at 1.111 ns and ``pclk`` at 10 ns, with its edges 0.37 ns after those of
 the core clock, and the core ports stay idle. Each run writes START over APB

@@ -1,5 +1,5 @@
 name,figure,value
-mxu_partition,bench_bist_cycles,2647
+mxu_partition,bench_bist_cycles,2646
 mxu_partition,bench_pass_cycles,1024
 mxu_partition,cell_area_um2,2951.58
 mxu_partition,core_area_um2,6290.34
