@@ -56,6 +56,11 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_64x256]
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_256x32]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_256x32]
 
+# Take the partitions' arcs as their views give them
+# The views already hold the sign-off derates in every arc, so a derate on the partition would count twice.
+set_timing_derate -early -cell_delay 1.0 [get_lib_cells */mxu_partition]
+set_timing_derate -late -cell_delay 1.0 [get_lib_cells */mxu_partition]
+
 # Port budgets
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk]

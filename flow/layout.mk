@@ -26,10 +26,11 @@ routed_timing = flow/lib/routed_timing.tcl
 partition_settings = flow/mxu_partition/setup.tcl $(PARTITION_SDC)
 top_settings = flow/mxu_top/setup.tcl $(TOP_SDC)
 
-partition_env = LAYOUT_LEVEL=mxu_partition LAYOUT_DIR=$(PARTITION_LAYOUT) LAYOUT_THREADS=$(LAYOUT_THREADS) \
+partition_env = LAYOUT_LEVEL=mxu_partition LAYOUT_DIR=$(PARTITION_LAYOUT) LAYOUT_THREADS=$(LAYOUT_THREADS) LAYOUT_PYTHON=$(LAYOUT_PYTHON) \
   LAYOUT_NETLIST=$(PARTITION_LAYOUT_NETLIST) LAYOUT_SDC=$(PARTITION_SDC) \
   LAYOUT_VIEW_SDC=$(PARTITION_VIEW_SDC) LAYOUT_ABSTRACT_STAGE=$(PARTITION_ABSTRACT_STAGE)
-top_env = LAYOUT_LEVEL=mxu_top LAYOUT_DIR=$(TOP_LAYOUT) LAYOUT_THREADS=$(LAYOUT_THREADS) LAYOUT_ROUTER_SETTINGS=$(TOP_ROUTER_SETTINGS) \
+top_env = LAYOUT_LEVEL=mxu_top LAYOUT_DIR=$(TOP_LAYOUT) LAYOUT_THREADS=$(LAYOUT_THREADS) LAYOUT_PYTHON=$(LAYOUT_PYTHON) \
+  LAYOUT_ROUTER_SETTINGS=$(TOP_ROUTER_SETTINGS) \
   LAYOUT_NETLIST=$(TOP_LAYOUT_NETLIST) LAYOUT_SDC=$(TOP_SDC) \
   PARTITION_LEF=$(PARTITION_VIEWS)/mxu_partition.lef PARTITION_SLOW_LIB=$(PARTITION_VIEWS)/mxu_partition_slow.lib \
   PARTITION_FAST_LIB=$(PARTITION_VIEWS)/mxu_partition_fast.lib PARTITION_TYPICAL_LIB=$(PARTITION_VIEWS)/mxu_partition_typical.lib \
@@ -95,7 +96,7 @@ $(PARTITION_VIEWS)/mxu_partition.gds: $(PARTITION_LAYOUT)/final.gds
 
 $(PARTITION_VIEWS)/mxu_partition_slow.lib $(PARTITION_VIEWS)/mxu_partition.lef $(PARTITION_VIEWS)/mxu_partition_slow.latency &: \
     $(PARTITION_LAYOUT)/$(PARTITION_ABSTRACT_STAGE).odb $(call content_stamp,$(PARTITION_LAYOUT)/abstract.inputs,\
-    $(layout_common) $(partition_settings) $(routed_timing) $(PARTITION_VIEW_SDC) flow/lib/stage_abstract.tcl,\
+    $(layout_common) $(partition_settings) $(routed_timing) $(PARTITION_VIEW_SDC) flow/lib/stage_abstract.tcl flow/lib/view_derates.py,\
     $(PARTITION_ABSTRACT_STAGE))
 	$(call layout_stage,$(partition_env) LAYOUT_CORNER=slow,abstract,$(PARTITION_LAYOUT)/abstract_slow.log)
 

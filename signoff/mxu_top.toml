@@ -47,6 +47,10 @@ sdc = ["constraints/mxu_top.sdc"]
 name = "shift"
 sdc = ["constraints/mxu_top.sdc"]
 
+# The partitions' views carry the sign-off derates in every arc, so their instances take none of their own
+[timing]
+depth_derates = "the partition's timing views hold the 5% early and late derates of its cells and nets, and 10% on its accumulator macros, in every arc, so the top sets the partition's derate to 1.0 to avoid counting them twice"
+
 # BIST status, registered on pclk, at 45% of its period like the APB port
 [[timing.port]]
 name = "bist_*"
