@@ -56,3 +56,9 @@ set_input_delay {*}$outside -max [expr {$boundary_share * $clk_period}] $partiti
 set_input_delay {*}$outside -min 0 $partition_inputs
 set_output_delay {*}$outside -max [expr {$boundary_share * $clk_period}] [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
+
+# Hold drain_data for the drain collector
+# Its flops need the data held up to 28 ps after the partition's clock at the fast corner, so the partition holds it
+# 40 ps, the hold uncertainty included.
+set drain_data_hold 40.0
+set_output_delay {*}$outside -min [expr {8.0 - $drain_data_hold}] [get_ports drain_data*]
