@@ -28,9 +28,8 @@ proc clock_arrival {pin corner} {
 }
 
 # Delay each partition's clock pin until its registers' mean arrival meets the spine's, at the slow corner
-# The tree balances a partition by the latest clock path of its timing view, which left the partitions' registers
-# 40 to 58 ps before the spine's (run T8), and their drain outputs holding longer than their budget. The partition's
-# own layout gives the mean from its clock pin, and each buffer before the pin adds about 20 ps.
+# The tree balances a partition by the clock tree path of its timing view, which gives the registers' mean arrival,
+# so this only acts where the tree leaves a partition more than half a buffer early. Each buffer adds about 20 ps.
 set channel [open $::env(PARTITION_LATENCY) r]
 regexp -line {^clk ([-0-9.]+)} [read $channel] -> partition_latency
 close $channel
