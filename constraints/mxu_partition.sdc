@@ -58,7 +58,13 @@ set_output_delay {*}$outside -max [expr {$boundary_share * $clk_period}] [all_ou
 set_output_delay {*}$outside -min 0 [all_outputs]
 
 # Hold drain_data for the drain collector
-# Its flops need the data held up to 28 ps after the partition's clock at the fast corner, so the partition holds it
-# 40 ps, the hold uncertainty included.
+# Its flops need the data held up to 35 ps after the partition's clock at the fast corner and 63 ps at the slow one,
+# the hold uncertainty included, so the partition promises 40 and 80 ps. A session with no sign-off corner, as in
+# the layout flow, takes the fast corner's figure, which binds.
 set drain_data_hold 40.0
+if {[info exists ::env(SIGNOFF_ROLE)] && $::env(SIGNOFF_ROLE) eq "slow"} {
+  set drain_data_hold 80.0
+} elseif {[info exists ::env(SIGNOFF_ROLE)] && $::env(SIGNOFF_ROLE) eq "typical"} {
+  set drain_data_hold 60.0
+}
 set_output_delay {*}$outside -min [expr {8.0 - $drain_data_hold}] [get_ports drain_data*]

@@ -262,8 +262,23 @@ Timing budgets
      - leave by 40% of the period (444 ps), leaving 667 ps at the top to the next register
    * - Partition hold
      - repaired to 6 ps beyond the 8 ps uncertainty, because flat timing reads hold inside a block a few ps worse
+   * - Partition inputs and outputs, hold
+     - inputs arrive no earlier than the partition's clock, and outputs hold for the 8 ps uncertainty after it
+   * - Partition ``drain_data``, hold
+     - held 40 ps after the partition's clock at the fast corner and 80 ps at the slow one (see below)
    * - SLVT cells
      - at most 35% at each level
+
+The drain collector takes ``drain_data`` straight into its flops, which need
+the data held for their own hold time and the 8 ps uncertainty after their
+clock. Counted from the partition's mean clock, that came to 22 to 28 ps at
+the fast corner on the release 1.0 layouts, and to 19 to 35 ps at the fast
+corner and 28 to 63 ps at the slow one on runs R4 and T11. The partition
+holds it 40 ps at the fast corner, which its registers' own clock-to-output
+time gives without hold buffers, and 80 ps at the slow corner. At the fast
+corner that leaves 5 ps above the largest need, so a change of the top's
+clock tree that moves the drain collector's flops later must be checked
+against this budget (``make budget-report``).
 
 Test
 ----

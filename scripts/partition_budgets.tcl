@@ -13,6 +13,10 @@ if {$parasitics ne "routed"} {
 set outside_share 0.6
 set setup_uncertainty 35.0
 set hold_uncertainty 8.0
+
+# Take the longer hold that the partition promises on drain_data, 80 ps after its clock at the slow corner and 40 at
+# the fast one
+set output_hold_budgets [dict create drain_data [dict get {slow 80.0 typical 60.0 fast 40.0} $corner]]
 set period [get_property [get_clocks clk] period]
 set input_budget [expr {$outside_share * $period}]
 set output_budget [expr {(1.0 - $outside_share) * $period - $setup_uncertainty}]
@@ -148,8 +152,8 @@ if {[llength $unmatched] > 0} {
 
 # Report the worst pin of each group at each instance, with its slack to the budget
 # Setup slack is the budget less the arrival at an input, and the required time less the budget at an output.
-# Hold slack is the earliest arrival at an input, since its minimum port delay is 0, and the hold uncertainty less
-# the hold requirement at an output.
+# Hold slack is the earliest arrival at an input, since its minimum port delay is 0, and the output's hold budget less
+# its hold requirement.
 set timed 0
 set over {}
 set over_counts {setup 0 hold 0}
@@ -166,6 +170,10 @@ foreach {group patterns} $groups {
       set setup_slack ""
       set hold_pin ""
       set hold_slack ""
+      set hold_budget [expr {$direction eq "input" ? 0.0 : $hold_uncertainty}]
+      if {$direction eq "output" && [dict exists $output_hold_budgets $group]} {
+        set hold_budget [dict get $output_hold_budgets $group]
+      }
       foreach member $members {
         lassign $member - - - port setup hold
         if {$setup ne ""} {
@@ -177,7 +185,7 @@ foreach {group patterns} $groups {
           }
         }
         if {$hold ne ""} {
-          set slack [expr {$direction eq "input" ? $hold : $hold_uncertainty - $hold}]
+          set slack [expr {$direction eq "input" ? $hold : $hold_budget - $hold}]
           if {$hold_slack eq "" || $slack < $hold_slack} {
             set hold_slack $slack
             set hold_time $hold
@@ -200,7 +208,7 @@ foreach {group patterns} $groups {
         puts "partition_budgets: hold $group $partition $direction pins [llength $members] untimed"
       } else {
         puts [format "partition_budgets: hold %s %s %s pins %d time %.1f budget %.1f slack %.1f at %s" $group $partition \
-          $direction [llength $members] $hold_time [expr {$direction eq "input" ? 0.0 : $hold_uncertainty}] $hold_slack $hold_pin]
+          $direction [llength $members] $hold_time $hold_budget $hold_slack $hold_pin]
         if {$hold_slack < 0} {
           lappend over [format "hold %s %s %s by %.1f at %s" $group $partition $direction [expr {-$hold_slack}] $hold_pin]
           dict incr over_counts hold
