@@ -16,7 +16,6 @@ handoff_modes := func mbist shift
 handoff_corners := slow typical fast
 handoff_spef_corners := SS TT FF
 handoff_partition_views := $(HANDOFF_LAYOUT)/mxu_partition/views
-handoff_partition_slow_lib := $(handoff_partition_views)/mxu_partition_slow.lib
 handoff_spef_tag = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
 
 # Timing views and abstract of the top
@@ -69,27 +68,11 @@ endef
 
 $(foreach level,$(handoff_levels),$(eval $(call handoff_netlists,$(level))))
 
-# Stand-alone constraints, one file a mode
-# The timer writes what it holds after reading the project's constraints, so the file sources nothing and every
+# Check of the stand-alone constraints
+# The timer writes what it holds after reading the project's constraints, so a file sources nothing and every
 # budget is a number. The check refuses a source command or an absolute path.
 handoff_sdc_check = ! grep -nE '^[[:space:]]*source[[:space:]]|(^|[[:space:]{"])/[^[:space:]}"]+' $(1) \
   || { echo "handoff: FAIL, $(1) sources a file or names an absolute path"; exit 1; }
-
-define handoff_sdc
-$(HANDOFF)/$(1)/$(1)_$(2).sdc: $(HANDOFF)/$(1)/$(1).v $(HANDOFF_SIGNOFF)/$(1)/parasitics/SS.spef constraints/$(1).sdc \
-    scripts/handoff_sdc.tcl $(if $(filter mxu_top,$(1)),$(handoff_partition_slow_lib))
-	@mkdir -p $(HANDOFF_WORK)
-	@echo "handoff: $(2) constraints of $(1)"
-	@env HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_SDC_OUT=$$@.written HANDOFF_NETLIST=$(HANDOFF)/$(1)/$(1).v \
-	  HANDOFF_SPEF=$(HANDOFF_SIGNOFF)/$(1)/parasitics/SS.spef HANDOFF_SDC=constraints/$(1).sdc \
-	  HANDOFF_BLOCK_LIBS="$(if $(filter mxu_top,$(1)),$(handoff_partition_slow_lib))" \
-	  $(HANDOFF_TIMER) -no_init -exit -threads 1 scripts/handoff_sdc.tcl > $(HANDOFF_WORK)/$(1)_$(2)_sdc.log 2>&1 \
-	  || { tail -20 $(HANDOFF_WORK)/$(1)_$(2)_sdc.log; echo "handoff: FAIL, $(2) constraints of $(1)"; exit 1; }
-	@$$(call handoff_sdc_check,$$@.written)
-	@mv $$@.written $$@
-endef
-
-$(foreach level,$(handoff_levels),$(foreach mode,$(handoff_modes),$(eval $(call handoff_sdc,$(level),$(mode)))))
 
 # Refuse a written file that sources another or names a path of this machine
 handoff-sdc-bad:
@@ -143,7 +126,7 @@ handoff-compare: $(handoff_compare)
 # The hand-off folder and its manifest
 handoff_files := $(foreach level,$(handoff_levels),$(addprefix $(HANDOFF)/$(level)/$(level),\
   .gds .lef .def .v _supply.v .pins _scan.txt $(foreach corner,$(handoff_corners),_$(corner).lib) \
-  $(foreach corner,$(handoff_spef_corners),_$(corner).spef) $(foreach mode,$(handoff_modes),_$(mode).sdc))) \
+  $(foreach corner,$(handoff_spef_corners),_$(corner).spef))) \
   $(handoff_compare)
 handoff_reports := $(foreach level,$(handoff_levels),$(HANDOFF_SIGNOFF)/$(level)/report.json)
 
