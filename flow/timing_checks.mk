@@ -20,19 +20,21 @@ $(CHECKS)/flat/$(1)_coupling$(2).spef: $(call timing_level_spef,mxu_top,$(1)) $(
 endef
 
 # $(call timing_session,SCRIPT,MODE,CORNER,SPEF,LOG,SETTINGS) runs one timer session on the flat design
-timing_session = CHECKS_MODE=$(2) CHECKS_CORNER=$(3) CHECKS_PARASITICS=routed CHECKS_SDC=$(CHECKS_SDC) \
+timing_session = CHECKS_MODE=$(2) CHECKS_CORNER=$(3) CHECKS_PARASITICS=routed CHECKS_SDC=$(CHECKS_SDC) CHECKS_SIGNOFF_LIBERTY=$(CHECKS_SIGNOFF_LIBERTY) \
   CHECKS_PARTITION_NETLIST=$(CHECKS_PARTITION_NETLIST) CHECKS_TOP_NETLIST=$(CHECKS_TOP_NETLIST) CHECKS_SPEF=$(4) $(6) \
   timeout $(CHECKS_TIMEOUT) $(TIMING_ANALYZER) -no_init -exit -threads $(THREADS) $(1) > $(5) 2>&1
 
 # Clock tree across both levels
 # Insertion delay, skew and transition at every sink of clk and pclk, one corner a session. The transition limit
-# binds at the typical corner.
+# binds at the typical corner. The constraints are those of the timing views, without the driving cell, so that the
+# insertion counts from an ideal edge at the clock pin, as the views' clock tree paths do.
 CHECKS_CLOCK_CORNERS ?= slow fast typical
 CHECKS_CLOCK_SLEW_LIMIT ?= 60
 CHECKS_CLOCK_SLEW_CORNER ?= typical
+CHECKS_CLOCK_SDC ?= constraints/mxu_top_views.sdc
 
 clock-check:
-	@$(call checks_require,$(checks_netlists) $(CHECKS_SDC) $(call timing_level_spefs,$(CHECKS_CLOCK_CORNERS)))
+	@$(call checks_require,$(checks_netlists) $(CHECKS_CLOCK_SDC) $(call timing_level_spefs,$(CHECKS_CLOCK_CORNERS)))
 	@$(MAKE) --no-print-directory $(foreach corner,$(CHECKS_CLOCK_CORNERS),$(call timing_flat_spef,$(corner),1))
 	@mkdir -p $(CHECKS)/clock
 	@rm -f $(CHECKS)/clock/clock.txt; \
@@ -42,7 +44,7 @@ clock-check:
 	  log=$(CHECKS)/clock/$$corner.log; \
 	  echo "clock-check: corner $$corner"; \
 	  $(call timing_session,scripts/flat_clock.tcl,func,$$corner,$(CHECKS)/flat/$${tag}_coupling1.spef,$$log,\
-	    CHECKS_CLOCK_SLEW_LIMIT=$(CHECKS_CLOCK_SLEW_LIMIT) CHECKS_CLOCK_SLEW_CORNER=$(CHECKS_CLOCK_SLEW_CORNER)); \
+	    CHECKS_SDC=$(CHECKS_CLOCK_SDC) CHECKS_CLOCK_SLEW_LIMIT=$(CHECKS_CLOCK_SLEW_LIMIT) CHECKS_CLOCK_SLEW_CORNER=$(CHECKS_CLOCK_SLEW_CORNER)); \
 	  status=$$?; \
 	  grep -E "^flat_(timing|clock): (linked|class|skew|path|transition|result|FAIL)" $$log | tee -a $(CHECKS)/clock/clock.txt; \
 	  if ! grep -q "^flat_clock: result" $$log; then \

@@ -30,7 +30,8 @@ foreach cell [get_cells -hierarchical -filter "ref_name =~ fake*"] {
 }
 
 # Sort them by clock, level and kind, with each sink's insertion delay and transition
-# The insertion delay is taken midway between the early and the late arrival, so that the derates cancel.
+# The insertion delay is taken midway between the early and the late arrival, so that the derates cancel, as in
+# the timing views' clock tree paths.
 set classes {}
 set insertions {}
 set unclocked {}
