@@ -109,6 +109,7 @@ CHECKS_MODES ?= func mbist shift
 CHECKS_CORNERS ?= slow fast
 CHECKS_SDC ?= constraints/mxu_top.sdc
 CHECKS_SIGNOFF ?= $(BUILD)/signoff
+CHECKS_SIGNOFF_LIBERTY ?= $(CHECKS_SIGNOFF)/mxu_top/liberty
 CHECKS_PARTITION_SPEF ?=
 CHECKS_TOP_SPEF ?=
 TIMING_ANALYZER ?= sta
@@ -155,12 +156,12 @@ timing-check:
 	for mode in $(CHECKS_MODES); do for corner in $(CHECKS_CORNERS); do \
 	  log=$(CHECKS)/timing/$${mode}_$$corner.log; \
 	  echo "timing-check: mode $$mode, corner $$corner"; \
-	  CHECKS_MODE=$$mode CHECKS_CORNER=$$corner CHECKS_PARASITICS=$$parasitics CHECKS_SDC=$(CHECKS_SDC) \
+	  CHECKS_MODE=$$mode CHECKS_CORNER=$$corner CHECKS_PARASITICS=$$parasitics CHECKS_SDC=$(CHECKS_SDC) CHECKS_SIGNOFF_LIBERTY=$(CHECKS_SIGNOFF_LIBERTY) \
 	    CHECKS_PARTITION_NETLIST=$(CHECKS_PARTITION_NETLIST) CHECKS_TOP_NETLIST=$(CHECKS_TOP_NETLIST) \
 	    CHECKS_SPEF=$(CHECKS)/timing/flat_$$corner.spef \
 	    timeout $(CHECKS_TIMEOUT) $(TIMING_ANALYZER) -no_init -exit -threads $(THREADS) scripts/flat_timing.tcl > $$log 2>&1; \
 	  status=$$?; \
-	  grep -E "^flat_timing: (no routed|linked|result|FAIL|[0-9]+ drivers)" $$log; \
+	  grep -E "^flat_timing: (no routed|linked|result|FAIL|[0-9]+ drivers|every sequential)" $$log; \
 	  if ! grep -q "^flat_timing: result" $$log; then \
 	    grep -iE "error" $$log | head -5; echo "timing-check: FAIL, no result for $$mode at $$corner (exit $$status), see $$log"; failed=1; \
 	  elif [ $$status -ne 0 ]; then failed=1; fi; \
@@ -248,6 +249,11 @@ timing-check-bad:
 	$(call expect_refusal,$(MAKE) --no-print-directory timing-check CHECKS=$(CHECKS)/bad CHECKS_SDC=$(CHECKS_BAD)/mxu_top_tight.sdc CHECKS_MODES=func CHECKS_CORNERS=slow,\
 	  $(CHECKS)/bad/timing.log,$(CHECKS_BAD)/timing_bad_expected.txt)
 
+# Refuse shift timed with the kit's sequential views, which stop the clock at every gate
+shift-views-check-bad:
+	$(call expect_refusal,$(MAKE) --no-print-directory timing-check CHECKS=$(CHECKS)/bad CHECKS_SIGNOFF_LIBERTY=$(CHECKS)/bad/no-views \
+	  CHECKS_MODES=shift CHECKS_CORNERS=fast,$(CHECKS)/bad/shift_views.log,$(CHECKS_BAD)/shift_views_bad_expected.txt)
+
 bist-check-bad:
 	$(call expect_refusal,$(MAKE) --no-print-directory bist-check CHECKS=$(CHECKS)/bad CHECKS_BIST_FAULTS=u_partition_sw:00000000,\
 	  $(CHECKS)/bad/bist.log,$(CHECKS_BAD)/bist_bad_expected.txt)
@@ -272,7 +278,7 @@ timeout-check-bad:
 	$(call expect_refusal,$(MAKE) --no-print-directory scan-check CHECKS=$(CHECKS)/bad CHECKS_TIMEOUT=0.05,\
 	  $(CHECKS)/bad/timeout.log,$(CHECKS_BAD)/timeout_bad_expected.txt)
 
-CHECKS_BAD_LIST := scan-check-bad reset-check-bad slvt-check-bad timing-check-bad bist-check-bad \
+CHECKS_BAD_LIST := scan-check-bad reset-check-bad slvt-check-bad timing-check-bad shift-views-check-bad bist-check-bad \
   shift-inert-check-bad clock-check-bad xtalk-check-bad missing-check-bad simulator-check-bad timeout-check-bad
 
 checks-bad:

@@ -13,12 +13,25 @@ if {$parasitics eq "placement"} {
 # Read the corner's cell views
 # The macros have typical views only, which every corner reads.
 set corner_tag [dict get {slow SS fast FF typical TT} $corner]
+# Take sign-off's copy of a kit view where it keeps one, as sign-off times with it
+# The kit's clock gate passes no clock while its test enable is held high, so in shift the registers behind every
+# gate would have no clock.
+set signoff_views ""
+if {[info exists ::env(CHECKS_SIGNOFF_LIBERTY)] && [file isdirectory $::env(CHECKS_SIGNOFF_LIBERTY)]} {
+  set signoff_views $::env(CHECKS_SIGNOFF_LIBERTY)
+}
+set signoff_view_count 0
 foreach flavor {LVT RVT SLVT} {
   foreach group {SEQ INVBUF SIMPLE AO OA} {
     foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavor}_${corner_tag}_nldm_2*.lib*] {
-      if {![string match *250407* $lib]} {
-        read_liberty $lib
+      if {[string match *250407* $lib]} {
+        continue
       }
+      if {$signoff_views ne "" && [file exists $signoff_views$lib]} {
+        set lib $signoff_views$lib
+        incr signoff_view_count
+      }
+      read_liberty $lib
     }
   }
 }
@@ -59,6 +72,14 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
 if {$parasitics eq "routed"} {
   set_propagated_clock [all_clocks]
 }
+
+# Refuse shift without sign-off's sequential views
+# With the kit's, the registers behind the clock gates go untimed in shift, without any warning from the timer.
+if {$mode eq "shift" && $signoff_view_count == 0} {
+  puts "flat_timing: FAIL, shift needs sign-off's copies of the sequential views, and none was found"
+  exit 1
+}
+puts "flat_timing: every sequential view as sign-off reads it, $signoff_view_count views from sign-off"
 
 # Fail on a driver that has loads and no parasitics
 # Drivers without loads, such as unused carry outputs and input bits, have no net in the SPEF.
