@@ -202,6 +202,26 @@ explain each run that decided something.
      - 0
      - 18,935
      - 2,736
+   * - R4
+     - partition
+     - SIGNOFF PASS (recorded)
+     - +36.0
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 22,951
+     - 2,951 (56.3%)
+   * - T11
+     - top
+     - SIGNOFF PASS (recorded)
+     - +226.3
+     - 0
+     - +9.5
+     - 0 edges
+     - 0
+     - 18,549
+     - 2,690
 
 Records:
 
@@ -222,6 +242,11 @@ Records:
 - ``signoff-checks.rst``: the project's own checks on the routed netlists.
 - ``release.rst``: the release run of release 1.0, runs R3 and T10, from a
   clean checkout to both verdicts and the project's checks.
+- ``views.rst``: runs R4 and T11, the timing views' derates and clock tree
+  paths, the partition's ``drain_data`` hold budget and the hold buffers of
+  both levels.
+- ``release-1.1.rst``: the release run of release 1.1, which rebuilds R4 and
+  T11 from a clean checkout, signs them off and builds the hand-off set.
 
 From R1 and T3 on, WNS, hold and DRC are sign-off's own figures (setup at
 SS, hold at FF, with extracted parasitics); the DRC column counts markers
