@@ -7,7 +7,9 @@ um rectangle that holds the spine and four placed copies of the hardened
 M9. These notes tell you how to place it in the core, feed it, clock it, test
 it and time it. Figures come from the release run of release 1.0, whose
 layouts R3 (partition) and T10 (top) gave SIGNOFF PASS, or from the hand-off
-run on the same build (run records "Release run" and "Hand-off set").
+run on the same build (run records "Release run" and "Hand-off set"), except
+where a figure names runs R4 and T11 of release 1.1, which also gave SIGNOFF
+PASS (run record "Timing views, drain hold budget and hold buffers").
 
 Hand-off set
 ------------
@@ -34,8 +36,10 @@ elsewhere than ``build/handoff``. Each level has a folder of its own.
      - Routed DEF.
    * - ``LEVEL_SS.spef``, ``_TT.spef``, ``_FF.spef``
      - Parasitics extracted by sign-off. The kit has one set of extraction rules, so the three files are equal.
-   * - ``LEVEL_func.sdc``, ``_mbist.sdc``, ``_shift.sdc``
-     - Constraints of each mode, written by the timer at the slow corner.
+   * - ``LEVEL_MODE_CORNER.sdc``
+     - Constraints of each mode (``func``, ``mbist``, ``shift``) at each corner (``SS``, ``TT``, ``FF``), read back against sign-off's timing of that mode and corner.
+   * - ``LEVEL_netlist_proof.txt``
+     - Proof that both routed netlists equal the netlist that sign-off judged, and that every supply pin is on its rail.
    * - ``LEVEL_scan.txt``
      - Scan chains, traced in the routed netlist.
    * - ``LEVEL.pins``
@@ -47,9 +51,10 @@ elsewhere than ``build/handoff``. Each level has a folder of its own.
 
 The manifest marks each file that equals an input that sign-off judged. The
 constraints files source nothing and name no path of the build machine. Their
-port budgets refer to a register clock pin inside the block, so they serve
-for timing the block from its own netlist. At the core you time the block
-from its Liberty.
+port budgets refer to the register clock pin inside the block that sign-off
+picks at that corner, so they serve for timing the block from its own
+netlist, one corner at a time. At the core you time the block from its
+Liberty.
 
 Outline and pins
 ----------------
@@ -100,68 +105,59 @@ Clocks
 
 ``clk`` enters on the north edge and ``pclk`` on the south edge. Each drives
 its own tree inside the block, and the partitions' clock pins are balanced
-into the ``clk`` tree. Your tree treats each clock pin as a single sink whose
-insertion delay is given below. The Liberty carries the same figures as its
-``min_clock_tree_path`` and ``max_clock_tree_path`` arcs.
+into the ``clk`` tree. Your tree treats each clock pin as a single sink and
+balances it so that the mean arrival at the block's registers meets your
+own registers. That mean, counted from an ideal edge at the pin and taken
+midway between the early and late arrival, is what the Liberty gives as both
+its ``min_clock_tree_path`` and its ``max_clock_tree_path`` at an ideal input
+slew, and what the latency file written with each view holds.
 
-.. list-table:: Clock arrival at the block's register clock pins (release run, flat clock report)
+.. list-table:: Mean clock arrival at the spine's registers from an ideal edge at the pin (ps)
    :header-rows: 1
 
    * - Clock
      - Corner
-     - Mean (ps)
-     - Earliest (ps)
-     - Latest (ps)
-     - Spread (ps)
+     - Timing view (T11)
+     - Flat clock report (T11)
+     - Spread in the flat report
    * - ``clk``
      - SS
-     - 345.0
-     - 334.7
-     - 369.9
-     - 35.2
+     - 272.9
+     - 274.2
+     - 38.5
    * - ``clk``
      - TT
-     - 254.1
-     - 247.4
-     - 271.7
-     - 24.3
+     - 201.1
+     - 202.4
+     - 28.5
    * - ``clk``
      - FF
-     - 201.4
-     - 195.2
-     - 215.3
-     - 20.1
+     - 160.4
+     - 161.7
+     - 23.5
    * - ``pclk``
      - SS
-     - 142.9
-     - 141.5
-     - 145.7
-     - 4.1
+     - 72.9
+     - 74.2
+     - 15.4
    * - ``pclk``
      - TT
-     - 103.0
-     - 101.2
-     - 105.7
-     - 4.6
+     - 54.1
+     - 55.0
+     - 15.6
    * - ``pclk``
      - FF
-     - 80.6
-     - 78.3
-     - 83.1
-     - 4.8
+     - 43.6
+     - 44.3
+     - 15.6
 
-The ``clk`` figures cover the spine's 3,688 register clock pins. The
-partitions' registers are balanced to them: their means lie 0.4 to 3.2 ps
-later at the slow corner and 1.6 to 5.5 ps later at the fast corner, and the
-skew over every ``clk`` sink, the SRAMs included, is 66.2 ps at SS and
-39.5 ps at FF. The ``pclk`` figures cover its 85 registers. The Liberty's
-``max_clock_tree_path`` of ``clk`` at an ideal input slew is 390.9, 288.1
-and 229.1 ps at the slow, typical and fast corners, and its
-``min_clock_tree_path`` is 315.6, 232.4 and 184.2 ps (hand-off run). These
-are the latest and earliest registers with the 5% derate, so balance your
-tree to the table's mean. The table counts the ``BUFx2_ASAP7_75t_L`` driver
-that the top's constraints put on ``clk``; with an ideal edge at the pin the
-mean is 330.1, 243.7 and 193.8 ps, as the latency files written with the views give.
+The views are written on the router's own extraction and the flat report
+reads sign-off's parasitics, which puts the report 0.7 to 1.3 ps later. The
+``clk`` figures cover the spine's 3,688 registers. The partitions' registers
+are balanced to them, 1.0 to 5.2 ps later at SS and 4.5 to 9.0 ps later at
+FF (T11). These figures replace the release 1.0 table, which counted the
+driving cell that the top's constraints put on ``clk`` and so read about
+15 ps later.
 
 Port budgets
 ------------
@@ -282,16 +278,15 @@ The Liberty views are written from the routed layout, one corner a session,
 from the top's constraints without the input driving cell, because your
 timer counts its own driver into every arc. They are written in the flow's
 mode, which leaves ``scan_en`` and ``test_mode`` free, so the arcs cover the
-functional and the shift paths together. The hand-off run compared each view
-with the top's own timing on the sign-off parasitics. The setup and hold
-arcs of inputs agree within 8.2 ps at every corner. The hold arcs of
-``scan_in`` read up to 5.0 ps less than the top's own timing at the slow
-corner and 3.0 ps less at the fast corner, so leave that much hold margin at
-those inputs. The clock-to-output arcs hold no on-chip variation. They read
-up to 46.2 ps less (late) and 36.5 ps more (early) than the top's own timing
-with its 5% derate. Apply a 5% late and early cell derate to the block's
-arcs at the core, and keep at least 30 ps of margin at the ``drain_data``
-receivers.
+functional and the shift paths together.
+
+Every delay and constraint arc of both levels' views holds the sign-off
+derates: 5% early and late on cells and nets, and 10% on the SRAMs, which
+have only a typical view. Set the derate of the block's cell to 1.0 where
+you place it (``set_timing_derate -early -cell_delay 1.0`` and ``-late``
+alike on the lib cell), or your OCV counts twice. The top does the same for
+its partitions. The header of each view says so. The release 1.0 views held
+no derate on their clock-to-output arcs.
 
 Known limits
 ------------
@@ -304,14 +299,15 @@ Known limits
   asking for it (run T2). Flat timing with every coupling capacitor counted
   twice for setup and not at all for hold leaves +4.8 ps of setup at the slow
   corner and +3.6 ps of hold at the fast corner (release run).
-- The partitions' ``drain_data`` outputs need to hold 22 to 28 ps after the
-  partition's clock at the fast corner, more than the partition's
-  constraints promise; the flat design meets it with 36 ps or more to spare
-  (Partition interface, section Port budgets in the flat design).
+- The partitions promise ``drain_data`` held 40 ps after their clock at the
+  fast corner and 80 ps at the slow one. The drain collector needs up to
+  35 ps and 63 ps (T11), so 5 ps is left at the fast corner.
 - The micro-op and load ports each take at most one transfer in three
   cycles, because their ready is decided from the registered offer
   (Ilorin-MXU interface, section "Rates").
-- The top's Liberty differs from its own timing by more than 5 ps in 41 of
-  78 group figures, as listed above (hand-off run).
+- The views of release 1.0 differed from the top's own timing by more than
+  5 ps in 41 of 78 group figures, mostly for the missing derates
+  (run record Hand-off set). The views now written have not yet been
+  compared in a wrapper against the routed levels.
 - The SPEF files of the three corners are equal, since the kit has one set
   of extraction rules.

@@ -140,7 +140,8 @@ partition's constraints state it as a port delay of 60% of the period
 (667 ps) outside the partition, counted from the mean clock arrival at the
 partition's registers, with the setup uncertainty of 35 ps charged to the
 partition's own side. The minimum port delay is 0, so for hold the partition
-promises its outputs for the 8 ps of hold uncertainty after its clock, and
+promises its outputs for the 8 ps of hold uncertainty after its clock, apart
+from ``drain_data`` (40 ps at the fast corner, 80 ps at the slow one), and
 expects its inputs no earlier than its clock.
 
 In the flat design each pin is measured against that budget, with times
@@ -296,14 +297,12 @@ are constant and untimed.
      - -14.0 (+22.0)
 
 Every group meets its setup budget by 150 ps or more, and every group but
-one meets its hold budget. ``drain_data`` of every instance needs the
-partition's outputs held 22 to 28 ps after the partition's clock at the fast
-corner, 14 to 20 ps more than the 8 ps that the partition's constraints
-promise. The top clocks the partitions within 11 ps of its own registers
-(run T9), so the requirement is the drain collector's own hold time and
-uncertainty, which its short paths from the pins do not cover. The flat
-design meets hold on these paths with 36 ps or more to spare, because the
-partition's registers take longer than that from clock to output, but the
-partition's constraints do not state it. A minimum output delay on
-``drain_data`` in the partition's constraints would. The run record Flat
-clock tree, crosstalk bound and partition budgets gives the clock offsets.
+one meets its hold budget of release 1.0. ``drain_data`` of every instance
+needed the partition's outputs held 22 to 28 ps after the partition's clock
+at the fast corner, more than the 8 ps that the partition's constraints then
+promised. Since runs R4 and T11 the constraints promise 40 ps at the fast
+corner and 80 ps at the slow one (Implementation plan, section Timing
+budgets). On T11 the flat budget report gives the need as 18.9 to 34.9 ps at
+the fast corner and 28.4 to 62.9 ps at the slow one, so every group is
+within its budget, with 5.1 ps left on ``u_partition_nw`` at the fast corner.
+The other figures of the tables above are those of R3 and T10.

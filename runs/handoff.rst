@@ -130,6 +130,20 @@ its timing model leaves out path exceptions with ``-through`` or ``-to``,
 which the top's crossing bounds use, so the view may be tighter than the
 top across the two clocks.
 
+Since this run
+--------------
+
+The views are now written with the sign-off derates on every arc and with
+the mean register arrival as their clock tree paths, the constraints are
+written for each mode and corner and read back against sign-off, and the
+netlists are proven equal to sign-off's (``make handoff-sdc-readback``,
+``make handoff-netlists``). On the release 1.0 layouts and constraints, the
+read-back of all 18 files agreed with sign-off within 0.008 ps at every
+endpoint, and the four netlist proofs passed. Of the items below, the
+reference register and the netlists are thereby settled, and the wrapper
+timing of the views is still to be run. No hand-off set has yet been built
+from R4 and T11.
+
 Not checked
 -----------
 
