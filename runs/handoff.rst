@@ -140,9 +140,41 @@ netlists are proven equal to sign-off's (``make handoff-sdc-readback``,
 ``make handoff-netlists``). On the release 1.0 layouts and constraints, the
 read-back of all 18 files agreed with sign-off within 0.008 ps at every
 endpoint, and the four netlist proofs passed. Of the items below, the
-reference register and the netlists are thereby settled, and the wrapper
-timing of the views is still to be run. No hand-off set has yet been built
-from R4 and T11.
+reference register and the netlists are thereby settled.
+
+A hand-off set was then built from R4 and T11 at commit d6f253f, with
+``make -j3 handoff handoff-sdc-bad handoff-sdc-readback-bad
+handoff-netlist-bad`` (6 min 12 s). It wrote 45 files, and every check
+passed:
+
+.. code-block:: text
+
+   sdc_readback: mxu_top func FF: setup +410.161 ps (sign-off +410.161), hold +9.540 ps (sign-off +9.540), 20042 endpoints within 0.001 ps, reference gaps clk +0.000/+0.000, pclk +0.000/+0.000: PASS
+   sdc_readback: mxu_partition shift FF: setup +3839.796 ps (sign-off +3839.796), hold +7.172 ps (sign-off +7.172), 7728 endpoints within 0.002 ps, reference gaps clk +0.000/+0.000: PASS
+   handoff-sdc-bad: PASS, the bad file was refused
+   handoff-sdc-readback-bad: PASS, both files with a moved budget were refused
+   handoff-netlist-bad: PASS, all 8 bad copies refused
+   handoff: 45 files of both levels in build/handoff, listed in build/handoff/MANIFEST.tsv
+
+All 36 read-backs (two levels, three modes, three corners) agreed with
+sign-off within 0.002 ps at every endpoint. The netlist proof records are
+built but not yet listed in the manifest, and the set still holds the old
+table lookup of the top's Liberty.
+
+A wrapper check of both levels' views was run outside the repository on the
+release 1.0 views and constraints: each view placed as one cell in ``sta``,
+timed per mode and corner, against the routed level on sign-off's
+parasitics and again on the router's own extraction. It traced the -46.2 ps
+of ``drain_*`` at the slow corner to three parts: -20.6 ps from the table
+lookup above, which read the table at 5 fF without the pin's own 5.99 fF of
+wire, -27.7 ps from the missing derate, and +2.0 ps from extraction. With
+the derate applied, every group agreed within 1.1 ps on the router's own
+extraction except the top's ``load_*`` hold arcs, whose falling arcs read up
+to 10.1 ps pessimistic (cause not found); on sign-off's parasitics the
+router's extraction leaves up to 12.3 ps on ``drain_*`` at the slow corner,
+which writing the views on sign-off's parasitics would remove. That check
+is not yet part of ``make handoff``, and it has not been run on the views
+of R4 and T11.
 
 Not checked
 -----------
