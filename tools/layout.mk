@@ -11,3 +11,7 @@ router_command = $(ROUTER) $(ROUTER_OPTIONS) -log $(1) $(2)
 # The router's repair buffers every net into or over the hardened partitions against crosstalk, which no limit asks
 # for. At the top that added 27,000 buffers in 24,900 nets at global route, so those cures are turned off there.
 TOP_ROUTER_SETTINGS ?= tools/router_top.tcl
+
+# Router settings of the timing views
+# The views are written so that a timer reads them as sign-off times the routed level.
+VIEW_ROUTER_SETTINGS ?= tools/router_views.tcl
