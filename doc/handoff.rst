@@ -44,8 +44,8 @@ elsewhere than ``build/handoff``. Each level has a folder of its own.
      - Scan chains, traced in the routed netlist.
    * - ``LEVEL.pins``
      - Pin order along each edge.
-   * - ``mxu_top_liberty_compare.txt``
-     - The top's Liberty against its own timing, by port group and corner.
+   * - ``LEVEL_view_compare.txt``
+     - The level's Liberty placed as one cell in a wrapper and timed with the level's port constraints in each mode at each corner, against the routed level timed on sign-off's parasitics, by port group.
    * - ``MANIFEST.tsv``
      - Size and SHA-256 of every file, the commit, and the verdict of each sign-off run.
 

@@ -21,9 +21,17 @@ handoff_spef_tag = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
 # Timing views and abstract of the top
 # They are written like the partition's, one corner a session, from constraints without the driving cell.
 top_view_scripts := flow/lib/setup.tcl flow/mxu_top/setup.tcl flow/lib/routed_timing.tcl flow/lib/stage_abstract.tcl flow/lib/view_derates.py \
-  constraints/mxu_top.sdc $(TOP_VIEW_SDC)
-top_view_env = $(top_env) LAYOUT_VIEW_SDC=$(TOP_VIEW_SDC) LAYOUT_ABSTRACT_STAGE=final LAYOUT_VIEWS=$(TOP_VIEWS)
-top_view_inputs := $(HANDOFF_LAYOUT)/mxu_top/final.odb $(foreach corner,$(handoff_corners),$(handoff_partition_views)/mxu_partition_$(corner).lib)
+  constraints/mxu_top.sdc $(TOP_VIEW_SDC) $(VIEW_ROUTER_SETTINGS)
+top_view_env = $(top_env) LAYOUT_VIEW_SDC=$(TOP_VIEW_SDC) LAYOUT_ABSTRACT_STAGE=final LAYOUT_VIEWS=$(TOP_VIEWS) \
+  LAYOUT_VIEW_SPEF=$(abspath $(TOP_VIEWS)/views.spef) LAYOUT_VIEW_SETTINGS=$(VIEW_ROUTER_SETTINGS)
+top_view_inputs := $(HANDOFF_LAYOUT)/mxu_top/final.odb $(foreach corner,$(handoff_corners),$(handoff_partition_views)/mxu_partition_$(corner).lib) \
+  $(TOP_VIEWS)/views.spef
+top_view_lefs = $(platform_lefs) $(kit_lefs)/fakeram7_64x256.lef $(kit_lefs)/fakeram7_256x32.lef $(handoff_partition_views)/mxu_partition.lef
+
+# Wires of the routed top for its views, extracted as sign-off extracts them
+$(TOP_VIEWS)/views.spef: $(HANDOFF_LAYOUT)/mxu_top/final.def $(handoff_partition_views)/mxu_partition.lef flow/lib/view_parasitics.tcl
+	@mkdir -p $(@D)
+	$(call view_parasitics,$(top_view_lefs),$(TOP_VIEWS)/view_parasitics.log)
 
 $(TOP_VIEWS)/mxu_top_slow.lib $(TOP_VIEWS)/mxu_top.lef &: $(top_view_inputs) $(top_view_scripts)
 	$(call layout_stage,$(top_view_env) LAYOUT_CORNER=slow,abstract,$(TOP_VIEWS)/abstract_slow.log)
@@ -97,37 +105,10 @@ $(HANDOFF)/mxu_top/mxu_top_scan.txt: $(HANDOFF_LAYOUT)/mxu_top/scan_chains.txt $
 $(HANDOFF)/%.pins: $(HANDOFF)/%.def scripts/pin_order.py
 	$(PYTHON) scripts/pin_order.py $< --out $@
 
-# Liberty of the top against its own timing
-# The routed top is timed at each corner on the sign-off parasitics, and each port group's largest difference
-# from its Liberty arcs is listed. A difference is a finding, not a failure, but a port left unmatched fails.
-HANDOFF_COMPARE_LIMIT ?= 5
-handoff_compare := $(HANDOFF)/mxu_top/mxu_top_liberty_compare.txt
-
-$(HANDOFF_WORK)/mxu_top_%_ports.tsv: $(HANDOFF)/mxu_top/mxu_top.v $(HANDOFF_SIGNOFF)/mxu_top/parasitics/SS.spef \
-    $(HANDOFF_SIGNOFF)/mxu_top/parasitics/TT.spef $(HANDOFF_SIGNOFF)/mxu_top/parasitics/FF.spef \
-    constraints/mxu_top.sdc $(TOP_VIEW_SDC) scripts/liberty_compare.tcl $(handoff_partition_views)/mxu_partition_%.lib
-	@mkdir -p $(@D)
-	@echo "handoff-compare: timing the routed top at the $* corner"
-	@env COMPARE_CORNER=$* COMPARE_NETLIST=$(HANDOFF)/mxu_top/mxu_top.v COMPARE_OUT=$@.partial \
-	  COMPARE_SPEF=$(HANDOFF_SIGNOFF)/mxu_top/parasitics/$(call handoff_spef_tag,$*).spef \
-	  COMPARE_SDC=$(TOP_VIEW_SDC) COMPARE_BLOCK_LIB=$(handoff_partition_views)/mxu_partition_$*.lib \
-	  $(HANDOFF_TIMER) -no_init -exit -threads 1 scripts/liberty_compare.tcl > $(HANDOFF_WORK)/mxu_top_$*_ports.log 2>&1 \
-	  || { tail -20 $(HANDOFF_WORK)/mxu_top_$*_ports.log; echo "handoff-compare: FAIL, timing at the $* corner"; exit 1; }
-	@tail -2 $(HANDOFF_WORK)/mxu_top_$*_ports.log
-	@mv $@.partial $@
-
-$(handoff_compare): $(foreach corner,$(handoff_corners),$(HANDOFF_WORK)/mxu_top_$(corner)_ports.tsv \
-    $(HANDOFF)/mxu_top/mxu_top_$(corner).lib) scripts/liberty_compare.py
-	$(PYTHON) scripts/liberty_compare.py --limit $(HANDOFF_COMPARE_LIMIT) --out $@ \
-	  $(foreach corner,$(handoff_corners),--corner $(corner) $(HANDOFF)/mxu_top/mxu_top_$(corner).lib $(HANDOFF_WORK)/mxu_top_$(corner)_ports.tsv)
-
-handoff-compare: $(handoff_compare)
-
 # The hand-off folder and its manifest
 handoff_files := $(foreach level,$(handoff_levels),$(addprefix $(HANDOFF)/$(level)/$(level),\
   .gds .lef .def .v _supply.v .pins _scan.txt $(foreach corner,$(handoff_corners),_$(corner).lib) \
-  $(foreach corner,$(handoff_spef_corners),_$(corner).spef))) \
-  $(handoff_compare)
+  $(foreach corner,$(handoff_spef_corners),_$(corner).spef)))
 handoff_reports := $(foreach level,$(handoff_levels),$(HANDOFF_SIGNOFF)/$(level)/report.json)
 
 $(HANDOFF)/MANIFEST.tsv: $(handoff_files) $(handoff_reports) scripts/handoff_manifest.py
@@ -137,4 +118,7 @@ $(HANDOFF)/MANIFEST.tsv: $(handoff_files) $(handoff_reports) scripts/handoff_man
 handoff: $(HANDOFF)/MANIFEST.tsv
 	@echo "handoff: $(words $(handoff_files)) files of both levels in $(HANDOFF), listed in $(HANDOFF)/MANIFEST.tsv"
 
-.PHONY: handoff handoff-compare handoff-sdc-bad top-views
+# Every bad case of the hand-off checks, each of which must be refused
+handoff-bad: handoff-sdc-bad handoff-sdc-readback-bad handoff-netlist-bad handoff-views-bad
+
+.PHONY: handoff handoff-bad handoff-sdc-bad top-views

@@ -75,6 +75,10 @@ $(foreach level,$(handoff_levels),$(eval $(call handoff_netlist_proof,$(level)))
 
 handoff-netlists: $(handoff_netlist_proofs)
 
+# The hand-off takes each level's proof, which the manifest lists with the netlists
+handoff_files += $(handoff_netlist_proofs)
+$(HANDOFF)/MANIFEST.tsv: $(handoff_netlist_proofs)
+
 # Bad copies that the proofs and the supply check must refuse
 # Each copy takes its fault on the first AND2x2 gate: pin B moved to the net of pin A in the plain netlist, the gate
 # made an OR2x2 in the supply netlist, and the gate's VSS pin put on VDD or left open.

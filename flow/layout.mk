@@ -28,13 +28,31 @@ top_settings = flow/mxu_top/setup.tcl $(TOP_SDC)
 
 partition_env = LAYOUT_LEVEL=mxu_partition LAYOUT_DIR=$(PARTITION_LAYOUT) LAYOUT_THREADS=$(LAYOUT_THREADS) LAYOUT_PYTHON=$(LAYOUT_PYTHON) \
   LAYOUT_NETLIST=$(PARTITION_LAYOUT_NETLIST) LAYOUT_SDC=$(PARTITION_SDC) \
-  LAYOUT_VIEW_SDC=$(PARTITION_VIEW_SDC) LAYOUT_ABSTRACT_STAGE=$(PARTITION_ABSTRACT_STAGE)
+  LAYOUT_VIEW_SDC=$(PARTITION_VIEW_SDC) LAYOUT_ABSTRACT_STAGE=$(PARTITION_ABSTRACT_STAGE) \
+  LAYOUT_VIEW_SPEF=$(abspath $(PARTITION_LAYOUT)/views.spef) LAYOUT_VIEW_SETTINGS=$(VIEW_ROUTER_SETTINGS)
 top_env = LAYOUT_LEVEL=mxu_top LAYOUT_DIR=$(TOP_LAYOUT) LAYOUT_THREADS=$(LAYOUT_THREADS) LAYOUT_PYTHON=$(LAYOUT_PYTHON) \
   LAYOUT_ROUTER_SETTINGS=$(TOP_ROUTER_SETTINGS) \
   LAYOUT_NETLIST=$(TOP_LAYOUT_NETLIST) LAYOUT_SDC=$(TOP_SDC) \
   PARTITION_LEF=$(PARTITION_VIEWS)/mxu_partition.lef PARTITION_SLOW_LIB=$(PARTITION_VIEWS)/mxu_partition_slow.lib \
   PARTITION_FAST_LIB=$(PARTITION_VIEWS)/mxu_partition_fast.lib PARTITION_TYPICAL_LIB=$(PARTITION_VIEWS)/mxu_partition_typical.lib \
   PARTITION_LATENCY=$(PARTITION_VIEWS)/mxu_partition_slow.latency
+
+# $(call view_parasitics,LEFS,LOG) extracts the routed DEF beside the target as sign-off extracts it
+# The router's own extraction gives other wires than sign-off's, and the views are written on sign-off's.
+VIEW_EXTRACTOR ?= openroad
+define view_parasitics
+@echo "layout: wires of $(<D) for its views, extracted as sign-off extracts them"
+@env VIEW_PARASITICS_DEF=$< VIEW_PARASITICS_SPEF=$@.partial VIEW_PARASITICS_LEFS="$(1)" \
+  $(VIEW_EXTRACTOR) -no_splash -no_init -threads $(LAYOUT_THREADS) -exit flow/lib/view_parasitics.tcl > $(2) 2>&1 \
+  || { tail -20 $(2); echo "layout: FAIL, extraction for the views, see $(2)"; exit 1; }
+@grep -q "^view_parasitics: wrote" $(2) || { tail -20 $(2); echo "layout: FAIL, extraction for the views ended early, see $(2)"; exit 1; }
+@! grep -E "^\[(ERROR|WARNING)" $(2) || { echo "layout: FAIL, extraction for the views warned, see $(2)"; exit 1; }
+@mv $@.partial $@
+endef
+
+# The partition's views are written on sign-off's extraction once it is routed
+partition_view_lefs = $(platform_lefs) $(kit_lefs)/fakeregfile_128x64.lef
+partition_view_spef = $(if $(filter final,$(PARTITION_ABSTRACT_STAGE)),$(PARTITION_LAYOUT)/views.spef)
 
 # $(call layout_stage,ENVIRONMENT,STAGE,LOG)
 # A stage passes only if the router ends cleanly and its log holds no error and no constraint that matches nothing.
@@ -94,16 +112,22 @@ $(PARTITION_VIEWS)/mxu_partition.gds: $(PARTITION_LAYOUT)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
+# Wires of the routed partition for its views, extracted as sign-off extracts them (flow/lib/view_parasitics.tcl)
+$(PARTITION_LAYOUT)/views.spef: $(PARTITION_LAYOUT)/final.def \
+    $(call content_stamp,$(PARTITION_LAYOUT)/views_spef.inputs,flow/lib/view_parasitics.tcl,$(partition_view_lefs))
+	$(call view_parasitics,$(partition_view_lefs),$(PARTITION_LAYOUT)/view_parasitics.log)
+
 $(PARTITION_VIEWS)/mxu_partition_slow.lib $(PARTITION_VIEWS)/mxu_partition.lef $(PARTITION_VIEWS)/mxu_partition_slow.latency &: \
-    $(PARTITION_LAYOUT)/$(PARTITION_ABSTRACT_STAGE).odb $(call content_stamp,$(PARTITION_LAYOUT)/abstract.inputs,\
-    $(layout_common) $(partition_settings) $(routed_timing) $(PARTITION_VIEW_SDC) flow/lib/stage_abstract.tcl flow/lib/view_derates.py,\
+    $(PARTITION_LAYOUT)/$(PARTITION_ABSTRACT_STAGE).odb $(partition_view_spef) $(call content_stamp,$(PARTITION_LAYOUT)/abstract.inputs,\
+    $(layout_common) $(partition_settings) $(routed_timing) $(PARTITION_VIEW_SDC) flow/lib/stage_abstract.tcl flow/lib/view_derates.py \
+    $(VIEW_ROUTER_SETTINGS),\
     $(PARTITION_ABSTRACT_STAGE))
 	$(call layout_stage,$(partition_env) LAYOUT_CORNER=slow,abstract,$(PARTITION_LAYOUT)/abstract_slow.log)
 
-$(PARTITION_VIEWS)/mxu_partition_fast.lib: $(PARTITION_LAYOUT)/$(PARTITION_ABSTRACT_STAGE).odb $(PARTITION_LAYOUT)/abstract.inputs
+$(PARTITION_VIEWS)/mxu_partition_fast.lib: $(PARTITION_LAYOUT)/$(PARTITION_ABSTRACT_STAGE).odb $(partition_view_spef) $(PARTITION_LAYOUT)/abstract.inputs
 	$(call layout_stage,$(partition_env) LAYOUT_CORNER=fast,abstract,$(PARTITION_LAYOUT)/abstract_fast.log)
 
-$(PARTITION_VIEWS)/mxu_partition_typical.lib: $(PARTITION_LAYOUT)/$(PARTITION_ABSTRACT_STAGE).odb $(PARTITION_LAYOUT)/abstract.inputs
+$(PARTITION_VIEWS)/mxu_partition_typical.lib: $(PARTITION_LAYOUT)/$(PARTITION_ABSTRACT_STAGE).odb $(partition_view_spef) $(PARTITION_LAYOUT)/abstract.inputs
 	$(call layout_stage,$(partition_env) LAYOUT_CORNER=typical,abstract,$(PARTITION_LAYOUT)/abstract_typical.log)
 
 # Top

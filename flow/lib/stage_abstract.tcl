@@ -14,11 +14,20 @@ if {[info exists ::env(LAYOUT_VIEWS)] && $::env(LAYOUT_VIEWS) ne ""} {
 file mkdir $views
 
 # Read the constraints without the driving cell, because the level above counts its own driver into every arc
-# A routed layout is timed on its extracted wires behind its built tree, an earlier one on estimates.
+# A routed layout is timed behind its built tree on its wires as sign-off extracts them (LAYOUT_VIEW_SPEF, from
+# flow/lib/view_parasitics.tcl), an earlier one on estimates. On the router's own extraction the partition's
+# output groups were up to 7.2 ps off the routed level on sign-off's wires (run R4).
+# The router's settings for views (LAYOUT_VIEW_SETTINGS) make it time cells as sign-off's timer does.
+if {[info exists ::env(LAYOUT_VIEW_SETTINGS)] && $::env(LAYOUT_VIEW_SETTINGS) ne ""} {
+  source $::env(LAYOUT_VIEW_SETTINGS)
+}
 if {$stage eq "final"} {
   set sdc_file $::env(LAYOUT_VIEW_SDC)
   source $flow_dir/lib/routed_timing.tcl
-  extract_routed_parasitics views_$corner
+  if {![info exists ::env(LAYOUT_VIEW_SPEF)] || ![file exists $::env(LAYOUT_VIEW_SPEF)]} {
+    error "abstract: no extracted wires for the views (LAYOUT_VIEW_SPEF)"
+  }
+  read_spef $::env(LAYOUT_VIEW_SPEF)
 } else {
   read_sdc $::env(LAYOUT_VIEW_SDC)
   source $platform/setRC.tcl
@@ -56,7 +65,7 @@ proc output_arrivals {} {
 set raw_view $views/${level}_${corner}_model.lib
 if {$stage eq "final"} {
   write_timing_model -library_name ${level}_$corner $raw_view
-  set title "Timing view of $level at the $corner corner, from the routed layout and its extracted wires"
+  set title "Timing view of $level at the $corner corner, from the routed layout and its wires as sign-off extracts them"
 } else {
   set source [dict get {3_place "the placed layout, before the clock tree" 4_cts "the layout with its clock tree, before routing"} $stage]
   write_timing_model -library_name ${level}_${corner}_early_$stage $raw_view
