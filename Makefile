@@ -72,16 +72,18 @@ validate:
 # project's own checks run on the routed netlists with the parasitics that sign-off extracted (the kit has one
 # set of extraction rules, so the slow corner's file serves both corners). Every step runs
 # even when one before it fails, and the target fails if any did.
+# SIGNOFF_FLAGS passes options to each run, such as --record, which writes its figures to runs/signoff.csv.
 SIGNOFF_OUT := $(BUILD)/signoff
+SIGNOFF_FLAGS ?=
 
 signoff:
 	@failed=""; \
 	$(MAKE) --no-print-directory route-partition || failed="$$failed route-partition"; \
 	echo "signoff: mxu_partition"; \
-	signoff run signoff/mxu_partition.toml -j $(THREADS) --out $(SIGNOFF_OUT)/mxu_partition || failed="$$failed mxu_partition"; \
+	signoff run signoff/mxu_partition.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/mxu_partition || failed="$$failed mxu_partition"; \
 	$(MAKE) --no-print-directory route-top || failed="$$failed route-top"; \
 	echo "signoff: mxu_top"; \
-	signoff run signoff/mxu_top.toml -j $(THREADS) --out $(SIGNOFF_OUT)/mxu_top || failed="$$failed mxu_top"; \
+	signoff run signoff/mxu_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/mxu_top || failed="$$failed mxu_top"; \
 	$(MAKE) --no-print-directory checks CHECKS_STAGE=final \
 	  CHECKS_PARTITION_SPEF=$(SIGNOFF_OUT)/mxu_partition/parasitics/SS.spef \
 	  CHECKS_TOP_SPEF=$(SIGNOFF_OUT)/mxu_top/parasitics/SS.spef || failed="$$failed checks"; \
