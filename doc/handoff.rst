@@ -288,6 +288,23 @@ alike on the lib cell), or your OCV counts twice. The top does the same for
 its partitions. The header of each view says so. The release 1.0 views held
 no derate on their clock-to-output arcs.
 
+The views are timed on the same parasitics as sign-off's: each routed level
+is extracted for its views with the kit's rules and the platform's via
+resistances, which gives sign-off's parasitics net for net. The router's own
+extraction, on which the release 1.0 views were written, holds about 10%
+more capacitance. The router also times each input of a cell on its own arc
+while it writes the views, as sign-off's timer does.
+
+``LEVEL_view_compare.txt`` shows how the views time where you will use
+them. Each level's Liberty is placed as one cell in a wrapper netlist and
+timed with the level's own port constraints in ``func``, ``mbist`` and
+``shift`` at SS, TT and FF, with 1.0 on the cell. The routed level is timed
+with the same constraints on sign-off's parasitics, and each port group's
+worst difference is listed: setup and hold at inputs, the late and early
+clock-to-output delay at outputs. A group beyond 5 ps would be a finding.
+In the release run every group of the partition agrees within 0.4 ps and
+every group of the top within 0.7 ps, with no finding.
+
 Known limits
 ------------
 
@@ -306,8 +323,11 @@ Known limits
   cycles, because their ready is decided from the registered offer
   (Ilorin-MXU interface, section "Rates").
 - The views of release 1.0 differed from the top's own timing by more than
-  5 ps in 41 of 78 group figures, mostly for the missing derates
-  (run record Hand-off set). The views now written have not yet been
-  compared in a wrapper against the routed levels.
+  5 ps in 41 of 78 group figures, for the missing derates, the router's
+  extraction and a table lookup that left out each output pin's own wire
+  (run record Hand-off set). Their causes are fixed, and the views of
+  release 1.1 agree with the routed levels within 0.7 ps in every group.
+- The views cover the SS, TT and FF corners of the kit at one voltage and
+  temperature each, and the SRAMs inside them have typical views only.
 - The SPEF files of the three corners are equal, since the kit has one set
   of extraction rules.

@@ -56,7 +56,10 @@ set scan_domains [concat [lrepeat 15 clk] pclk]
 set partition_delay_cell BUFx4_ASAP7_75t_L
 
 # Hold repair after the tree and in routing
-set hold_margin 3
+# 8 ps: the coupling of a port wire is worth up to 5.9 ps of hold, and the margin covers it with 2 ps to spare.
+# At 3 ps the layout built on the partition's views of release 1.1 left scan_in[47] at +5.8 ps of sign-off hold
+# at the fast corner, and the crosstalk bound (flat hold with no coupling capacitance) read -0.1 ps there.
+set hold_margin 8
 
 # Fillers after routing, in each threshold flavor, because a row takes the implant of its cells
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
