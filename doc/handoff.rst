@@ -5,11 +5,10 @@ Ilorin-MXU is delivered as one hard block, ``mxu_top``, a 272.916 x 186.300
 um rectangle that holds the spine and four placed copies of the hardened
 ``mxu_partition``. Its signals use M1 to M7, and its supply mesh is on M8 and
 M9. These notes tell you how to place it in the core, feed it, clock it, test
-it and time it. Figures come from the release run of release 1.0, whose
-layouts R3 (partition) and T10 (top) gave SIGNOFF PASS, or from the hand-off
-run on the same build (run records "Release run" and "Hand-off set"), except
-where a figure names runs R4 and T11 of release 1.1, which also gave SIGNOFF
-PASS (run record "Timing views, drain hold budget and hold buffers").
+it and time it. Figures come from the release run of release 1.1, whose
+layouts R5 (partition) and T13 (top) gave SIGNOFF PASS, and from the
+hand-off set built in the same run (run record "Release run of release 1.1
+(R5, T13)"), unless a figure names another run.
 
 Hand-off set
 ------------
@@ -59,7 +58,7 @@ Liberty.
 Outline and pins
 ----------------
 
-The die is 272.916 x 186.300 um (T10). The pin order is listed in
+The die is 272.916 x 186.300 um (T13). The pin order is listed in
 ``doc/mxu_top.pins``, written from the routed DEF by ``scripts/pin_order.py``
 (``mxu_top.pins`` in the hand-off set is the same list). All pins are on
 M5. The core ports (``uop_*``, ``load_*``, ``drain_*``, ``clk`` and
@@ -72,7 +71,7 @@ Supply
 ------
 
 The block has one supply, VDD and VSS, fed from the core's bumps onto its M9
-straps. The drop analysis of T10 assumes this feed:
+straps. The drop analysis of T13 assumes this feed:
 
 - bumps are 16 um pads on a 50 um pitch for each rail, in rows 50 um apart
   from y = 25 um, VSS from x = 25 um and VDD from x = 50 um;
@@ -85,7 +84,7 @@ straps. The drop analysis of T10 assumes this feed:
 The exact source points are listed under ``[power]`` in the top's sign-off
 configuration. For the drop analysis each 64x256 and 128x64 SRAM draws 3 mW
 and each 256x32 SRAM 1.5 mW. Static drop was 1.62% on VDD and 1.49% on VSS at
-the top (T10) and 0.30% in the partition (R3), against shares of 1.9% and
+the top (T13) and 0.30% in the partition (R5), against shares of 1.9% and
 0.6% of the 2.5% limit, so the flat bound is 1.92% and 1.79%. If
 your bumps sit elsewhere, the top's figure no longer holds and the drop must
 be analysed again.
@@ -94,7 +93,7 @@ Monitor keep-out
 ----------------
 
 Your droop and temperature monitor goes in the spine at x = 125.96 to 146.96
-um and y = 51.60 to 72.60 um (T10 floorplan). This 21 x 21 um square is the
+um and y = 51.60 to 72.60 um (T13 floorplan). This 21 x 21 um square is the
 15 um monitor with its 3 um halo. The block puts no cells, no M1 to M5
 signal routing and no supply metal below M6 in it. M6 and M7 signals and
 the M8 and M9 supply straps pass over it, so you can reach the monitor only
@@ -310,15 +309,15 @@ Known limits
 
 - The SRAM views are typical only. Timing through them carries a 10% derate
   in place of slow and fast views, so every figure that passes through an
-  SRAM is an estimate (R3, T10).
+  SRAM is an estimate (R5, T13).
 - Crosstalk is bounded, not analysed. The router's repair against it is
   turned off at the top, where it had added 27,293 buffers without any limit
   asking for it (run T2). Flat timing with every coupling capacitor counted
-  twice for setup and not at all for hold leaves +4.8 ps of setup at the slow
-  corner and +3.6 ps of hold at the fast corner (release run).
+  twice for setup and not at all for hold leaves +@@XT_SETUP@@ ps of setup at the slow
+  corner and +@@XT_HOLD@@ ps of hold at the fast corner (release run).
 - The partitions promise ``drain_data`` held 40 ps after their clock at the
   fast corner and 80 ps at the slow one. The drain collector needs up to
-  35 ps and 63 ps (T11), so 5 ps is left at the fast corner.
+  @@DRAIN_NEED@@ ps and @@DRAIN_NEED_SS@@ ps (T13), so @@DRAIN_LEFT@@ ps is left at the fast corner.
 - The micro-op and load ports each take at most one transfer in three
   cycles, because their ready is decided from the registered offer
   (Ilorin-MXU interface, section "Rates").

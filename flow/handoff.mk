@@ -33,13 +33,13 @@ $(TOP_VIEWS)/views.spef: $(HANDOFF_LAYOUT)/mxu_top/final.def $(handoff_partition
 	@mkdir -p $(@D)
 	$(call view_parasitics,$(top_view_lefs),$(TOP_VIEWS)/view_parasitics.log)
 
-$(TOP_VIEWS)/mxu_top_slow.lib $(TOP_VIEWS)/mxu_top.lef &: $(top_view_inputs) $(top_view_scripts)
+$(TOP_VIEWS)/mxu_top_slow.lib $(TOP_VIEWS)/mxu_top.lef $(TOP_VIEWS)/mxu_top_slow.latency &: $(top_view_inputs) $(top_view_scripts)
 	$(call layout_stage,$(top_view_env) LAYOUT_CORNER=slow,abstract,$(TOP_VIEWS)/abstract_slow.log)
 
-$(TOP_VIEWS)/mxu_top_typical.lib: $(top_view_inputs) $(top_view_scripts)
+$(TOP_VIEWS)/mxu_top_typical.lib $(TOP_VIEWS)/mxu_top_typical.latency &: $(top_view_inputs) $(top_view_scripts)
 	$(call layout_stage,$(top_view_env) LAYOUT_CORNER=typical,abstract,$(TOP_VIEWS)/abstract_typical.log)
 
-$(TOP_VIEWS)/mxu_top_fast.lib: $(top_view_inputs) $(top_view_scripts)
+$(TOP_VIEWS)/mxu_top_fast.lib $(TOP_VIEWS)/mxu_top_fast.latency &: $(top_view_inputs) $(top_view_scripts)
 	$(call layout_stage,$(top_view_env) LAYOUT_CORNER=fast,abstract,$(TOP_VIEWS)/abstract_fast.log)
 
 top-views: $(foreach corner,$(handoff_corners),$(TOP_VIEWS)/mxu_top_$(corner).lib)

@@ -222,6 +222,36 @@ explain each run that decided something.
      - 0
      - 18,549
      - 2,690
+   * - T12
+     - top
+     - SIGNOFF PASS, crosstalk bound failed
+     - +228.4
+     - 0
+     - +3.5
+     - 0 edges
+     - 0
+     - 18,261
+     - 2,683
+   * - R5
+     - partition
+     - SIGNOFF PASS (release 1.1, recorded)
+     - +36.0
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 22,951
+     - 2,951 (56.3%)
+   * - T13
+     - top
+     - SIGNOFF PASS (release 1.1, recorded)
+     - +228.9
+     - 0
+     - +9.3
+     - 0 edges
+     - 0
+     - 19,002
+     - 2,744
 
 Records:
 
@@ -245,8 +275,10 @@ Records:
 - ``views.rst``: runs R4 and T11, the timing views' derates and clock tree
   paths, the partition's ``drain_data`` hold budget and the hold buffers of
   both levels.
-- ``release-1.1.rst``: the release run of release 1.1, which rebuilds R4 and
-  T11 from a clean checkout, signs them off and builds the hand-off set.
+- ``release-1.1.rst``: runs R5, T12 and T13, the release run of release
+  1.1 from a clean checkout and its first attempt, the views written on
+  sign-off's extraction and compared in a wrapper against the routed
+  levels, and the hand-off set with its checks and bad cases.
 
 From R1 and T3 on, WNS, hold and DRC are sign-off's own figures (setup at
 SS, hold at FF, with extracted parasitics); the DRC column counts markers

@@ -170,14 +170,46 @@ lookup above, which read the table at 5 fF without the pin's own 5.99 fF of
 wire, -27.7 ps from the missing derate, and +2.0 ps from extraction. With
 the derate applied, every group agreed within 1.1 ps on the router's own
 extraction except the top's ``load_*`` hold arcs, whose falling arcs read up
-to 10.1 ps pessimistic (cause not found); on sign-off's parasitics the
-router's extraction leaves up to 12.3 ps on ``drain_*`` at the slow corner,
-which writing the views on sign-off's parasitics would remove. That check
-is not yet part of ``make handoff``, and it has not been run on the views
-of R4 and T11.
+to 10.1 ps pessimistic; on sign-off's parasitics the router's extraction
+left up to 12.3 ps on ``drain_*`` at the slow corner.
 
-Not checked
+Release 1.1
 -----------
+
+The wrapper check is now ``make handoff-views``, part of ``make handoff``,
+with the lookup gone. Run on the views of R4 and T11 it still found six
+groups beyond 5 ps, with two causes, both fixed in the way the views are
+written:
+
+- Extraction. The router's extraction of the routed partition holds 17.10 pF
+  over all nets against 15.56 pF in sign-off's (6.11 against 6.23 Mohm),
+  and the partition's ``drain_data`` and ``scan_out`` groups differed by up
+  to 7.0 ps at the slow corner, the top's ``drain_*`` by 7.2 ps and
+  ``scan_in*`` by 6.9 ps, all of it extraction. Each routed DEF is now
+  extracted for its views in OpenROAD with the kit's rules and the
+  platform's via resistances (``flow/lib/view_parasitics.tcl``), which gave
+  sign-off's parasitics net for net at both levels.
+- Joined inputs. The top's ``load_*`` hold (-11.9 ps at ``load_addr[2]``,
+  -14.8 ps of it the view's own) came from AO32x1 ``_15799_``, whose A2 and
+  A3 share one net: the router timed the two inputs as switching together,
+  on the cell's fastest conditional arc, 13.7 ps faster on a falling input
+  than sign-off's timer, which takes the default arc. The router now times
+  each input on its own arc while it writes the views
+  (``tools/router_views.tcl``), and the view's arc agreed within 0.1 ps.
+
+On the release run's views every group agrees within @@PART_VIEW@@ ps at the
+partition and @@TOP_VIEW@@ ps at the top, and the findings list is empty
+(runs/release-1.1.rst). The netlist proofs and the view comparisons are in
+the manifest.
+
+Not checked in this run
+-----------------------
+
+Each item below is settled in release 1.1: the written constraints are read
+back against sign-off within 0.002 ps at every endpoint, with the reference
+register's arrival gap measured at 0, the views are timed in a wrapper, the
+netlists are proven equal to sign-off's, and the clock tree paths give the
+mean arrival.
 
 - The written constraints were not read back by sign-off. In the ``func``
   file the ``clk`` budgets refer to
