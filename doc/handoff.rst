@@ -116,47 +116,46 @@ slew, and what the latency file written with each view holds.
 
    * - Clock
      - Corner
-     - Timing view (T11)
-     - Flat clock report (T11)
+     - Timing view (T13)
+     - Flat clock report (T13)
      - Spread in the flat report
    * - ``clk``
      - SS
-     - 272.9
-     - 274.2
-     - 38.5
+     - 272.5
+     - 272.6
+     - 24.5
    * - ``clk``
      - TT
-     - 201.1
-     - 202.4
-     - 28.5
+     - 201.8
+     - 201.8
+     - 21.8
    * - ``clk``
      - FF
-     - 160.4
-     - 161.7
-     - 23.5
+     - 161.5
+     - 161.5
+     - 20.1
    * - ``pclk``
      - SS
-     - 72.9
-     - 74.2
-     - 15.4
+     - 67.3
+     - 67.3
+     - 27.2
    * - ``pclk``
      - TT
-     - 54.1
-     - 55.0
-     - 15.6
+     - 48.4
+     - 48.4
+     - 27.5
    * - ``pclk``
      - FF
-     - 43.6
-     - 44.3
-     - 15.6
+     - 38.3
+     - 38.3
+     - 26.8
 
-The views are written on the router's own extraction and the flat report
-reads sign-off's parasitics, which puts the report 0.7 to 1.3 ps later. The
-``clk`` figures cover the spine's 3,688 registers. The partitions' registers
-are balanced to them, 1.0 to 5.2 ps later at SS and 4.5 to 9.0 ps later at
-FF (T11). These figures replace the release 1.0 table, which counted the
-driving cell that the top's constraints put on ``clk`` and so read about
-15 ps later.
+The views and the flat report read the same parasitics, as sign-off extracts
+them, and agree within 0.1 ps. The ``clk`` figures cover the spine's 3,688
+registers. The partitions' registers are balanced to them, 5.2 to 9.2 ps
+later at SS and 6.1 to 9.6 ps later at FF (T13). These figures replace the
+release 1.0 table, which counted the driving cell that the top's
+constraints put on ``clk`` and so read about 15 ps later.
 
 Port budgets
 ------------
@@ -302,7 +301,7 @@ with the same constraints on sign-off's parasitics, and each port group's
 worst difference is listed: setup and hold at inputs, the late and early
 clock-to-output delay at outputs. A group beyond 5 ps would be a finding.
 In the release run every group of the partition agrees within 0.4 ps and
-every group of the top within 0.7 ps, with no finding.
+every group of the top within 0.7 ps, with no finding (R5, T13).
 
 Known limits
 ------------
@@ -313,11 +312,11 @@ Known limits
 - Crosstalk is bounded, not analysed. The router's repair against it is
   turned off at the top, where it had added 27,293 buffers without any limit
   asking for it (run T2). Flat timing with every coupling capacitor counted
-  twice for setup and not at all for hold leaves +@@XT_SETUP@@ ps of setup at the slow
-  corner and +@@XT_HOLD@@ ps of hold at the fast corner (release run).
+  twice for setup and not at all for hold leaves +7.4 ps of setup at the slow
+  corner and +5.4 ps of hold at the fast corner (release run).
 - The partitions promise ``drain_data`` held 40 ps after their clock at the
   fast corner and 80 ps at the slow one. The drain collector needs up to
-  @@DRAIN_NEED@@ ps and @@DRAIN_NEED_SS@@ ps (T13), so @@DRAIN_LEFT@@ ps is left at the fast corner.
+  23.4 ps and 44.2 ps (T13), so 16.6 ps is left at the fast corner.
 - The micro-op and load ports each take at most one transfer in three
   cycles, because their ready is decided from the registered offer
   (Ilorin-MXU interface, section "Rates").

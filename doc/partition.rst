@@ -176,8 +176,8 @@ A pin is read at the cell pins just inside the partition, so the short
 partition wire between the pin and its first cell counts on the top's side.
 ``make budget-report`` writes the figures, and the tables below give the
 worst pin of each group at each instance, with its slack to the budget in
-parentheses. They come from the routed layouts of the release run (R3 and
-T10) with their sign-off parasitics, in functional mode, where ``scan_en`` and ``test_mode``
+parentheses. They come from the routed layouts of the release 1.1 run (R5 and
+T13) with their sign-off parasitics, in functional mode, where ``scan_en`` and ``test_mode``
 are constant and untimed.
 
 .. list-table:: Setup at the slow corner (ps)
@@ -191,52 +191,52 @@ are constant and untimed.
      - ``u_partition_se``
    * - ``op_*``
      - arrival at most 667
-     - 436.9 (+229.7)
-     - 381.8 (+284.8)
-     - 276.3 (+390.3)
-     - 307.2 (+359.4)
+     - 458.3 (+208.3)
+     - 361.7 (+304.9)
+     - 257.4 (+409.2)
+     - 279.3 (+387.3)
    * - ``drain_read``, ``drain_tile``, ``drain_addr``
      - arrival at most 667
-     - 362.6 (+304.0)
-     - 370.7 (+295.9)
-     - 251.5 (+415.1)
-     - 302.6 (+364.0)
+     - 291.4 (+375.2)
+     - 309.6 (+357.0)
+     - 247.2 (+419.4)
+     - 269.3 (+397.3)
    * - ``bist_*`` inputs
      - arrival at most 667
-     - 398.5 (+268.1)
-     - 383.8 (+282.8)
-     - 372.7 (+293.9)
-     - 384.7 (+281.9)
+     - 340.3 (+326.3)
+     - 355.7 (+310.9)
+     - 411.5 (+255.1)
+     - 342.4 (+324.2)
    * - ``rst_n``
      - arrival at most 667
-     - 363.0 (+303.6)
-     - 360.7 (+305.9)
-     - 417.5 (+249.1)
-     - 420.7 (+245.9)
+     - 310.3 (+356.3)
+     - 371.5 (+295.1)
+     - 376.0 (+290.6)
+     - 431.8 (+234.8)
    * - ``scan_in``
      - arrival at most 667
-     - 353.1 (+313.5)
-     - 370.6 (+296.0)
-     - 259.7 (+406.9)
-     - 261.6 (+405.0)
+     - 374.0 (+292.6)
+     - 377.7 (+288.9)
+     - 300.3 (+366.3)
+     - 296.2 (+370.4)
    * - ``drain_data``
      - required at least 409
-     - 899.2 (+489.8)
-     - 897.4 (+488.0)
-     - 942.3 (+532.9)
-     - 946.5 (+537.1)
+     - 928.8 (+519.4)
+     - 900.2 (+490.8)
+     - 994.6 (+585.2)
+     - 994.3 (+584.9)
    * - ``bist_fail``
      - required at least 409
-     - 920.2 (+510.8)
-     - 835.2 (+425.8)
-     - 908.7 (+499.3)
-     - 919.8 (+510.4)
+     - 902.2 (+492.8)
+     - 892.9 (+483.5)
+     - 917.9 (+508.5)
+     - 912.2 (+502.8)
    * - ``scan_out``
      - required at least 409
-     - 689.1 (+279.7)
-     - 663.5 (+254.1)
-     - 798.8 (+389.4)
-     - 800.6 (+391.2)
+     - 699.4 (+290.0)
+     - 673.5 (+264.1)
+     - 799.8 (+390.4)
+     - 796.3 (+386.9)
 
 .. list-table:: Hold at the fast corner (ps)
    :header-rows: 1
@@ -249,60 +249,58 @@ are constant and untimed.
      - ``u_partition_se``
    * - ``op_*``
      - arrival at least 0
-     - 61.1 (+61.1)
-     - 62.1 (+62.1)
-     - 51.9 (+51.9)
-     - 54.6 (+54.6)
+     - 58.2 (+58.2)
+     - 59.6 (+59.6)
+     - 52.2 (+52.2)
+     - 49.2 (+49.2)
    * - ``drain_read``, ``drain_tile``, ``drain_addr``
      - arrival at least 0
-     - 106.1 (+106.1)
-     - 105.9 (+105.9)
-     - 59.9 (+59.9)
-     - 69.9 (+69.9)
+     - 88.4 (+88.4)
+     - 104.6 (+104.6)
+     - 57.9 (+57.9)
+     - 64.0 (+64.0)
    * - ``bist_*`` inputs
      - arrival at least 0
-     - 91.2 (+91.2)
-     - 92.4 (+92.4)
-     - 93.8 (+93.8)
-     - 92.7 (+92.7)
+     - 92.3 (+92.3)
+     - 86.9 (+86.9)
+     - 82.3 (+82.3)
+     - 81.4 (+81.4)
    * - ``rst_n``
      - arrival at least 0
-     - 149.2 (+149.2)
-     - 150.1 (+150.1)
-     - 170.2 (+170.2)
-     - 174.9 (+174.9)
+     - 128.4 (+128.4)
+     - 152.7 (+152.7)
+     - 154.2 (+154.2)
+     - 175.6 (+175.6)
    * - ``scan_in``
      - arrival at least 0
-     - 50.6 (+50.6)
-     - 53.0 (+53.0)
-     - 11.9 (+11.9)
-     - 14.2 (+14.2)
+     - 50.9 (+50.9)
+     - 52.7 (+52.7)
+     - 13.0 (+13.0)
+     - 10.3 (+10.3)
    * - ``drain_data``
-     - requirement at most 8
-     - 22.0 (-14.0)
-     - 21.9 (-13.9)
-     - 25.6 (-17.6)
-     - 27.7 (-19.7)
+     - requirement at most 40
+     - 22.8 (+17.2)
+     - 12.6 (+27.4)
+     - 23.4 (+16.6)
+     - 19.9 (+20.1)
    * - ``bist_fail``
      - requirement at most 8
-     - -30.0 (+38.0)
-     - -28.1 (+36.1)
-     - -10.0 (+18.0)
-     - -13.2 (+21.2)
+     - -39.8 (+47.8)
+     - -41.1 (+49.1)
+     - -6.0 (+14.0)
+     - -20.2 (+28.2)
    * - ``scan_out``
      - requirement at most 8
-     - -46.0 (+54.0)
-     - -47.4 (+55.4)
-     - -16.3 (+24.3)
-     - -14.0 (+22.0)
+     - -45.7 (+53.7)
+     - -52.6 (+60.6)
+     - -14.9 (+22.9)
+     - -17.4 (+25.4)
 
-Every group meets its setup budget by 150 ps or more, and every group but
-one meets its hold budget of release 1.0. ``drain_data`` of every instance
-needed the partition's outputs held 22 to 28 ps after the partition's clock
-at the fast corner, more than the 8 ps that the partition's constraints then
-promised. Since runs R4 and T11 the constraints promise 40 ps at the fast
-corner and 80 ps at the slow one (Implementation plan, section Timing
-budgets). On T11 the flat budget report gives the need as 18.9 to 34.9 ps at
-the fast corner and 28.4 to 62.9 ps at the slow one, so every group is
-within its budget, with 5.1 ps left on ``u_partition_nw`` at the fast corner.
-The other figures of the tables above are those of R3 and T10.
+Every group meets its setup and hold budget. In release 1.0 (R3 and T10)
+``drain_data`` of every instance needed the partition's outputs held 22 to
+28 ps after the partition's clock at the fast corner, more than the 8 ps
+that the partition's constraints then promised. Since release 1.1 the
+constraints promise 40 ps at the fast corner and 80 ps at the slow one
+(Implementation plan, section Timing budgets). On T13 the need is 12.6 to
+23.4 ps at the fast corner and 26.5 to 44.2 ps at the slow one, so 16.6 ps
+of the budget is left at the fast corner and 35.8 ps at the slow one.

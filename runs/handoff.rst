@@ -197,8 +197,8 @@ written:
   each input on its own arc while it writes the views
   (``tools/router_views.tcl``), and the view's arc agreed within 0.1 ps.
 
-On the release run's views every group agrees within @@PART_VIEW@@ ps at the
-partition and @@TOP_VIEW@@ ps at the top, and the findings list is empty
+On the release run's views every group agrees within 0.4 ps at the
+partition and 0.7 ps at the top, and the findings list is empty
 (runs/release-1.1.rst). The netlist proofs and the view comparisons are in
 the manifest.
 
