@@ -299,3 +299,23 @@ The views and the flat report now read the same parasitics and agree within
 and 6.1 to 9.6 ps at FF; the skew over every ``clk`` sink is 71.5 ps at SS
 and 47.3 ps at FF, and the worst clock-pin transition at TT is 46.3 ps.
 
+
+Afterwards, on the same build
+-----------------------------
+
+- ``make budget-report``, ``make checks-bad`` and ``make floorplan-check``
+  ran at commit b674dbe with ``CHECKS_STAGE=final`` and sign-off's
+  parasitics of both levels (``CHECKS_PARTITION_SPEF``, ``CHECKS_TOP_SPEF``),
+  as ``make signoff`` passes them. A first call of the first two without
+  those settings read the flat parasitics against another stage's netlists
+  and stopped (the budget report) or failed the clock bad case for that
+  reason; it judged nothing.
+- The budget report puts no partition pin group over its budget at either
+  corner. ``drain_data`` needs 12.6 to 23.4 ps of hold at FF against the
+  40 ps promised, and 26.5 to 44.2 ps at SS against 80 (doc/partition.rst
+  gives every group).
+- ``checks-bad: PASS, every check refused its bad case`` (12 cases, 12 min
+  40 s of user time).
+- The floorplan check passed on both placed levels, outline 272.9 x 186.3 um
+  (1.46 wide over tall), channels 9.64 um.
+- ``.ci/run`` with an empty HOME passed at b674dbe, 8 steps in 10 min 30 s.
