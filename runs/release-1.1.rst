@@ -318,4 +318,4 @@ Afterwards, on the same build
   40 s of user time).
 - The floorplan check passed on both placed levels, outline 272.9 x 186.3 um
   (1.46 wide over tall), channels 9.64 um.
-- ``.ci/run`` with an empty HOME passed at b674dbe, 8 steps in 10 min 30 s.
+- ``.ci/run`` with an empty HOME passed at b674dbe, 8 steps in 11 min 15 s.
