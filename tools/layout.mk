@@ -15,3 +15,7 @@ TOP_ROUTER_SETTINGS ?= tools/router_top.tcl
 # Router settings of the timing views
 # The views are written so that a timer reads them as sign-off times the routed level.
 VIEW_ROUTER_SETTINGS ?= tools/router_views.tcl
+
+# Router settings of hold repair
+# The router's hold repair also pads ends that meet the margin narrowly; these settings keep it to the ends that miss.
+HOLD_ROUTER_SETTINGS ?= tools/router_hold.tcl

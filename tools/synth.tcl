@@ -100,7 +100,7 @@ set lines [list "top $top" "cells $total" "logic_cells [expr {$total - $buffers}
 dict for {flavor count} $counts {
   lappend lines "cells_$flavor $count"
 }
-lappend lines [format "slvt_share_pct %.1f" [expr {100.0 * [dict get $counts SL] / max(1, $total)}]]
+lappend lines [format "synth_slvt_share_pct %.1f" [expr {100.0 * [dict get $counts SL] / max(1, $total)}]]
 
 # Slack by ideal clocks and fan-out wires, before buffering; the tool's own estimate comes from its log
 lappend lines [format "ideal_worst_setup_slack_ps %.1f" [worst_slack -max]]
