@@ -54,6 +54,30 @@ set boundary_share 0.6
 set partition_inputs [all_inputs -no_clocks]
 set_input_delay {*}$outside -max [expr {$boundary_share * $clk_period}] $partition_inputs
 set_input_delay {*}$outside -min 0 $partition_inputs
+
+# Hold budgets of the inputs that the spine drives from its registers
+# The spine delivers these groups well after the partition's clock (Implementation plan, section Timing budgets,
+# which derives the figures): each budget is the earliest arrival over the four instances in the flat layout of
+# release 1.1 less a quarter of it, rounded down to 5 ps, at each corner. The scan inputs keep a budget of 0. A session with no
+# sign-off corner, as in the layout flow, takes the fast corner's figures, which are the smallest.
+set input_hold_groups {
+  operands      {op_*}
+  drain_request {drain_read drain_tile drain_addr*}
+  bist_control  {bist_enable bist_clear bist_write bist_read bist_data bist_addr*}
+  reset         {rst_n}
+}
+set input_hold_budgets {
+  fast    {operands 35 drain_request 40 bist_control 60 reset 95}
+  typical {operands 50 drain_request 60 bist_control 85 reset 130}
+  slow    {operands 80 drain_request 90 bist_control 130 reset 200}
+}
+set input_hold_corner fast
+if {[info exists ::env(SIGNOFF_ROLE)] && $::env(SIGNOFF_ROLE) in {slow typical}} {
+  set input_hold_corner $::env(SIGNOFF_ROLE)
+}
+dict for {group budget} [dict get $input_hold_budgets $input_hold_corner] {
+  set_input_delay {*}$outside -min $budget [get_ports [dict get $input_hold_groups $group]]
+}
 set_output_delay {*}$outside -max [expr {$boundary_share * $clk_period}] [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
 

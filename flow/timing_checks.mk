@@ -105,15 +105,15 @@ xtalk-check-bad:
 	  $(CHECKS)/bad/xtalk.log,$(CHECKS_BAD)/xtalk_bad_expected.txt)
 
 # Partition pin budgets in the flat design
-# Setup is read at the slow corner and hold at the fast one, in functional mode.
+# Setup is read at the slow corner and hold at every corner, since the hold budgets are set at each, in functional mode.
 CHECKS_BUDGET_MODE ?= func
 
 budget-report:
-	@$(call checks_require,$(checks_netlists) $(CHECKS_SDC) $(call timing_level_spefs,slow fast))
-	@$(MAKE) --no-print-directory $(call timing_flat_spef,slow,1) $(call timing_flat_spef,fast,1)
+	@$(call checks_require,$(checks_netlists) $(CHECKS_SDC) $(call timing_level_spefs,slow fast typical))
+	@$(MAKE) --no-print-directory $(call timing_flat_spef,slow,1) $(call timing_flat_spef,fast,1) $(call timing_flat_spef,typical,1)
 	@mkdir -p $(CHECKS)/budgets
-	@for corner in slow fast; do \
-	  case $$corner in slow) tag=SS;; *) tag=FF;; esac; \
+	@for corner in slow typical fast; do \
+	  case $$corner in slow) tag=SS;; typical) tag=TT;; *) tag=FF;; esac; \
 	  log=$(CHECKS)/budgets/$$corner.log; \
 	  echo "budget-report: mode $(CHECKS_BUDGET_MODE), corner $$corner"; \
 	  $(call timing_session,scripts/partition_budgets.tcl,$(CHECKS_BUDGET_MODE),$$corner,$(CHECKS)/flat/$${tag}_coupling1.spef,$$log); \
@@ -125,10 +125,13 @@ budget-report:
 	done; \
 	{ grep -E "^partition_budgets: (period|u_partition|result)" $(CHECKS)/budgets/slow.log; \
 	  grep -E "^partition_budgets: (setup|over budget, setup)" $(CHECKS)/budgets/slow.log; \
-	  grep -E "^partition_budgets: (u_partition|result)" $(CHECKS)/budgets/fast.log; \
-	  grep -E "^partition_budgets: (hold|over budget, hold)" $(CHECKS)/budgets/fast.log; } > $(CHECKS)/budgets/budgets.txt; \
+	  for corner in slow typical fast; do \
+	    grep -E "^partition_budgets: (u_partition|result)" $(CHECKS)/budgets/$$corner.log | sed "s/^/[$$corner] /"; \
+	    grep -E "^partition_budgets: (hold|over budget, hold)" $(CHECKS)/budgets/$$corner.log | sed "s/^/[$$corner] /"; \
+	  done; } > $(CHECKS)/budgets/budgets.txt; \
 	cat $(CHECKS)/budgets/budgets.txt; \
-	echo "budget-report: wrote $(CHECKS)/budgets/budgets.txt, setup at the slow corner and hold at the fast one"
+	over=$$(grep -c "over budget" $(CHECKS)/budgets/budgets.txt); \
+	echo "budget-report: wrote $(CHECKS)/budgets/budgets.txt, setup at the slow corner and hold at every corner, $$over findings over budget"
 
 # Flat SPEF rules for every coupling scale in use
 timing_coupling_scales = $(sort 1 $(CHECKS_XTALK_SETUP_SCALE) $(CHECKS_XTALK_HOLD_SCALE))

@@ -17,6 +17,14 @@ set hold_uncertainty 8.0
 # Take the longer hold that the partition promises on drain_data, 80 ps after its clock at the slow corner and 40 at
 # the fast one
 set output_hold_budgets [dict create drain_data [dict get {slow 80.0 typical 60.0 fast 40.0} $corner]]
+
+# Take the hold budgets of the inputs that the spine drives from its registers, at this corner: the earliest arrival
+# that the partition's constraints expect after its clock (the other inputs expect 0)
+set input_hold_budgets [dict get {
+  fast    {operands 35.0 drain_request 40.0 bist_control 60.0 reset 95.0}
+  typical {operands 50.0 drain_request 60.0 bist_control 85.0 reset 130.0}
+  slow    {operands 80.0 drain_request 90.0 bist_control 130.0 reset 200.0}
+} $corner]
 set period [get_property [get_clocks clk] period]
 set input_budget [expr {$outside_share * $period}]
 set output_budget [expr {(1.0 - $outside_share) * $period - $setup_uncertainty}]
@@ -152,8 +160,8 @@ if {[llength $unmatched] > 0} {
 
 # Report the worst pin of each group at each instance, with its slack to the budget
 # Setup slack is the budget less the arrival at an input, and the required time less the budget at an output.
-# Hold slack is the earliest arrival at an input, since its minimum port delay is 0, and the output's hold budget less
-# its hold requirement.
+# Hold slack is the earliest arrival at an input less its hold budget, and the output's hold budget less its hold
+# requirement.
 set timed 0
 set over {}
 set over_counts {setup 0 hold 0}
@@ -171,6 +179,9 @@ foreach {group patterns} $groups {
       set hold_pin ""
       set hold_slack ""
       set hold_budget [expr {$direction eq "input" ? 0.0 : $hold_uncertainty}]
+      if {$direction eq "input" && [dict exists $input_hold_budgets $group]} {
+        set hold_budget [dict get $input_hold_budgets $group]
+      }
       if {$direction eq "output" && [dict exists $output_hold_budgets $group]} {
         set hold_budget [dict get $output_hold_budgets $group]
       }
@@ -185,7 +196,7 @@ foreach {group patterns} $groups {
           }
         }
         if {$hold ne ""} {
-          set slack [expr {$direction eq "input" ? $hold : $hold_budget - $hold}]
+          set slack [expr {$direction eq "input" ? $hold - $hold_budget : $hold_budget - $hold}]
           if {$hold_slack eq "" || $slack < $hold_slack} {
             set hold_slack $slack
             set hold_time $hold

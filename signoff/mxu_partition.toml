@@ -41,6 +41,46 @@ sdc = ["constraints/mxu_partition.sdc"]
 # Port budgets
 # Every input arrives by 60% of the core period and every output leaves by 40%, so the outside
 # takes 60% either way. The spine's budgets to the partition pins are the complement.
+# The inputs that the spine drives from its registers arrive no earlier than a hold budget after the
+# partition's clock, set at each corner in the constraints (Implementation plan, section Timing budgets);
+# each entry bounds the constraints' minimum input delay by the largest of its corners, the slow one's.
+[[timing.port]]
+name = "op_*"
+input_ns = [0.080, 0.6666]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "drain_read"
+input_ns = [0.090, 0.6666]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "drain_tile"
+input_ns = [0.090, 0.6666]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "drain_addr*"
+input_ns = [0.090, 0.6666]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "bist_*"
+input_ns = [0.130, 0.6666]
+output_pct = [0.0, 60.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.200, 0.6666]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
 [[timing.port]]
 name = "*"
 input_pct = [0.0, 60.0]
