@@ -21,16 +21,18 @@ PARTITION_SDC ?= constraints/mxu_partition.sdc
 PARTITION_VIEW_SDC ?= constraints/mxu_partition_views.sdc
 TOP_SDC ?= constraints/mxu_top.sdc
 
-layout_common = flow/lib/setup.tcl
+layout_common = flow/lib/setup.tcl $(HOLD_ROUTER_SETTINGS)
 routed_timing = flow/lib/routed_timing.tcl
 partition_settings = flow/mxu_partition/setup.tcl $(PARTITION_SDC)
 top_settings = flow/mxu_top/setup.tcl $(TOP_SDC)
 
 partition_env = LAYOUT_LEVEL=mxu_partition LAYOUT_DIR=$(PARTITION_LAYOUT) LAYOUT_THREADS=$(LAYOUT_THREADS) LAYOUT_PYTHON=$(LAYOUT_PYTHON) \
+  LAYOUT_HOLD_SETTINGS=$(HOLD_ROUTER_SETTINGS) \
   LAYOUT_NETLIST=$(PARTITION_LAYOUT_NETLIST) LAYOUT_SDC=$(PARTITION_SDC) \
   LAYOUT_VIEW_SDC=$(PARTITION_VIEW_SDC) LAYOUT_ABSTRACT_STAGE=$(PARTITION_ABSTRACT_STAGE) \
   LAYOUT_VIEW_SPEF=$(abspath $(PARTITION_LAYOUT)/views.spef) LAYOUT_VIEW_SETTINGS=$(VIEW_ROUTER_SETTINGS)
 top_env = LAYOUT_LEVEL=mxu_top LAYOUT_DIR=$(TOP_LAYOUT) LAYOUT_THREADS=$(LAYOUT_THREADS) LAYOUT_PYTHON=$(LAYOUT_PYTHON) \
+  LAYOUT_HOLD_SETTINGS=$(HOLD_ROUTER_SETTINGS) \
   LAYOUT_ROUTER_SETTINGS=$(TOP_ROUTER_SETTINGS) \
   LAYOUT_NETLIST=$(TOP_LAYOUT_NETLIST) LAYOUT_SDC=$(TOP_SDC) \
   PARTITION_LEF=$(PARTITION_VIEWS)/mxu_partition.lef PARTITION_SLOW_LIB=$(PARTITION_VIEWS)/mxu_partition_slow.lib \
@@ -81,7 +83,7 @@ $(PARTITION_LAYOUT)/3_place.odb: $(PARTITION_LAYOUT)/2_2_power.odb $(call conten
 	$(call layout_stage,$(partition_env),place,$(@D)/place.log)
 
 $(PARTITION_LAYOUT)/4_cts.odb: $(PARTITION_LAYOUT)/3_place.odb $(call content_stamp,$(PARTITION_LAYOUT)/clock.inputs,\
-    $(layout_common) $(partition_settings) flow/lib/stage_clock.tcl flow/lib/macro_clocks.tcl flow/mxu_partition/clock.tcl,)
+    $(layout_common) $(partition_settings) flow/lib/stage_clock.tcl flow/lib/macro_clocks.tcl flow/lib/scan_reorder.tcl flow/mxu_partition/clock.tcl,)
 	$(call layout_stage,$(partition_env) LAYOUT_CORNERS="slow fast",clock,$(@D)/clock.log)
 
 $(PARTITION_LAYOUT)/5_1_grt.odb: $(PARTITION_LAYOUT)/4_cts.odb $(call content_stamp,$(PARTITION_LAYOUT)/global_route.inputs,\
@@ -94,7 +96,7 @@ $(PARTITION_LAYOUT)/5_2_route.odb: $(PARTITION_LAYOUT)/5_1_grt.odb $(call conten
 
 $(PARTITION_LAYOUT)/5_3_eco.odb: $(PARTITION_LAYOUT)/5_2_route.odb $(call content_stamp,$(PARTITION_LAYOUT)/eco.inputs,\
     $(layout_common) $(partition_settings) $(routed_timing) flow/lib/stage_eco.tcl flow/lib/eco_round.tcl flow/mxu_partition/eco.tcl,)
-	$(call layout_stage,$(partition_env) LAYOUT_CORNERS="slow fast",eco,$(@D)/eco.log)
+	$(call layout_stage,$(partition_env) LAYOUT_CORNER=fast,eco,$(@D)/eco.log)
 
 $(PARTITION_LAYOUT)/final.odb $(PARTITION_LAYOUT)/final.def &: $(PARTITION_LAYOUT)/5_3_eco.odb \
     $(call content_stamp,$(PARTITION_LAYOUT)/finish.inputs,$(layout_common) $(partition_settings) $(routed_timing) flow/lib/stage_finish.tcl,)
@@ -148,7 +150,7 @@ $(TOP_LAYOUT)/3_place.odb: $(TOP_LAYOUT)/2_2_power.odb $(call content_stamp,$(TO
 	$(call layout_stage,$(top_env),place,$(@D)/place.log)
 
 $(TOP_LAYOUT)/4_cts.odb: $(TOP_LAYOUT)/3_place.odb $(call content_stamp,$(TOP_LAYOUT)/clock.inputs,\
-    $(layout_common) $(top_settings) flow/lib/stage_clock.tcl flow/lib/macro_clocks.tcl flow/mxu_top/clock.tcl,)
+    $(layout_common) $(top_settings) flow/lib/stage_clock.tcl flow/lib/macro_clocks.tcl flow/lib/scan_reorder.tcl flow/mxu_top/clock.tcl,)
 	$(call layout_stage,$(top_env) LAYOUT_CORNERS="slow fast",clock,$(@D)/clock.log)
 
 $(TOP_LAYOUT)/5_1_grt.odb: $(TOP_LAYOUT)/4_cts.odb $(call content_stamp,$(TOP_LAYOUT)/global_route.inputs,\
@@ -207,10 +209,12 @@ route-top: $(TOP_LAYOUT)/final.gds
 floorplan_check = $(PYTHON) scripts/check_floorplan.py
 FLOORPLAN_CHECK_LEVELS ?= mxu_partition mxu_top
 
-floorplan-check: $(foreach level,$(FLOORPLAN_CHECK_LEVELS),$(LAYOUT)/$(level)/3_place.odb)
+# The chains are traced where the clock tree stage has ordered them again behind the tree.
+floorplan-check: $(foreach level,$(FLOORPLAN_CHECK_LEVELS),$(LAYOUT)/$(level)/3_place.odb $(LAYOUT)/$(level)/4_cts.odb)
 	@for level in $(FLOORPLAN_CHECK_LEVELS); do \
 	  $(floorplan_check) --level $$level --settings flow/$$level/setup.tcl \
 	    --floorplan $(LAYOUT)/$$level/2_1_floorplan.def --placed $(LAYOUT)/$$level/3_place.def \
+	    --chains $(LAYOUT)/$$level/4_cts.def \
 	    --partition-lef $(PARTITION_VIEWS)/mxu_partition.lef || exit 1; \
 	done
 

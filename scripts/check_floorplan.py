@@ -350,6 +350,10 @@ def utilization(check, floorplan, macros, target):
                f"{100 * share:.1f}% of the core at the start, planned {100 * target:.0f}%")
 
 
+# The layout whose chains are traced: the placed one, or a later one where the chains were ordered again
+CHAINS = {}
+
+
 def trace_chains(check, placed, settings, first_chain, domains):
     """Follow each chain from its scan_in port through the netlist, as the layout holds it."""
     flops = {name for name, component in placed.components.items()
@@ -526,7 +530,7 @@ def check_partition(check, settings, floorplan, placed, macros):
     check.item("supply layers", not high_supply and placed.special_shapes,
                f"{len(placed.special_shapes)} supply shapes" + (f", above M6 on {high_supply}" if high_supply else ""))
 
-    trace_chains(check, placed, settings, 0, ["clk"] * chains)
+    trace_chains(check, CHAINS.get("def") or placed, settings, 0, ["clk"] * chains)
 
 
 def check_top(check, settings, floorplan, placed, macros):
@@ -648,7 +652,7 @@ def check_top(check, settings, floorplan, placed, macros):
                 broken.append(f"scan_out[{chain}]")
     check.item("partition chains", not broken, f"{64 - len(broken)} of 64 partition scan ports joined" + (f" (first missing {broken[0]})" if broken else ""))
 
-    trace_chains(check, placed, settings, 32, ["clk"] * 15 + ["pclk"])
+    trace_chains(check, CHAINS.get("def") or placed, settings, 32, ["clk"] * 15 + ["pclk"])
 
 
 def main():
@@ -658,9 +662,10 @@ def main():
     parser.add_argument("--floorplan", required=True, help="DEF at the start of placement")
     parser.add_argument("--placed", required=True, help="placed DEF")
     parser.add_argument("--partition-lef", help="the partition's abstract, for the top")
+    parser.add_argument("--chains", help="DEF whose scan chains are traced, if not the placed one")
     arguments = parser.parse_args()
 
-    for path in (arguments.settings, arguments.floorplan, arguments.placed):
+    for path in (arguments.settings, arguments.floorplan, arguments.placed) + ((arguments.chains,) if arguments.chains else ()):
         if not os.path.exists(path):
             raise SystemExit(f"check_floorplan: ERROR {path} is missing")
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
@@ -679,6 +684,9 @@ def main():
     macros = read_lef_sizes(lefs)
     floorplan = Def(arguments.floorplan)
     placed = floorplan if arguments.placed == arguments.floorplan else Def(arguments.placed)
+    if arguments.chains:
+        print(f"check_floorplan: {arguments.level}: scan chains from {arguments.chains}")
+        CHAINS["def"] = Def(arguments.chains)
     check = Check(arguments.level)
     if arguments.level == "mxu_partition":
         check_partition(check, settings, floorplan, placed, macros)

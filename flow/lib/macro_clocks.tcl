@@ -47,7 +47,8 @@ proc buffered_from {net root_name} {
 # Hang each macro beside the nearest leaf of the tree that drives registers on its own clock
 # A macro's clock pins load a leaf several times over, so they get a buffer of their own, driven from the same
 # net as that leaf's buffer, which keeps them at the registers' latency without slowing the leaf's edges.
-proc attach_macro_clocks {detached buffer_cell} {
+# With levels_up above 0 the macro's buffer is fed that many buffers nearer the root, which clocks the macro earlier.
+proc attach_macro_clocks {detached buffer_cell {levels_up 0}} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $buffer_cell]
   set macro_nets {}
@@ -88,6 +89,18 @@ proc attach_macro_clocks {detached buffer_cell} {
     set feed $root
     if {$best ne "NULL"} {
       set feed [[[$best getInst] findITerm A] getNet]
+      for {set level 0} {$level < $levels_up && [$feed getName] ne $root_name} {incr level} {
+        set upper NULL
+        foreach iterm [$feed getITerms] {
+          if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            set upper [[[$iterm getInst] findITerm A] getNet]
+          }
+        }
+        if {$upper eq "NULL"} {
+          break
+        }
+        set feed $upper
+      }
     }
     set name clock_macro_[regsub -all {[^A-Za-z0-9_]} $macro_name _]
     set buffer [odb::dbInst_create $block $master ${name}_buffer]
@@ -100,5 +113,5 @@ proc attach_macro_clocks {detached buffer_cell} {
     $buffer setPlacementStatus PLACED
     dict set macro_nets $macro_name $net
   }
-  puts "clock: hung [llength $detached] macro clock pins on [dict size $macro_nets] buffers beside the register tree's leaves"
+  puts "clock: hung [llength $detached] macro clock pins on [dict size $macro_nets] buffers beside the register tree's leaves, $levels_up levels up"
 }

@@ -117,7 +117,8 @@ foreach domain [dict keys $domains] {
     error "scan_stitch: [llength [dict get $domains $domain]] scan flops on clock '$domain' have no chain"
   }
 }
-set report [open $out/scan_chains.txt w]
+# The clock tree stage orders each chain again behind the tree (flow/lib/scan_reorder.tcl), from this report
+set report [open $out/scan_chains_place.txt w]
 dict for {domain chains} $chain_domains {
   if {![dict exists $domains $domain]} {
     error "scan_stitch: no scan flops on clock $domain"

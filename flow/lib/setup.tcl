@@ -46,6 +46,12 @@ foreach view_corner $corners {
   }
 }
 
+# Read the router's own options for hold repair, where the tool folder gives them
+set hold_repair_options {}
+if {[info exists ::env(LAYOUT_HOLD_SETTINGS)] && $::env(LAYOUT_HOLD_SETTINGS) ne ""} {
+  source $::env(LAYOUT_HOLD_SETTINGS)
+}
+
 # Bar cells that the layout must not add
 # DFFHQx4 has no scan twin, and the fractional drives break the cut pitch. SLVT stays where synthesis put it, so that its share cannot grow in repair.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* DFFASRHQNx1_ASAP7* *_ASAP7_75t_SL}

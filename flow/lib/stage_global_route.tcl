@@ -9,13 +9,14 @@ source $flow_dir/$level/route.tcl
 # Route on the gcell grid, which fails on overflow that its own rounds leave, before any repair
 global_route -congestion_report_file $out/5_1_grt.congestion.rpt -verbose
 estimate_parasitics -global_routing
+time_on_wires
 report_stage 5_1_grt_first
 
 # Repair slew, load, setup and hold on the routed estimate, and reroute what moved
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $preroute_hold_margin {*}$hold_repair_options
 detailed_placement
 global_route -end_incremental
 check_placement -verbose
@@ -24,5 +25,6 @@ check_placement -verbose
 global_connect
 
 estimate_parasitics -global_routing
+time_on_wires
 report_stage 5_1_grt
 save_stage 5_1_grt

@@ -10,16 +10,19 @@ set_wire_rc -clock -layer M5
 set detached [detach_macro_clocks {^(rclk|wclk)$}]
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -max_skew 30
-attach_macro_clocks $detached BUFx8_ASAP7_75t_L
+attach_macro_clocks $detached BUFx8_ASAP7_75t_L $macro_clock_levels_up
 
-# Read the constraints again, so that port delays count from the built tree
+# Order each scan chain behind the built tree, before any hold repair
+source $flow_dir/lib/scan_reorder.tcl
+
+# Read the constraints again, so that port delays count from the built tree on its estimated wires
 set ::clock_tree_built 1
+estimate_parasitics -placement
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 
 # Repair setup, then hold to the margin beyond the uncertainty
 # Flat timing reads hold inside a partition a few ps worse than the partition alone.
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $preroute_hold_margin {*}$hold_repair_options
 detailed_placement

@@ -37,9 +37,21 @@ set scan_first_chain 0
 set scan_edge $pin_edge
 set scan_domains [lrepeat $scan_chains clk]
 
+# Accumulator clocks, fed one buffer of the tree nearer the root than the leaf beside them
+# The accumulators ask 50 ps of hold on their inputs, and clocked on a leaf's own level their write data and address
+# paths took 103 to 156 hold buffers (runs R6a to R6d). One level earlier takes some 20 ps off that need at the fast
+# corner and as much off the setup slack of their inputs, which had at least 86 ps at the slow corner (run R6d).
+set macro_clock_levels_up 1
+
 # Hold repair after the tree and in routing
 # Hold is repaired 6 ps beyond the uncertainty, because flat timing reads it a few ps worse inside the partition.
 set hold_margin 6
+
+# Before routing, hold is repaired only where it misses by more than the estimates' error
+# At global route the partition's registers were clocked 5.4 to 10.8 ps later than on the routed extraction at the fast
+# corner, the accumulators the latest (run R6a), so only misses beyond 10 ps are repaired there and after the tree, and
+# the routed repair at the fast corner sets the rest on extracted wires.
+set preroute_hold_margin -10
 
 # Fillers after routing, in each threshold flavor, because a row takes the implant of its cells
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -10,13 +10,48 @@ set_wire_rc -clock -layer M5
 set detached [detach_macro_clocks {^clk$}]
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -max_skew 30
-attach_macro_clocks $detached BUFx8_ASAP7_75t_L
+attach_macro_clocks $detached BUFx8_ASAP7_75t_L $macro_clock_levels_up
 
-# Read the constraints again, so that port delays count from the built tree
+# Clock the load port's data registers one level of the tree early
+# Their inputs come from load_data with a minimum delay of 0 from the register nearest the mean arrival, whose clock
+# path is timed early while theirs is timed late, so each bit took one or two hold buffers (release 1.1: 812 on
+# 256 bits). Their clock gate moves from its leaf onto the net that drives that leaf, which brings every register
+# behind it one leaf buffer earlier. The registers have some 600 ps of setup slack from the port.
+foreach name $early_clock_gates {
+  set gate [[ord::get_db_block] findInst $name]
+  if {$gate eq "NULL"} {
+    error "clock: no clock gate $name"
+  }
+  set clock_pin [$gate findITerm CLK]
+  set leaf [$clock_pin getNet]
+  set leaf_buffer NULL
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set leaf_buffer [$iterm getInst]
+    }
+  }
+  if {$leaf_buffer eq "NULL" || ![string match BUF* [[$leaf_buffer getMaster] getName]]} {
+    error "clock: the clock gate $name hangs on no buffered leaf"
+  }
+  set leaf_name [$leaf_buffer getName]
+  $clock_pin disconnect
+  $clock_pin connect [[$leaf_buffer findITerm A] getNet]
+  set others [expr {[llength [$leaf getITerms]] - 1}]
+  if {$others == 0} {
+    odb::dbInst_destroy $leaf_buffer
+    odb::dbNet_destroy $leaf
+  }
+  puts "clock: $name moved from ${leaf_name}'s net to its input net, $others other loads left on the leaf"
+}
+
+# Order each scan chain behind the built tree, before any hold repair
+source $flow_dir/lib/scan_reorder.tcl
+
+# Read the constraints again, so that port delays count from the built tree on its estimated wires
 set ::clock_tree_built 1
+estimate_parasitics -placement
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 
 # Give the midpoint of the early and late arrival of clk's rising edge at a pin, at one corner
 proc clock_arrival {pin corner} {
@@ -58,5 +93,5 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 # Repair setup, then hold to the margin beyond the uncertainty
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $preroute_hold_margin {*}$hold_repair_options
 detailed_placement

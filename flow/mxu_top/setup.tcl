@@ -55,11 +55,22 @@ set scan_domains [concat [lrepeat 15 clk] pclk]
 # Buffer that delays a partition's clock pin
 set partition_delay_cell BUFx4_ASAP7_75t_L
 
+# Bank clocks, fed beside the leaves of the register tree, as in release 1.1
+set macro_clock_levels_up 0
+
+# Clock gates whose registers are clocked one level of the tree early, for the hold of their port inputs
+set early_clock_gates {u_load_port.u_data_gate.u_icg}
+
 # Hold repair after the tree and in routing
-# 8 ps: the coupling of a port wire is worth up to 5.9 ps of hold, and the margin covers it with 2 ps to spare.
-# At 3 ps the layout built on the partition's views of release 1.1 left scan_in[47] at +5.8 ps of sign-off hold
-# at the fast corner, and the crosstalk bound (flat hold with no coupling capacitance) read -0.1 ps there.
-set hold_margin 8
+# 3 ps beyond the uncertainty (Implementation plan, section Timing budgets). The port wires that coupling made short
+# in release 1.1 are cured at their cause: each scan chain now starts at the flop nearest its scan_in pin.
+set hold_margin 3
+
+# Before routing, hold is repaired only where it misses by more than the estimates' error
+# At global route the partition's registers were clocked 5.4 to 10.8 ps later than on the routed extraction at the fast
+# corner, the accumulators the latest (run R6a), so only misses beyond 10 ps are repaired there and after the tree, and
+# the routed repair at the fast corner sets the rest on extracted wires.
+set preroute_hold_margin -10
 
 # Fillers after routing, in each threshold flavor, because a row takes the implant of its cells
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
