@@ -91,9 +91,9 @@ proc attach_macro_clocks {detached buffer_cell {levels_up 0}} {
       set feed [[[$best getInst] findITerm A] getNet]
       for {set level 0} {$level < $levels_up && [$feed getName] ne $root_name} {incr level} {
         set upper NULL
-        foreach iterm [$feed getITerms] {
-          if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-            set upper [[[$iterm getInst] findITerm A] getNet]
+        foreach feed_pin [$feed getITerms] {
+          if {[$feed_pin isOutputSignal] && [string match BUF* [[[$feed_pin getInst] getMaster] getName]]} {
+            set upper [[[$feed_pin getInst] findITerm A] getNet]
           }
         }
         if {$upper eq "NULL"} {

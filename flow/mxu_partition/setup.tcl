@@ -38,9 +38,9 @@ set scan_edge $pin_edge
 set scan_domains [lrepeat $scan_chains clk]
 
 # Accumulator clocks, fed one buffer of the tree nearer the root than the leaf beside them
-# The accumulators ask 50 ps of hold on their inputs, and clocked on a leaf's own level their write data and address
-# paths took 103 to 156 hold buffers (runs R6a to R6d). One level earlier takes some 20 ps off that need at the fast
-# corner and as much off the setup slack of their inputs, which had at least 86 ps at the slow corner (run R6d).
+# The accumulators ask 50 ps of hold on their inputs, and their buffer, which drives both clock pins, comes after a
+# leaf's level, so their write data and address paths took 103 to 156 hold buffers (runs R6a to R6d). Fed one level
+# up they take 90 (run R6e), against at least 86 ps of setup slack on their inputs at the slow corner (run R6d).
 set macro_clock_levels_up 1
 
 # Hold repair after the tree and in routing
