@@ -7,7 +7,8 @@
 # The flops of one leaf follow each other, and the leaves follow the tree's own order (depth first), so that a step
 # from one leaf to the next mostly parts at their common parent. A synchronizer's second stage stays right behind its
 # first. The chain starts at whichever end of that order lies nearer its scan_in pin, at the flop nearest the pin, so
-# that the port's wire stays short.
+# that the port's wire stays short, and ends on the flop that ended it before, whose path to scan_out is kept.
+# Only scan inputs are moved; no functional pin changes.
 #
 # Reads $out/scan_chains_place.txt, which the stitch wrote, and writes $out/scan_chains.txt in the same form.
 
@@ -199,33 +200,14 @@ dict for {chain entry} $stitched {
     lappend insts $inst
   }
 
-  # The net into the first flop, and the pin that takes the last flop's output towards the scan_out port
-  # Repair may have put buffers behind the last flop, or taken the stitch's own buffer out, so the path is traced
-  # back from the port to the last flop's QN net.
+  # The net into the first flop
+  # The last flop stays last: its output reaches the scan_out port through whatever repair put there, which may
+  # drive functional loads too, so that path is left as it is.
   set chain_input [[[lindex $insts 0] findITerm SI] getNet]
   if {$chain_input eq "NULL"} {
     error "scan_reorder: chain $chain has no scan input net"
   }
-  set last_net [[[lindex $insts end] findITerm QN] getNet]
-  set out_port [$block findBTerm "scan_out\[$chain\]"]
-  if {$out_port eq "NULL" || [$out_port getNet] eq "NULL" || $last_net eq "NULL"} {
-    error "scan_reorder: chain $chain has no scan_out net or its last flop no output"
-  }
-  set out_sink $out_port
-  set net [$out_port getNet]
-  for {set depth 0} {$net ne $last_net} {incr depth} {
-    set driver NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$depth > 16 || $driver eq "NULL" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
-      error "scan_reorder: scan_out\[$chain\] is not reached from [[lindex $insts end] getName] through buffers"
-    }
-    set out_sink [$driver findITerm A]
-    set net [$out_sink getNet]
-  }
+  set last_inst [lindex $insts end]
 
   # Group the units by the leaf that clocks their first flop, in the tree's order
   set leaf_of {}
@@ -242,14 +224,22 @@ dict for {chain entry} $stitched {
     }
   }
   set groups {}
+  set last_unit {}
   foreach unit [reorder_units $insts] {
+    if {$last_inst in $unit} {
+      set last_unit $unit
+      continue
+    }
     dict lappend groups [dict get $leaf_of [[lindex $unit 0] getName]] $unit
+  }
+  if {[llength $last_unit] == 0} {
+    error "scan_reorder: chain $chain lost its last flop"
   }
   set leaves [lsort -integer [dict keys $groups]]
 
   # Start at the end of the tree's order that lies nearer the scan_in pin
   set pin [reorder_pin_center "scan_in\[$chain\]"]
-  if {[reorder_distance $pin [reorder_group_center [dict get $groups [lindex $leaves end]]]] <
+  if {[llength $leaves] > 1 && [reorder_distance $pin [reorder_group_center [dict get $groups [lindex $leaves end]]]] <
       [reorder_distance $pin [reorder_group_center [dict get $groups [lindex $leaves 0]]]]} {
     set leaves [lreverse $leaves]
   }
@@ -275,13 +265,14 @@ dict for {chain entry} $stitched {
       set here [reorder_center [lindex $unit end]]
     }
   }
+  lappend order {*}$last_unit
   for {set index 1} {$index < [llength $order]} {incr index} {
     if {[dict get $leaf_of [[lindex $order $index] getName]] != [dict get $leaf_of [[lindex $order $index-1] getName]]} {
       incr steps_after
     }
   }
 
-  # Connect the chain again: the old input net to the first flop, each QN to the next SI, the last QN to the buffer
+  # Connect the chain again: the old input net to the first flop, and each QN to the next SI
   set old_nets {}
   foreach inst $insts {
     set net [[$inst findITerm SI] getNet]
@@ -290,7 +281,6 @@ dict for {chain entry} $stitched {
     }
     [$inst findITerm SI] disconnect
   }
-  $out_sink disconnect
   set previous $chain_input
   foreach inst $order {
     [$inst findITerm SI] connect $previous
@@ -300,7 +290,9 @@ dict for {chain entry} $stitched {
     }
     set previous [$output getNet]
   }
-  $out_sink connect $previous
+  if {$previous ne [[$last_inst findITerm QN] getNet]} {
+    error "scan_reorder: chain $chain does not end on its last flop"
+  }
   foreach net $old_nets {
     reorder_drop_dangling $net
   }
