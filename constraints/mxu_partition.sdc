@@ -18,6 +18,16 @@ create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
+# Hold margin of the accumulators' inputs, in the layout flow only
+# Their 64-bit write data and address wires run side by side to the macros' pin edge, and the crosstalk bound (flat
+# hold with no coupling capacitance) read them up to 15.9 ps faster than with it (run R6f), where a register path
+# near the margin read at most 1.1 ps. The flow therefore times the paths into the accumulators with 19 ps of hold
+# uncertainty in place of 8, so that with the level's 6 ps margin they end at least 17 ps beyond the 8 ps: 15.9 ps
+# for their coupling and about 1 ps between the flow's timing and the flat design's. Sign-off's modes keep 8 ps.
+if {$mode eq "flow"} {
+  set_clock_uncertainty -hold 19 [get_pins {u_accumulator*.u_sram/wclk u_accumulator*.u_sram/rclk}]
+}
+
 # Test controls
 if {$mode in {func mbist}} {
   # Hold scan shift off in functional and BIST operation

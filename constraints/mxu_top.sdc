@@ -24,6 +24,20 @@ create_clock -name pclk -period $pclk_period [get_ports pclk]
 set_clock_uncertainty -setup 35 [get_clocks pclk]
 set_clock_uncertainty -hold 8 [get_clocks pclk]
 
+# Hold margins of the core port registers and the banks, in the layout flow only
+# The crosstalk bound (flat hold with no coupling capacitance) read paths into both short with the level's 6 ps
+# margin. The load and micro-op ports feed their registers straight from the pins, and load_data missed by up to
+# 2.8 ps at the fast corner and 3.4 ps at the slow one (run T14g): the flat design counts the input delays from a
+# register whose clock takes another branch of the tree, and with no coupling the branches speed up unequally. The
+# banks' wide write data and addresses run side by side to their pin edges, and the bound read their inputs up to
+# 11.0 ps faster without coupling (run T14f) and write data from the load port 5.2 ps short (run T14h). The flow
+# therefore times the port registers with 14 ps of hold uncertainty in place of 8, which adds 6 ps to their margin,
+# and the banks with 16 ps, which adds 8 ps. Sign-off's modes keep 8 ps.
+if {$mode eq "flow"} {
+  set_clock_uncertainty -hold 14 [get_pins {u_load_port.offer_*/CLK u_uop_port.offer_*/CLK}]
+  set_clock_uncertainty -hold 16 [get_pins {u_bank_*.u_sram/clk u_scale_*.u_sram/clk}]
+}
+
 # Test controls
 if {$mode in {func mbist}} {
   # Hold scan shift off in functional and BIST operation

@@ -139,10 +139,43 @@ input arrives by 60% of the ``clk`` period and an output leaves by 40%. The
 partition's constraints state it as a port delay of 60% of the period
 (667 ps) outside the partition, counted from the mean clock arrival at the
 partition's registers, with the setup uncertainty of 35 ps charged to the
-partition's own side. The minimum port delay is 0, so for hold the partition
-promises its outputs for the 8 ps of hold uncertainty after its clock, apart
-from ``drain_data`` (40 ps at the fast corner, 80 ps at the slow one), and
-expects its inputs no earlier than its clock.
+partition's own side. For hold the partition promises its outputs for the
+8 ps of hold uncertainty after its clock, apart from ``drain_data`` (40 ps
+at the fast corner, 60 at the typical one and 80 at the slow one). It
+expects the inputs that the spine drives from its registers no earlier than
+a hold budget after its clock, set at each corner (Implementation plan,
+section Timing budgets), and the scan inputs no earlier than the clock:
+
+.. list-table:: Input hold budgets (ps after the partition's clock)
+   :header-rows: 1
+
+   * - Pins
+     - Fast
+     - Typical
+     - Slow
+   * - ``op_*``
+     - 35
+     - 50
+     - 80
+   * - ``drain_read``, ``drain_tile``, ``drain_addr``
+     - 40
+     - 60
+     - 90
+   * - ``bist_enable``, ``bist_clear``, ``bist_write``, ``bist_read``, ``bist_data``, ``bist_addr``
+     - 60
+     - 85
+     - 130
+   * - ``rst_n``
+     - 95
+     - 130
+     - 200
+   * - ``scan_en``, ``test_mode``, ``scan_in``
+     - 0
+     - 0
+     - 0
+
+The partition's constraints set these by sign-off corner; its sign-off
+configuration bounds each group's minimum input delay by its slow figure.
 
 In the flat design each pin is measured against that budget, with times
 counted from the mean arrival of ``clk`` at the instance's registers (late
@@ -166,7 +199,7 @@ for setup, early for hold, accumulator macros left out):
    * - Hold
      - input
      - earliest arrival
-     - at least 0 ps
+     - at least the group's hold budget at that corner (0 ps for the scan inputs)
    * - Hold
      - output
      - latest hold requirement

@@ -261,9 +261,19 @@ Timing budgets
    * - Partition outputs
      - leave by 40% of the period (444 ps), leaving 667 ps at the top to the next register
    * - Partition hold
-     - repaired to 6 ps beyond the 8 ps uncertainty, because flat timing reads hold inside a block a few ps worse
-   * - Partition inputs and outputs, hold
-     - inputs arrive no earlier than the partition's clock, and outputs hold for the 8 ps uncertainty after it
+     - repaired to 6 ps beyond the 8 ps uncertainty, because flat timing reads hold inside a block a few ps worse;
+       the accumulators' inputs 11 ps more (see below)
+   * - Top hold
+     - repaired to 7 ps beyond the 8 ps uncertainty; the load and micro-op port registers 6 ps and the banks 8 ps more
+       (see below)
+   * - Hold before routing
+     - repaired only where it misses by more than 10 ps, at both levels (see below)
+   * - Partition inputs, hold
+     - ``op_*`` arrive no earlier than 35, 50 and 80 ps after the partition's clock at the fast, typical and slow
+       corner; ``drain_read``, ``drain_tile``, ``drain_addr`` 40, 60 and 90 ps; the BIST controls 60, 85 and
+       130 ps; ``rst_n`` 95, 130 and 200 ps; the scan inputs no earlier than the clock (see below)
+   * - Partition outputs, hold
+     - held for the 8 ps uncertainty after the partition's clock
    * - Partition ``drain_data``, hold
      - held 40 ps after the partition's clock at the fast corner and 80 ps at the slow one (see below)
    * - SLVT cells
@@ -280,6 +290,94 @@ corner that leaves 5 ps above the largest need, so a change of the top's
 clock tree that moves the drain collector's flops later must be checked
 against this budget (``make budget-report``).
 
+Until release 1.1 the partition expected every input no earlier than its
+own clock. Each input register then needed its own hold time, the 8 ps
+uncertainty, the 6 ps margin and the spread between the reference
+register's early clock and its own late one (about 17 ps at the fast
+corner), some 38 ps in all, against the 15 to 20 ps of its input buffer, so
+nearly every input bit took a hold buffer (489 in each partition, run R5).
+The spine, however, drives these groups from its own registers through
+their clock-to-output time and wiring. In the flat layout of release 1.1
+(runs R5 and T13, sign-off parasitics, functional mode) the earliest
+arrival over the four instances, counted from each instance's mean clock
+arrival, was:
+
+.. list-table:: Earliest arrival at the partition's inputs, release 1.1 (ps)
+   :header-rows: 1
+
+   * - Group
+     - Fast
+     - Typical
+     - Slow
+   * - ``op_*``
+     - 49.2
+     - 70.8
+     - 108.9
+   * - ``drain_read``, ``drain_tile``, ``drain_addr``
+     - 57.9
+     - 82.4
+     - 125.3
+   * - BIST controls
+     - 81.4
+     - 117.3
+     - 179.2
+   * - ``rst_n``
+     - 128.4
+     - 179.7
+     - 268.4
+
+Each budget is that arrival less a quarter of it, rounded down to 5 ps,
+at each corner, so the partition counts on three quarters of what the spine
+delivered and the spine keeps the rest (12 to 68 ps) for its own later
+layouts. Half of the arrival was tried first (20 ps for ``op_*`` at the
+fast corner) and left 198 hold buffers on the partition's inputs, and 60%
+left 58 (run R6a); at three quarters 3 remain (run R6b). The top is held to the budgets twice: its timing reads the partition's
+views, whose hold arcs on these pins give what the partition needs, and
+``make budget-report`` measures every group in the flat layout at each
+corner against its budget. The scan inputs keep a budget of 0, since the
+spine delivers ``scan_in`` as early as 10.3 ps after the clock.
+
+The top repairs hold to 7 ps beyond the uncertainty. The margin covers what
+the flow's own timing does not see: the difference between the routed
+repair's timing and sign-off's at the fast corner, at most 0.9 ps now that
+both pick the input delays' reference register on extracted wires (run
+T14f: flow +2.9 ps, sign-off +2.0 ps), and the coupling of the wires on a
+hold path, which the crosstalk bound (flat hold with no coupling
+capacitance) measures: among the spine's hold paths within 12 ps of the
+margin, at most 4.3 ps (run T14f). 4.3 + 0.9 ps, rounded up, gives 6 ps,
+and 1 ps more keeps a rebuild's drift: at 6 ps the bound read +0.3 ps on a
+scan step between two clock gates' branches (run T14j). In
+release 1.1 one port wire, ``scan_in[47]`` into the APB registers, lost
+5.9 ps of hold to coupling, and the margin was raised to 8 ps everywhere
+for it (run T12). That wire was long because the chain's first flop stood far
+from its pin; each chain now starts at the flop nearest its ``scan_in`` pin.
+
+Two groups of paths get a margin of their own in the layout flow, through a
+larger hold uncertainty on their capture registers' clock pins that only the
+flow's mode sets:
+
+- The partition's accumulator inputs: their 64-bit write data runs side by
+  side to the macros' pin edge, and the bound reads these paths up to
+  15.9 ps faster without coupling, against 1.1 ps for the partition's
+  registers near the margin (run R6f). They are timed with 19 ps of
+  uncertainty, so that with the level's 6 ps margin they end 17 ps beyond
+  the 8 ps.
+- The top's load and micro-op port registers: the flat design counts their
+  input delays from a register whose clock takes another branch of the tree,
+  and with no coupling the branches speed up unequally; the bound read
+  ``load_data`` up to 3.4 ps short with a 6 ps margin (run T14g). They are
+  timed with 14 ps of uncertainty, 6 ps more than the rest.
+- The top's banks: their wide write data and addresses run side by side to
+  their pin edges, and the bound reads their inputs up to 11.0 ps faster
+  without coupling (run T14f). They are timed with 16 ps of uncertainty.
+
+Before routing, the estimates put the partition's registers 5.4 to 10.8 ps
+later at the fast corner than the routed extraction does, the accumulators
+the latest (run R6a). Hold is therefore repaired after the tree and at
+global route only where it misses by more than 10 ps, and the routed ECO,
+at the fast corner alone, sets the remaining buffers on extracted wires to
+the level's margin.
+
 Test
 ----
 
@@ -289,7 +387,14 @@ chains whose ports lie on its spine-facing edge; the top passes them to the
 south-edge scan ports as chains 0 to 31. The spine has fifteen ``clk`` chains
 (32 to 46) and one ``pclk`` chain (47). The RTL declares the scan ports and
 the layout flow swaps the flops for scan flops after the floorplan and
-stitches the chains by location after a first global placement. Memories stay
+stitches the chains by location after a first global placement. Once the
+clock tree is built, each chain is ordered again with the same flops: the
+flops of one leaf of the tree follow each other, the leaves follow the
+tree's own order, the chain starts at the flop nearest its ``scan_in`` pin
+and ends on the flop that ended it before. A step between two leaves is
+timed for hold with the sign-off derates on every clock buffer below the
+point where the two clock paths part, so in location order about 1,650 of
+the spine's 3,773 scan steps took a hold buffer (release 1.1). Memories stay
 inert while ``scan_en`` is high.
 
 One BIST session, started from APB, runs March C- on all 14 macros at once at

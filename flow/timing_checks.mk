@@ -130,7 +130,7 @@ budget-report:
 	    grep -E "^partition_budgets: (hold|over budget, hold)" $(CHECKS)/budgets/$$corner.log | sed "s/^/[$$corner] /"; \
 	  done; } > $(CHECKS)/budgets/budgets.txt; \
 	cat $(CHECKS)/budgets/budgets.txt; \
-	over=$$(grep -c "over budget" $(CHECKS)/budgets/budgets.txt); \
+	over=$$(grep -c "over budget, " $(CHECKS)/budgets/budgets.txt); \
 	echo "budget-report: wrote $(CHECKS)/budgets/budgets.txt, setup at the slow corner and hold at every corner, $$over findings over budget"
 
 # Flat SPEF rules for every coupling scale in use

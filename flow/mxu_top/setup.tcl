@@ -59,12 +59,19 @@ set partition_delay_cell BUFx4_ASAP7_75t_L
 set macro_clock_levels_up 0
 
 # Clock gates whose registers are clocked one level of the tree early, for the hold of their port inputs
-set early_clock_gates {u_load_port.u_data_gate.u_icg}
+# None. With the load port's data gate one level early (runs T14a to T14h) its 256 registers needed fewer hold
+# buffers from load_data, but the paths after them, into the banks and along the scan chains, lost the same time,
+# and the crosstalk bound read them up to 5.2 ps short (runs T14h, T14i).
+set early_clock_gates {}
 
 # Hold repair after the tree and in routing
-# 3 ps beyond the uncertainty (Implementation plan, section Timing budgets). The port wires that coupling made short
-# in release 1.1 are cured at their cause: each scan chain now starts at the flop nearest its scan_in pin.
-set hold_margin 3
+# 7 ps beyond the uncertainty (Implementation plan, section Timing budgets): among the spine's hold paths within 12 ps
+# of the margin, the crosstalk bound (flat hold with no coupling capacitance) read at most 4.3 ps less than with it,
+# the routed flow reads hold up to 0.9 ps better than sign-off (run T14f), and 1 ps more keeps a rebuild's drift
+# (at 6 ps the bound read +0.3 ps on a scan step between two clock gates' branches, run T14j). At 3 ps a scan step
+# from u_load_port.offer_data[97] read -0.9 ps in the bound (run T14f). The port wire that release 1.1 raised the
+# margin to 8 ps for is now short: each scan chain starts at the flop nearest its scan_in pin.
+set hold_margin 7
 
 # Before routing, hold is repaired only where it misses by more than the estimates' error
 # At global route the partition's registers were clocked 5.4 to 10.8 ps later than on the routed extraction at the fast
