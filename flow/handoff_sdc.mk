@@ -87,16 +87,17 @@ handoff-sdc-readback: $(handoff_readback_tables)
 handoff_files += $(handoff_corner_sdcs)
 $(HANDOFF)/MANIFEST.tsv: $(handoff_corner_sdcs) $(handoff_readback_tables)
 
-# Refuse a file with one port budget moved by 5 ps
-# drain_ready starts the top's worst setup path at every corner. drain_last is an output off the worst paths, which
-# only the comparison at every endpoint sees.
+# Refuse a file with one port budget moved
+# On T14 drain_ready's paths stand about 235 ps from failing at SS, and the worst setup path, into
+# u_load_port.offer_addr[3], at 190.7 ps; moved by 50 ps, drain_ready's path becomes the worst. drain_last is an
+# output off the worst paths, moved by 5 ps, which only the comparison at every endpoint sees.
 handoff_readback_bad := $(HANDOFF_READBACK_WORK)/bad
 handoff_readback_bad_sdc := $(call handoff_corner_sdc,mxu_top,func,SS)
 
-# $(call handoff_readback_refusal,PORT,SIDE,REASON)
+# $(call handoff_readback_refusal,PORT,SIDE,REASON,PS)
 define handoff_readback_refusal
 @mkdir -p $(handoff_readback_bad)/$(1)
-@$(PYTHON) scripts/sdc_readback.py move-budget --port $(1) --side $(2) --by 5 $(handoff_readback_bad_sdc) \
+@$(PYTHON) scripts/sdc_readback.py move-budget --port $(1) --side $(2) --by $(4) $(handoff_readback_bad_sdc) \
   $(handoff_readback_bad)/$(1)/mxu_top_func_SS.sdc
 @if ( $(call handoff_readback,mxu_top,func,SS,$(handoff_readback_bad)/$(1)/mxu_top_func_SS.sdc,$(handoff_readback_bad)/$(1)) ) \
     > $(handoff_readback_bad)/$(1)/refusal.log 2>&1; then \
@@ -108,8 +109,8 @@ endef
 
 handoff-sdc-readback-bad: $(handoff_readback_bad_sdc) $(HANDOFF)/mxu_top/mxu_top.v $(HANDOFF_SIGNOFF)/mxu_top/report.json \
     $(handoff_readback_scripts)
-	$(call handoff_readback_refusal,drain_ready,max,worst setup)
-	$(call handoff_readback_refusal,drain_last,max,endpoint drain_last setup)
+	$(call handoff_readback_refusal,drain_ready,max,worst setup,50)
+	$(call handoff_readback_refusal,drain_last,max,endpoint drain_last setup,5)
 	@echo "$@: PASS, both files with a moved budget were refused"
 
 .PHONY: handoff-sdc-readback handoff-sdc-readback-bad
