@@ -5,10 +5,10 @@ Ilorin-MXU is delivered as one hard block, ``mxu_top``, a 272.916 x 186.300
 um rectangle that holds the spine and four placed copies of the hardened
 ``mxu_partition``. Its signals use M1 to M7, and its supply mesh is on M8 and
 M9. These notes tell you how to place it in the core, feed it, clock it, test
-it and time it. Figures come from the release run of release 1.1, whose
-layouts R5 (partition) and T13 (top) gave SIGNOFF PASS, and from the
-hand-off set built in the same run (run record "Release run of release 1.1
-(R5, T13)"), unless a figure names another run.
+it and time it. Figures come from the release run of release 1.2, whose
+layouts R6 (partition) and T14 (top) gave SIGNOFF PASS, and from the
+hand-off set built in the same run (run record "Release run of release 1.2
+(R6, T14)"), unless a figure names another run.
 
 Hand-off set
 ------------
@@ -58,7 +58,7 @@ Liberty.
 Outline and pins
 ----------------
 
-The die is 272.916 x 186.300 um (T13). The pin order is listed in
+The die is 272.916 x 186.300 um (T14). The pin order is listed in
 ``doc/mxu_top.pins``, written from the routed DEF by ``scripts/pin_order.py``
 (``mxu_top.pins`` in the hand-off set is the same list). All pins are on
 M5. The core ports (``uop_*``, ``load_*``, ``drain_*``, ``clk`` and
@@ -71,7 +71,7 @@ Supply
 ------
 
 The block has one supply, VDD and VSS, fed from the core's bumps onto its M9
-straps. The drop analysis of T13 assumes this feed:
+straps. The drop analysis of T14 assumes this feed:
 
 - bumps are 16 um pads on a 50 um pitch for each rail, in rows 50 um apart
   from y = 25 um, VSS from x = 25 um and VDD from x = 50 um;
@@ -84,8 +84,9 @@ straps. The drop analysis of T13 assumes this feed:
 The exact source points are listed under ``[power]`` in the top's sign-off
 configuration. For the drop analysis each 64x256 and 128x64 SRAM draws 3 mW
 and each 256x32 SRAM 1.5 mW. Static drop was 1.62% on VDD and 1.49% on VSS at
-the top (T13) and 0.30% in the partition (R5), against shares of 1.9% and
-0.6% of the 2.5% limit, so the flat bound is 1.92% and 1.79%. If
+the top (T14) and 0.28% on VDD and 0.30% on VSS in the partition (R6),
+against shares of 1.9% and 0.6% of the 2.5% limit, so the flat bound is
+1.90% and 1.79%. If
 your bumps sit elsewhere, the top's figure no longer holds and the drop must
 be analysed again.
 
@@ -93,7 +94,7 @@ Monitor keep-out
 ----------------
 
 Your droop and temperature monitor goes in the spine at x = 125.96 to 146.96
-um and y = 51.60 to 72.60 um (T13 floorplan). This 21 x 21 um square is the
+um and y = 51.60 to 72.60 um (T14 floorplan). This 21 x 21 um square is the
 15 um monitor with its 3 um halo. The block puts no cells, no M1 to M5
 signal routing and no supply metal below M6 in it. M6 and M7 signals and
 the M8 and M9 supply straps pass over it, so you can reach the monitor only
@@ -116,44 +117,44 @@ slew, and what the latency file written with each view holds.
 
    * - Clock
      - Corner
-     - Timing view (T13)
-     - Flat clock report (T13)
+     - Timing view (T14)
+     - Flat clock report (T14)
      - Spread in the flat report
    * - ``clk``
      - SS
-     - 272.5
-     - 272.6
-     - 24.5
+     - 275.4
+     - 275.5
+     - 32.3
    * - ``clk``
      - TT
-     - 201.8
-     - 201.8
-     - 21.8
+     - 202.9
+     - 202.9
+     - 25.0
    * - ``clk``
      - FF
      - 161.5
      - 161.5
-     - 20.1
+     - 23.5
    * - ``pclk``
      - SS
-     - 67.3
-     - 67.3
-     - 27.2
+     - 67.0
+     - 67.0
+     - 30.1
    * - ``pclk``
      - TT
-     - 48.4
-     - 48.4
-     - 27.5
+     - 48.2
+     - 48.2
+     - 30.3
    * - ``pclk``
      - FF
-     - 38.3
-     - 38.3
-     - 26.8
+     - 38.1
+     - 38.1
+     - 29.4
 
 The views and the flat report read the same parasitics, as sign-off extracts
 them, and agree within 0.1 ps. The ``clk`` figures cover the spine's 3,688
-registers. The partitions' registers are balanced to them, 5.2 to 9.2 ps
-later at SS and 6.1 to 9.6 ps later at FF (T13). These figures replace the
+registers. The partitions' registers are balanced to them, 1.2 to 6.6 ps
+later at SS and 4.8 to 9.9 ps later at FF (T14). These figures replace the
 release 1.0 table, which counted the driving cell that the top's
 constraints put on ``clk`` and so read about 15 ps later.
 
@@ -196,6 +197,18 @@ block's registers, within the spread above. The top's constraints assume a
 
 Hold is met with the inputs changing at the clock edge (0 ps minimum input
 delay) and the outputs taken at the edge.
+
+The partition's own budgets, which its views and stand-alone constraints
+carry, are given in the partition interface (Partition interface, section
+"Port budgets in the flat design"). Its inputs arrive by 60% of the period
+and its outputs leave by 40%. For hold it promises its outputs for 8 ps
+after its clock, ``drain_data`` for 40, 60 and 80 ps at FF, TT and SS, and
+it expects the inputs that the spine drives from its registers no earlier
+than a budget after its clock: ``op_*`` 35, 50 and 80 ps, the drain request
+40, 60 and 90 ps, the BIST controls 60, 85 and 130 ps and ``rst_n`` 95,
+130 and 200 ps at FF, TT and SS, the scan inputs 0 ps. A level above that
+places the partition must deliver these; the top's timing through the views
+checks it, and ``make budget-report`` measures it in the flat design.
 
 Resets
 ------
@@ -301,22 +314,27 @@ with the same constraints on sign-off's parasitics, and each port group's
 worst difference is listed: setup and hold at inputs, the late and early
 clock-to-output delay at outputs. A group beyond 5 ps would be a finding.
 In the release run every group of the partition agrees within 0.4 ps and
-every group of the top within 0.7 ps, with no finding (R5, T13).
+every group of the top within 0.8 ps, with no finding (R6, T14).
 
 Known limits
 ------------
 
 - The SRAM views are typical only. Timing through them carries a 10% derate
   in place of slow and fast views, so every figure that passes through an
-  SRAM is an estimate (R5, T13).
+  SRAM is an estimate (R6, T14).
 - Crosstalk is bounded, not analysed. The router's repair against it is
   turned off at the top, where it had added 27,293 buffers without any limit
   asking for it (run T2). Flat timing with every coupling capacitor counted
-  twice for setup and not at all for hold leaves +7.4 ps of setup at the slow
-  corner and +5.4 ps of hold at the fast corner (release run).
+  twice for setup and not at all for hold leaves +21.8 ps of setup at the slow
+  corner and +0.8 ps of hold at the fast corner (release run). The layout's
+  hold margins were set from this bound (Implementation plan, section Timing
+  budgets), and it is the tightest of the project's checks.
 - The partitions promise ``drain_data`` held 40 ps after their clock at the
   fast corner and 80 ps at the slow one. The drain collector needs up to
-  23.4 ps and 44.2 ps (T13), so 16.6 ps is left at the fast corner.
+  24.5 ps and 50.7 ps (T14), so 15.5 ps is left at the fast corner. The
+  partitions expect their inputs no earlier than their hold budgets (Port
+  budgets above); the spine meets them with at least 14.2 ps to spare at
+  the fast corner (T14).
 - The micro-op and load ports each take at most one transfer in three
   cycles, because their ready is decided from the registered offer
   (Ilorin-MXU interface, section "Rates").
@@ -324,7 +342,7 @@ Known limits
   5 ps in 41 of 78 group figures, for the missing derates, the router's
   extraction and a table lookup that left out each output pin's own wire
   (run record Hand-off set). Their causes are fixed, and the views of
-  release 1.1 agree with the routed levels within 0.7 ps in every group.
+  release 1.2 agree with the routed levels within 0.8 ps in every group.
 - The views cover the SS, TT and FF corners of the kit at one voltage and
   temperature each, and the SRAMs inside them have typical views only.
 - The SPEF files of the three corners are equal, since the kit has one set

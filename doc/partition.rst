@@ -209,9 +209,10 @@ A pin is read at the cell pins just inside the partition, so the short
 partition wire between the pin and its first cell counts on the top's side.
 ``make budget-report`` writes the figures, and the tables below give the
 worst pin of each group at each instance, with its slack to the budget in
-parentheses. They come from the routed layouts of the release 1.1 run (R5 and
-T13) with their sign-off parasitics, in functional mode, where ``scan_en`` and ``test_mode``
-are constant and untimed.
+parentheses. They come from the routed layouts of the release 1.2 run (R6 and
+T14) with their sign-off parasitics, in functional mode, where ``scan_en`` and ``test_mode``
+are constant and untimed. Hold is given at every corner, since the input
+budgets are set at each.
 
 .. list-table:: Setup at the slow corner (ps)
    :header-rows: 1
@@ -224,52 +225,52 @@ are constant and untimed.
      - ``u_partition_se``
    * - ``op_*``
      - arrival at most 667
-     - 458.3 (+208.3)
-     - 361.7 (+304.9)
-     - 257.4 (+409.2)
-     - 279.3 (+387.3)
+     - 449.0 (+217.6)
+     - 386.5 (+280.1)
+     - 316.0 (+350.6)
+     - 296.3 (+370.3)
    * - ``drain_read``, ``drain_tile``, ``drain_addr``
      - arrival at most 667
-     - 291.4 (+375.2)
-     - 309.6 (+357.0)
-     - 247.2 (+419.4)
-     - 269.3 (+397.3)
+     - 357.8 (+308.8)
+     - 357.5 (+309.1)
+     - 221.3 (+445.3)
+     - 220.8 (+445.8)
    * - ``bist_*`` inputs
      - arrival at most 667
-     - 340.3 (+326.3)
-     - 355.7 (+310.9)
-     - 411.5 (+255.1)
-     - 342.4 (+324.2)
+     - 378.4 (+288.2)
+     - 389.4 (+277.2)
+     - 437.8 (+228.8)
+     - 388.2 (+278.4)
    * - ``rst_n``
      - arrival at most 667
-     - 310.3 (+356.3)
-     - 371.5 (+295.1)
-     - 376.0 (+290.6)
-     - 431.8 (+234.8)
+     - 368.3 (+298.3)
+     - 371.3 (+295.3)
+     - 421.0 (+245.6)
+     - 431.1 (+235.5)
    * - ``scan_in``
      - arrival at most 667
-     - 374.0 (+292.6)
-     - 377.7 (+288.9)
-     - 300.3 (+366.3)
-     - 296.2 (+370.4)
+     - 369.2 (+297.4)
+     - 355.5 (+311.1)
+     - 258.2 (+408.4)
+     - 257.3 (+409.3)
    * - ``drain_data``
      - required at least 409
-     - 928.8 (+519.4)
-     - 900.2 (+490.8)
-     - 994.6 (+585.2)
-     - 994.3 (+584.9)
+     - 913.7 (+504.3)
+     - 905.2 (+495.8)
+     - 989.9 (+580.5)
+     - 995.6 (+586.2)
    * - ``bist_fail``
      - required at least 409
-     - 902.2 (+492.8)
-     - 892.9 (+483.5)
-     - 917.9 (+508.5)
-     - 912.2 (+502.8)
+     - 882.9 (+473.5)
+     - 820.1 (+410.7)
+     - 919.4 (+510.0)
+     - 919.7 (+510.3)
    * - ``scan_out``
      - required at least 409
-     - 699.4 (+290.0)
-     - 673.5 (+264.1)
-     - 799.8 (+390.4)
-     - 796.3 (+386.9)
+     - 704.9 (+295.5)
+     - 677.7 (+268.3)
+     - 798.8 (+389.4)
+     - 796.9 (+387.5)
 
 .. list-table:: Hold at the fast corner (ps)
    :header-rows: 1
@@ -281,59 +282,179 @@ are constant and untimed.
      - ``u_partition_sw``
      - ``u_partition_se``
    * - ``op_*``
-     - arrival at least 0
-     - 58.2 (+58.2)
-     - 59.6 (+59.6)
-     - 52.2 (+52.2)
-     - 49.2 (+49.2)
+     - arrival at least 35
+     - 57.7 (+22.7)
+     - 59.2 (+24.2)
+     - 49.2 (+14.2)
+     - 54.2 (+19.2)
    * - ``drain_read``, ``drain_tile``, ``drain_addr``
-     - arrival at least 0
-     - 88.4 (+88.4)
-     - 104.6 (+104.6)
-     - 57.9 (+57.9)
-     - 64.0 (+64.0)
+     - arrival at least 40
+     - 105.9 (+65.9)
+     - 100.7 (+60.7)
+     - 63.9 (+23.9)
+     - 66.8 (+26.8)
    * - ``bist_*`` inputs
-     - arrival at least 0
-     - 92.3 (+92.3)
-     - 86.9 (+86.9)
-     - 82.3 (+82.3)
-     - 81.4 (+81.4)
+     - arrival at least 60
+     - 92.4 (+32.4)
+     - 100.3 (+40.3)
+     - 101.5 (+41.5)
+     - 80.9 (+20.9)
    * - ``rst_n``
-     - arrival at least 0
-     - 128.4 (+128.4)
-     - 152.7 (+152.7)
-     - 154.2 (+154.2)
-     - 175.6 (+175.6)
+     - arrival at least 95
+     - 146.5 (+51.5)
+     - 147.7 (+52.7)
+     - 166.5 (+71.5)
+     - 170.6 (+75.6)
    * - ``scan_in``
      - arrival at least 0
-     - 50.9 (+50.9)
-     - 52.7 (+52.7)
-     - 13.0 (+13.0)
-     - 10.3 (+10.3)
+     - 50.5 (+50.5)
+     - 50.0 (+50.0)
+     - 10.6 (+10.6)
+     - 10.0 (+10.0)
    * - ``drain_data``
      - requirement at most 40
-     - 22.8 (+17.2)
-     - 12.6 (+27.4)
-     - 23.4 (+16.6)
-     - 19.9 (+20.1)
+     - 24.5 (+15.5)
+     - 20.3 (+19.7)
+     - 21.8 (+18.2)
+     - 19.6 (+20.4)
    * - ``bist_fail``
      - requirement at most 8
-     - -39.8 (+47.8)
-     - -41.1 (+49.1)
-     - -6.0 (+14.0)
-     - -20.2 (+28.2)
+     - -29.1 (+37.1)
+     - -40.1 (+48.1)
+     - -17.7 (+25.7)
+     - -19.8 (+27.8)
    * - ``scan_out``
      - requirement at most 8
-     - -45.7 (+53.7)
-     - -52.6 (+60.6)
-     - -14.9 (+22.9)
-     - -17.4 (+25.4)
+     - -46.3 (+54.3)
+     - -51.3 (+59.3)
+     - -17.5 (+25.5)
+     - -17.6 (+25.6)
 
-Every group meets its setup and hold budget. In release 1.0 (R3 and T10)
-``drain_data`` of every instance needed the partition's outputs held 22 to
-28 ps after the partition's clock at the fast corner, more than the 8 ps
-that the partition's constraints then promised. Since release 1.1 the
-constraints promise 40 ps at the fast corner and 80 ps at the slow one
-(Implementation plan, section Timing budgets). On T13 the need is 12.6 to
-23.4 ps at the fast corner and 26.5 to 44.2 ps at the slow one, so 16.6 ps
-of the budget is left at the fast corner and 35.8 ps at the slow one.
+.. list-table:: Hold at the typical corner (ps)
+   :header-rows: 1
+
+   * - Pins
+     - Budget (ps)
+     - ``u_partition_nw``
+     - ``u_partition_ne``
+     - ``u_partition_sw``
+     - ``u_partition_se``
+   * - ``op_*``
+     - arrival at least 50
+     - 84.1 (+34.1)
+     - 86.0 (+36.0)
+     - 70.1 (+20.1)
+     - 77.6 (+27.6)
+   * - ``drain_read``, ``drain_tile``, ``drain_addr``
+     - arrival at least 60
+     - 148.8 (+88.8)
+     - 142.1 (+82.1)
+     - 91.9 (+31.9)
+     - 95.9 (+35.9)
+   * - ``bist_*`` inputs
+     - arrival at least 85
+     - 132.2 (+47.2)
+     - 144.2 (+59.2)
+     - 146.0 (+61.0)
+     - 116.4 (+31.4)
+   * - ``rst_n``
+     - arrival at least 130
+     - 207.1 (+77.1)
+     - 208.6 (+78.6)
+     - 236.5 (+106.5)
+     - 241.8 (+111.8)
+   * - ``scan_in``
+     - arrival at least 0
+     - 68.4 (+68.4)
+     - 68.4 (+68.4)
+     - 16.4 (+16.4)
+     - 15.7 (+15.7)
+   * - ``drain_data``
+     - requirement at most 60
+     - 34.2 (+25.8)
+     - 24.6 (+35.4)
+     - 23.4 (+36.6)
+     - 23.5 (+36.5)
+   * - ``bist_fail``
+     - requirement at most 8
+     - -46.2 (+54.2)
+     - -58.1 (+66.1)
+     - -30.2 (+38.2)
+     - -29.2 (+37.2)
+   * - ``scan_out``
+     - requirement at most 8
+     - -65.9 (+73.9)
+     - -71.4 (+79.4)
+     - -25.3 (+33.3)
+     - -25.1 (+33.1)
+
+.. list-table:: Hold at the slow corner (ps)
+   :header-rows: 1
+
+   * - Pins
+     - Budget (ps)
+     - ``u_partition_nw``
+     - ``u_partition_ne``
+     - ``u_partition_sw``
+     - ``u_partition_se``
+   * - ``op_*``
+     - arrival at least 80
+     - 131.1 (+51.1)
+     - 133.9 (+53.9)
+     - 106.5 (+26.5)
+     - 117.8 (+37.8)
+   * - ``drain_read``, ``drain_tile``, ``drain_addr``
+     - arrival at least 90
+     - 223.3 (+133.3)
+     - 214.2 (+124.2)
+     - 139.8 (+49.8)
+     - 146.3 (+56.3)
+   * - ``bist_*`` inputs
+     - arrival at least 130
+     - 202.8 (+72.8)
+     - 221.1 (+91.1)
+     - 224.0 (+94.0)
+     - 178.4 (+48.4)
+   * - ``rst_n``
+     - arrival at least 200
+     - 313.7 (+113.7)
+     - 315.7 (+115.7)
+     - 358.9 (+158.9)
+     - 365.9 (+165.9)
+   * - ``scan_in``
+     - arrival at least 0
+     - 100.6 (+100.6)
+     - 101.4 (+101.4)
+     - 26.6 (+26.6)
+     - 25.7 (+25.7)
+   * - ``drain_data``
+     - requirement at most 80
+     - 50.7 (+29.3)
+     - 40.9 (+39.1)
+     - 29.0 (+51.0)
+     - 33.3 (+46.7)
+   * - ``bist_fail``
+     - requirement at most 8
+     - -74.1 (+82.1)
+     - -86.6 (+94.6)
+     - -51.8 (+59.8)
+     - -49.3 (+57.3)
+   * - ``scan_out``
+     - requirement at most 8
+     - -97.1 (+105.1)
+     - -104.0 (+112.0)
+     - -39.2 (+47.2)
+     - -38.5 (+46.5)
+
+Every group meets its setup and hold budget at every corner (0 groups over
+budget). In release 1.0 (R3 and T10) ``drain_data`` of every instance needed
+the partition's outputs held 22 to 28 ps after the partition's clock at the
+fast corner, more than the 8 ps that the partition's constraints then
+promised. Since release 1.1 the constraints promise 40 ps at the fast
+corner, 60 at the typical and 80 at the slow one (Implementation plan,
+section Timing budgets). On T14 the need is 19.6 to 24.5 ps at the fast
+corner and 29.0 to 50.7 ps at the slow one, so 15.5 ps of the budget is left
+at the fast corner and 29.3 ps at the slow one. The inputs meet their
+budgets of release 1.2 with at least 14.2 ps to spare at the fast corner
+(``op_*`` of ``u_partition_sw``); the spine delivers ``op_*`` at least
+49.2 ps after the partition's clock there, as in release 1.1.

@@ -253,6 +253,208 @@ explain each run that decided something.
      - 19,002
      - 2,744
 
+   * - R6a
+     - partition
+     - layout (routed)
+     - +19.5
+     - 0
+     - +6.8
+     - not judged
+     - not judged
+     - 22,364
+     - 3,505 (router)
+   * - R6b
+     - partition
+     - layout (routed)
+     - +29.3
+     - 0
+     - +10.8
+     - not judged
+     - not judged
+     - 22,282
+     - 3,481 (router)
+   * - R6c
+     - partition
+     - layout (routed)
+     - +29.7
+     - 0
+     - +6.1
+     - not judged
+     - not judged
+     - 22,087
+     - 3,466 (router)
+   * - R6d
+     - partition
+     - layout; sign-off slack only: +41.0 setup, +4.3 hold
+     - +32.2
+     - 0
+     - +6.0
+     - not judged
+     - not judged
+     - 22,104
+     - 3,470 (router)
+   * - R6e
+     - partition
+     - layout (routed)
+     - +21.5
+     - 0
+     - +6.1
+     - not judged
+     - not judged
+     - 21,986
+     - 3,453 (router)
+   * - R6f
+     - partition
+     - layout; sign-off slack only: +43.2 setup, +4.0 hold; crosstalk bound failed
+     - +34.1
+     - 0
+     - +5.7
+     - not judged
+     - not judged
+     - 22,000
+     - 3,469 (router)
+   * - R6g
+     - partition
+     - layout (routed)
+     - +30.2
+     - 0
+     - +5.4
+     - not judged
+     - not judged
+     - 22,118
+     - 3,479 (router)
+   * - T14a
+     - top
+     - layout (routed)
+     - +158.7
+     - 0
+     - +10.1
+     - not judged
+     - not judged
+     - 16,727
+     - 36,151 (router)
+   * - T14b
+     - top
+     - stopped at the clock tree stage
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - T14c
+     - top
+     - layout; sign-off slack only: hold -9.1 at FF
+     - +174.1
+     - 0
+     - -8.4
+     - not judged
+     - not judged
+     - 16,529
+     - 36,124 (router)
+   * - T14d
+     - top
+     - layout; sign-off slack only: +135.3 setup, +3.0 hold
+     - +128.2
+     - 0
+     - +3.5
+     - not judged
+     - not judged
+     - 16,692
+     - 36,137 (router)
+   * - T14e
+     - top
+     - layout (routed)
+     - +203.2
+     - 0
+     - +3.1
+     - not judged
+     - not judged
+     - 16,661
+     - 36,139 (router)
+   * - T14f
+     - top
+     - layout; sign-off slack only: +235.5 setup, +2.0 hold; crosstalk bound failed
+     - +228.3
+     - 0
+     - +2.9
+     - not judged
+     - not judged
+     - 16,565
+     - 36,139 (router)
+   * - T14g
+     - top
+     - layout; crosstalk bound failed
+     - +185.3
+     - 0
+     - +5.6
+     - not judged
+     - not judged
+     - 16,534
+     - 36,121 (router)
+   * - T14h
+     - top
+     - layout; crosstalk bound failed
+     - +197.8
+     - 0
+     - +6.0
+     - not judged
+     - not judged
+     - 16,585
+     - 36,132 (router)
+   * - T14i
+     - top
+     - layout; crosstalk bound failed
+     - +182.7
+     - 0
+     - +6.2
+     - not judged
+     - not judged
+     - 16,689
+     - 36,138 (router)
+   * - T14j
+     - top
+     - layout; crosstalk bound +0.3
+     - +190.9
+     - 0
+     - +5.3
+     - not judged
+     - not judged
+     - 16,785
+     - 36,150 (router)
+   * - T14k
+     - top
+     - layout; crosstalk bound +0.8
+     - +182.6
+     - 0
+     - +6.5
+     - not judged
+     - not judged
+     - 16,865
+     - 36,154 (router)
+
+   * - R6
+     - partition
+     - SIGNOFF PASS (release 1.2, recorded)
+     - +40.9
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 22,118
+     - 2,890
+   * - T14
+     - top
+     - SIGNOFF PASS (release 1.2, recorded)
+     - +190.7
+     - 0
+     - +3.8
+     - 1 edge, 1 track
+     - 0
+     - 16,865
+     - 2,556
+
 Records:
 
 - ``synthesis-first.rst``: runs S1 to S3, the first synthesis of each level,
@@ -275,12 +477,24 @@ Records:
 - ``views.rst``: runs R4 and T11, the timing views' derates and clock tree
   paths, the partition's ``drain_data`` hold budget and the hold buffers of
   both levels.
+- ``release-1.2.rst``: runs R6 and T14, the release run of release 1.2 from
+  a clean checkout, with its hand-off set, budgets and bad cases.
+- ``hold-recovery.rst``: runs R6a to R6g and T14a to T14k, the hold
+  buffers of release 1.1 traced to their causes and removed: the partition's
+  input hold budgets, the scan order behind the tree, the repair's padding
+  and estimates, the input delays' reference register, the macros' clocks,
+  and the margins that the crosstalk bound asks for.
 - ``release-1.1.rst``: runs R5, T12 and T13, the release run of release
   1.1 from a clean checkout and its first attempt, the views written on
   sign-off's extraction and compared in a wrapper against the routed
   levels, and the hand-off set with its checks and bad cases.
 
-From R1 and T3 on, WNS, hold and DRC are sign-off's own figures (setup at
+Runs R6a to R6g and T14a to T14k are layout runs on the working build: WNS
+and hold are the flow's own figures after its last stage (both corners
+loaded), area is the router's design area with the macros, and DRC and
+overflow were not judged; where a run also had a partial sign-off or the
+crosstalk bound, the stage column says so. Apart from these,
+from R1 and T3 on, WNS, hold and DRC are sign-off's own figures (setup at
 SS, hold at FF, with extracted parasitics); the DRC column counts markers
 beyond those that stock blocks also have. The sign-off command keeps its
 recorded figures in ``signoff.csv``.
