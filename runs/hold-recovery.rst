@@ -200,13 +200,14 @@ Partition input hold budget
 The partition's constraints expected every input no earlier than its clock.
 An input register then needs its library hold time, the 8 ps uncertainty,
 the 6 ps margin and the spread between the reference register's early clock
-and its own late one, against only its input buffer. In R5 at the fast
-corner (partition's layout, its own extraction), a typical operand bit:
+and its own late one, against only its input buffer. A typical operand bit
+at the fast corner, on the trial layout with budgets at half the delivery
+that preceded R6a (the router's extraction):
 
 .. code-block:: text
 
    91.0 ^ g_lane[1].u_lane.aligned_shift[1][0]$_DFF_P_/CLK   reference register, early
-   20.0  111.0 v input external delay                          (budget of 20 ps, run R6a)
+   20.0  111.0 v input external delay                          (budget of 20 ps)
    17.5  130.7 v input1213/Y (BUFx4_ASAP7_75t_R)
    12.5  143.2 v hold4460/Y (BUFx2_ASAP7_75t_R)
    108.0 ^ in_b_elements[5]$_DFF_P_/CLK                        capture, late
