@@ -176,9 +176,41 @@ Load port
      - in
      - The beat.
 
-The handshake is the same as on the micro-op port, and ``load_ready`` is
-registered. A beat is either one 256-bit element word or eight 32-bit scale
-words.
+A transfer takes place in each cycle in which ``load_valid`` and
+``load_ready`` are both high, and the core must hold ``load_valid``,
+``load_addr`` and ``load_data`` steady until the transfer. A beat is either
+one 256-bit element word or eight 32-bit scale words.
+
+``load_ready`` is registered and does not depend on the offered beat. It is
+high in every cycle in which the load port can take a beat at the next edge,
+whether a beat is offered or not, so a transfer can take place in the first
+cycle of an offer. It is low while the core domain is in reset, from the
+cycle after a BIST start holds the ports, and in the cycles that follow a
+transfer as the table gives. In release 1.2 the port raised ``load_ready``
+only for an offer that it had already registered, for one transfer, and a
+transfer never took place in the first cycle of an offer.
+
+.. list-table:: ``load_ready`` in the cycle after a transfer (ECO 1)
+   :header-rows: 1
+
+   * - Beat transferred
+     - ``load_ready`` in the next cycle
+   * - Element beat to a bank that no earlier MMA reads, an MMA accepted at the same edge included
+     - high
+   * - Beat to an unmapped address
+     - high
+   * - Element beat to a bank that an earlier MMA reads
+     - low until the MMA has read its last word there and the beat is written
+   * - Scale beat
+     - low for at least one cycle, and until the beat has moved into the scale write buffer
+
+An element beat is written into its bank in the cycle after its transfer
+unless an earlier MMA reads that bank. A scale beat moves into the scale
+write buffer in the cycle after its transfer when the buffer is empty and no
+earlier MMA still reads its slot and K-block. The buffer writes one 32-bit
+word into the scale bank in each cycle in which the running pass does not
+fetch, so a scale beat takes 8 cycles to write when no pass runs and 16
+cycles during a pass, which fetches in every other cycle.
 
 .. list-table:: Load addresses
    :header-rows: 1
@@ -250,8 +282,14 @@ j from 0 to 7, h of 0 or 1), beat b carries, for p = 0 to 3::
     drain_data[64p + 63 : 64p + 32] = C[4i + p][4j + 2h + 1]
 
 ``drain_valid``, ``drain_data`` and ``drain_last`` hold steady until the
-beat is taken. ``drain_ready`` may be low for any number of cycles. DRAINs
-leave in the order in which they were accepted.
+beat is taken. ``drain_ready`` may be low for any number of cycles, and may
+change in any cycle. DRAINs leave in the order in which they were accepted.
+
+A DRAIN reads its tile into an eight-entry buffer, and issues a read only
+while the buffer has a free entry for it, counting the reads in flight. In
+release 1.2 the buffer had four entries, fewer than the eight cycles from a
+read to the cycle in which its entry can be reused, and a DRAIN sent a beat
+in about every second cycle.
 
 Arithmetic
 ----------
@@ -392,12 +430,35 @@ of the two: the load waits for it, and an MMA does not see that load.
 Rates
 -----
 
-Each of the micro-op and load ports takes at most one transfer in three
-cycles, because ``uop_ready`` and ``load_ready`` are decided from the
-registered offer. A pass's 132 load beats therefore take about 400 of its
-1,024 cycles. A DRAIN starts reading its tile 14 cycles after the last
-fetch of the last pass on that tile, and sends its 128 beats in about 260
-cycles while ``drain_ready`` stays high.
+The micro-op port takes at most one transfer in three cycles, because
+``uop_ready`` is decided from the registered offer.
+
+The load port (ECO 1) takes one element beat in every cycle while the beats
+go to banks that no earlier MMA reads. Each scale beat is followed by at
+least one cycle without a transfer, and waits in the load port register
+while the scale write buffer still writes the scale beat before it. Scale
+beats therefore stall when they follow each other closely. A pass's 132
+beats (64 A, 64 B and four scale beats) are best sent in this order, which
+leaves at least 32 beats between scale beats, so that no scale beat waits:
+
+#. A scales, K-block 0, then the 32 A words of K-octets 0 to 3.
+#. A scales, K-block 1, then the 32 A words of K-octets 4 to 7.
+#. B scales, K-block 0, then the 32 B words of K-octets 0 to 3.
+#. B scales, K-block 1, then the 32 B words of K-octets 4 to 7.
+
+Offered back to back in that order into banks and slots that no earlier MMA
+reads, the 132 transfers take 136 cycles from the first to the last, both
+counted. Four scale beats back to back during a pass take about 16 cycles
+each. In release 1.2 the port took one transfer in three cycles, and a
+pass's beats took about 400 cycles.
+
+A DRAIN (ECO 1) starts reading its tile 14 cycles after the last fetch of
+the last pass on that tile, sends its first beat 9 cycles after it starts
+reading, and then one beat in every cycle while ``drain_ready`` stays high:
+128 beats in 128 cycles, alongside a pass on the other tile. When
+``drain_ready`` falls, at most eight beats are held or in flight, and
+reading resumes as the buffer empties. In release 1.2 a DRAIN sent its 128
+beats in about 260 cycles.
 
 APB registers
 -------------

@@ -411,3 +411,127 @@ cycles in 1,024, loaded into the idle banks while the previous pass runs. A
 drain of one tile takes 128 beats and runs alongside the next pass on the
 other tile. The bench reports the mean interval between consecutive MMA
 acceptances over at least 16 passes as ``FIGURE pass_cycles N``.
+
+ECO 1: full-rate load and drain ports
+-------------------------------------
+
+Release 1.2 is signed off at its targets, but its load port takes one beat in
+three cycles and a DRAIN sends a beat in about every second cycle. The core's
+load/store path and vector register file move one beat a cycle, so ECO 1
+makes both ports full rate. It is a functional ECO on the routed top of
+release 1.2 (commit 1fbf95e). The partition is not touched, and the ECO'd top
+uses its release 1.2 views. The release 1.2 RTL and scripts stay as they are,
+so the build still makes the release 1.2 databases, and the ECO starts from
+them. The interface guide gives the new behaviour in its sections Load port,
+Drain port and Rates.
+
+Targets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Case
+     - Goal
+   * - ``load_element_cycles``
+     - 128 element beats offered back to back into the idle banks while a pass runs on the others, first to last transfer, both counted
+     - at most 128
+   * - ``load_pass_cycles``
+     - a pass's 132 beats in the order that the interface guide recommends, the same way
+     - at most 160
+   * - ``drain_tile_cycles``
+     - one DRAIN's 128 beats with ``drain_ready`` high while a pass runs on the other tile, the same way
+     - at most 128
+   * - ``bench_pass_cycles``
+     - as for the top
+     - at most 1,024
+
+Every limit of the top holds on the ECO'd top.
+
+RTL change
+~~~~~~~~~~
+
+Load port. The beat register stays the only place for a beat before the
+banks and the scale write buffer, so the forwarding of scale words to the
+running pass and the ordering flags of the sequencer are unchanged. Only the
+ready decision changes. With a registered ready and one cycle between the
+pins and the beat register, a transfer at the edge that ends cycle c lands in
+the register while ``load_ready`` for cycle c + 1 is being decided, so that
+decision must know whether the landing beat will leave the register in its
+first cycle. It is taken from the pins in cycle c:
+
+- with no transfer at the edge, ``load_ready`` rises when the register is empty or its beat leaves in cycle c;
+- with a transfer, it stays high when the beat goes to an unmapped address, or is an element beat to a bank that is not busy in cycle c and that the MMA offered with ``uop_ready`` high (accepted at the same edge, and therefore earlier) does not read;
+- after a scale beat it falls, and the scale beat takes the release 1.2 path.
+
+An element beat to a bank that no MMA reads is always granted, because the
+co-fetch arbiter gives a bank to a fetch only while its pass holds it busy,
+and BIST holds the ports. The micro-op port must see a load transferred at
+the same edge that it decides ``uop_ready`` on, so the banks that the load
+pins name, qualified by ``load_valid`` and ``load_ready``, join the pending
+banks that hold back an MMA. The micro-op port gives the load port the banks
+of the MMA that it offers with ``uop_ready`` high.
+
+Drain collector. The FIFO grows from four to eight entries, each with its
+own clock gate, and its pointers, count and reservation count widen by one
+bit. A read holds its entry for eight cycles: one to the northern pins, five
+until the beat is in the collect registers, one into the FIFO and one into
+the output register, where the entry is released. Eight entries let a read
+issue in every cycle.
+
+.. list-table:: Registers changed by ECO 1 (from the patched RTL)
+   :header-rows: 1
+
+   * - Unit
+     - Added
+     - Removed
+     - Changed in function
+   * - Load port
+     - none
+     - ``offer_fresh``
+     - ``ready``
+   * - Micro-op port
+     - none
+     - none
+     - ``ready`` (pending banks from the load pins)
+   * - Drain collector
+     - four entries of 258 flops, with a clock gate each, and one bit each of ``write_pointer``, ``read_pointer``, ``fifo_count`` and ``reserved``
+     - none
+     - the other pointer, count and reservation bits, and the four old entries' clock enables
+
+New timing paths run from ``load_valid`` and ``load_addr`` into the load
+port's and the micro-op port's ready registers, 0.66 ns after the pins'
+0.45 ns budget, and through an 8:1 read multiplexer into ``drain_data``.
+
+ECO procedure
+~~~~~~~~~~~~~
+
+The ECO is one layout stage on ``final.odb`` of the release 1.2 top:
+
+#. Apply the RTL patch to a copy of the sources and synthesize it with the top's script and settings. This netlist is the ECO's synthesized netlist.
+#. Compare every register, clock gate, macro input and output port of the patched netlist with release 1.2's synthesized netlist by the structure of its fan-in cone, traced back to registers, ports and macros by name. An endpoint whose cone differs, or that is new, is changed.
+#. Take the fillers out. Copy each changed endpoint's cone from the patched netlist into the database with new names. Leaves connect to the existing registers' outputs (behind the inverter that the scan swap added where the register had Q), ports and macro pins. Remove every cell whose outputs no longer reach a load.
+#. Create the new flops as scan flops and the new clock gates, and place every new cell near the cells that it connects to, with every start cell locked. Detailed placement then legalizes only the new cells.
+#. Clock each new clock gate and ``clk`` flop from the nearest leaf net of the existing tree. Under each new entry's clock gate, buffer the gated clock as the tree did for the entry that it sits beside.
+#. Append the new flops to the spine's ``clk`` chains with the fewest flops, nearest first, before each chain's last flop, so that every chain keeps its ports and stays within 350 flops.
+#. Repair setup and hold on the extracted wires at the fast corner and then the slow one, route the touched nets incrementally, fill, and write the DEF, netlist and GDS.
+
+The ECO'd top has its own sign-off configuration with the same limits, and a
+``frozen`` check against release 1.2's ``final.def``: ports, pins, pin order,
+outline and placement are kept, and only the removed cells and the clock
+tree's new sinks are excepted.
+
+Review cases
+~~~~~~~~~~~~
+
+The ECO plan and the interface guide were reviewed as the original plan was,
+with these cases worked through: a load accepted before an MMA that reads its
+bank, with the beat still in the load port register when the MMA's first
+read is granted; a load and an MMA accepted at the same edge; scale beats
+back to back into one scale bank while the co-fetch arbiter reads it;
+``drain_ready`` low for long stretches and toggling each cycle, with the FIFO
+full and reads in flight; a core reset and an APB reset alone in mid-burst on
+each port, and an access in the first cycle after each reset ends; a BIST
+start while beats are buffered; scan shift and SRAMs inert with the new
+flops. The findings stand in the design review (entries E1 onward).
