@@ -196,16 +196,18 @@ transfer never took place in the first cycle of an offer.
    * - Beat transferred
      - ``load_ready`` in the next cycle
    * - Element beat to a bank that no earlier MMA reads, an MMA accepted at the same edge included
-     - high
+     - high, unless a BIST start holds the ports
    * - Beat to an unmapped address
-     - high
+     - high, unless a BIST start holds the ports
    * - Element beat to a bank that an earlier MMA reads
      - low until the MMA has read its last word there and the beat is written
    * - Scale beat
      - low for at least one cycle, and until the beat has moved into the scale write buffer
 
-An element beat is written into its bank in the cycle after its transfer
-unless an earlier MMA reads that bank. A scale beat moves into the scale
+An earlier MMA reads a bank from the edge at which it is accepted until its
+pass has fetched its last word there, whether it still waits in the unit or
+runs. An element beat is written into its bank in the cycle after its
+transfer unless an earlier MMA reads that bank. A scale beat moves into the scale
 write buffer in the cycle after its transfer when the buffer is empty and no
 earlier MMA still reads its slot and K-block. The buffer writes one 32-bit
 word into the scale bank in each cycle in which the running pass does not
@@ -456,8 +458,9 @@ A DRAIN (ECO 1) starts reading its tile 14 cycles after the last fetch of
 the last pass on that tile, sends its first beat 9 cycles after it starts
 reading, and then one beat in every cycle while ``drain_ready`` stays high:
 128 beats in 128 cycles, alongside a pass on the other tile. When
-``drain_ready`` falls, at most eight beats are held or in flight, and
-reading resumes as the buffer empties. In release 1.2 a DRAIN sent its 128
+``drain_ready`` falls, at most nine beats are held or in flight, eight in
+the buffer or on their way to it and one on the port, and reading resumes
+as the buffer empties. In release 1.2 a DRAIN sent its 128
 beats in about 260 cycles.
 
 APB registers

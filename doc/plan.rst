@@ -463,7 +463,14 @@ first cycle. It is taken from the pins in cycle c:
 
 - with no transfer at the edge, ``load_ready`` rises when the register is empty or its beat leaves in cycle c;
 - with a transfer, it stays high when the beat goes to an unmapped address, or is an element beat to a bank that is not busy in cycle c and that the MMA offered with ``uop_ready`` high (accepted at the same edge, and therefore earlier) does not read;
-- after a scale beat it falls, and the scale beat takes the release 1.2 path.
+- after a scale beat it falls, and the scale beat takes the release 1.2 path;
+- while a BIST start holds the ports it is low, as in release 1.2.
+
+A bank is busy from the edge at which an MMA that reads it is accepted (the
+sequencer decodes the accepted micro-op in the next cycle) until that pass's
+last fetch of the bank, while the MMA waits in the entry register or runs.
+This is the same flag that holds a beat in the register, so the prediction
+and the write path cannot disagree.
 
 An element beat to a bank that no MMA reads is always granted, because the
 co-fetch arbiter gives a bank to a fetch only while its pass holds it busy,
@@ -477,8 +484,11 @@ Drain collector. The FIFO grows from four to eight entries, each with its
 own clock gate, and its pointers, count and reservation count widen by one
 bit. A read holds its entry for eight cycles: one to the northern pins, five
 until the beat is in the collect registers, one into the FIFO and one into
-the output register, where the entry is released. Eight entries let a read
-issue in every cycle.
+the output register, where the entry is released. The release is counted
+at the same edge as the new reservation, so the read decided in the eighth
+cycle takes the entry of the read decided in the first. Eight entries let a
+read issue in every cycle. When ``drain_ready`` falls, the eight entries and
+the output register hold at most nine beats.
 
 .. list-table:: Registers changed by ECO 1 (from the patched RTL)
    :header-rows: 1
@@ -509,13 +519,19 @@ ECO procedure
 
 The ECO is one layout stage on ``final.odb`` of the release 1.2 top:
 
-#. Apply the RTL patch to a copy of the sources and synthesize it with the top's script and settings. This netlist is the ECO's synthesized netlist.
+#. Apply the patches in ``eco/eco1`` (the RTL and the testbench) to a copy of the sources under the build folder, and synthesize the patched RTL with the top's script and settings. This netlist is the ECO's synthesized netlist, against which sign-off proves the ECO'd layout, and the patched testbench is the ECO's bench.
 #. Compare every register, clock gate, macro input and output port of the patched netlist with release 1.2's synthesized netlist by the structure of its fan-in cone, traced back to registers, ports and macros by name. An endpoint whose cone differs, or that is new, is changed.
-#. Take the fillers out. Copy each changed endpoint's cone from the patched netlist into the database with new names. Leaves connect to the existing registers' outputs (behind the inverter that the scan swap added where the register had Q), ports and macro pins. Remove every cell whose outputs no longer reach a load.
+#. Take the fillers out. Copy each changed endpoint's cone from the patched netlist into the database with new names. Leaves connect to the existing registers' outputs, ports and macro pins. Remove every cell whose outputs no longer reach a load, where a scan input does not count as a load, and remove the registers that the patched netlist no longer has, joining their chain neighbours.
 #. Create the new flops as scan flops and the new clock gates, and place every new cell near the cells that it connects to, with every start cell locked. Detailed placement then legalizes only the new cells.
-#. Clock each new clock gate and ``clk`` flop from the nearest leaf net of the existing tree. Under each new entry's clock gate, buffer the gated clock as the tree did for the entry that it sits beside.
+#. Clock each new register from the clock that the patched netlist gives it: a new bit of a widened register and a new clock gate take the leaf net of the register bit or gate that it sits beside, which must have the same clock in the patched netlist, and under each new entry's clock gate the gated clock is buffered as the tree did for the entry four below.
 #. Append the new flops to the spine's ``clk`` chains with the fewest flops, nearest first, before each chain's last flop, so that every chain keeps its ports and stays within 350 flops.
-#. Repair setup and hold on the extracted wires at the fast corner and then the slow one, route the touched nets incrementally, fill, and write the DEF, netlist and GDS.
+#. Spread the new cells over the free sites with the start cells locked, legalize them, and repair slew, load, setup and hold on the placement estimate, touching only the new cells and changed nets. Route the changed nets incrementally.
+#. Repair hold at the fast corner on the extracted wires, to the top's margin and with its hold uncertainties, in the flow's mode, which leaves ``scan_en`` free so that shift paths are repaired too, again only on the ECO's cells and nets. Fill, and write the DEF, netlist and GDS.
+
+Sign-off then runs on the ECO'd top, and ``make signoff`` runs the project's
+own checks on it (scan shift through every chain, four-state reset, SLVT
+share, flat timing, BIST and SRAMs inert, the flat clock report, the
+crosstalk bound) and the partition budget report.
 
 The ECO'd top has its own sign-off configuration with the same limits, and a
 ``frozen`` check against release 1.2's ``final.def``: ports, pins, pin order,
