@@ -23,6 +23,17 @@ TOP_RTL := $(call design_files,designs/mxu_top.json)
 content_stamp = $(shell mkdir -p $(dir $(1)); hash=$$({ sha256sum $(sort $(2)) 2>&1; echo '$(3)'; } | sha256sum | cut -c1-64); \
   [ "$$hash" = "$$(cat $(1) 2>/dev/null)" ] || echo "$$hash" > $(1); echo $(1))
 
+# Hand-off source
+# The top's hand-off set is built from the ECO'd top. Links under the build folder stand for each level's routed
+# layout and last sign-off run, so that the hand-off rules name one folder per level.
+HANDOFF_TOP_SOURCE ?= mxu_top_eco1
+HANDOFF_LAYOUT ?= $(abspath $(BUILD)/handoff-source/layout)
+HANDOFF_SIGNOFF ?= $(abspath $(BUILD)/handoff-source/signoff)
+TOP_VIEWS ?= $(BUILD)/layout/$(HANDOFF_TOP_SOURCE)/views
+handoff_source_links := $(shell for kind in layout signoff; do mkdir -p $(BUILD)/handoff-source/$$kind \
+  && ln -sfn $(abspath $(BUILD))/$$kind/mxu_partition $(BUILD)/handoff-source/$$kind/mxu_partition \
+  && ln -sfn $(abspath $(BUILD))/$$kind/$(HANDOFF_TOP_SOURCE) $(BUILD)/handoff-source/$$kind/mxu_top; done)
+
 # Tool and flow rules
 include $(wildcard tools/*.mk)
 include $(wildcard flow/*.mk)
@@ -39,21 +50,25 @@ missing_partition_views = $(if $(wildcard $(partition_view_files)),$(filter-out 
 # Sign-off checks on the sources
 # Mutants run since the bench passed, and coverage since RTL freeze.
 CHECK_GROUPS ?= lock,design,bench,mutants,coverage
-# Both levels run even when the first fails, and the target fails if either did.
-check:
+# Every level runs even when one before it fails, and the target fails if any did. The ECO'd top is judged on the
+# patched copy of the RTL and the bench.
+check: eco1-sources
 	@echo "check: mxu_partition"; \
 	signoff run signoff/mxu_partition.toml --only $(CHECK_GROUPS) -j $(THREADS) --out $(BUILD)/signoff-check-partition; \
 	partition=$$?; \
 	echo "check: mxu_top"; \
 	signoff run signoff/mxu_top.toml --only $(CHECK_GROUPS) -j $(THREADS) --out $(BUILD)/signoff-check-top; \
 	top=$$?; \
-	echo "check: mxu_partition exit $$partition, mxu_top exit $$top"; \
-	test $$partition = 0 && test $$top = 0
+	echo "check: mxu_top_eco1"; \
+	signoff run signoff/mxu_top_eco1.toml --only $(CHECK_GROUPS) -j $(THREADS) --out $(BUILD)/signoff-check-top-eco1; \
+	eco1=$$?; \
+	echo "check: mxu_partition exit $$partition, mxu_top exit $$top, mxu_top_eco1 exit $$eco1"; \
+	test $$partition = 0 && test $$top = 0 && test $$eco1 = 0
 
 # Early sign-off on every level
 # The partition is judged on its placed layout once there is one, else on its synthesized netlist.
-# The top is judged on its synthesized netlist.
-early: synth-partition synth-top
+# The top and the ECO'd top are judged on their synthesized netlists.
+early: synth-partition synth-top synth-eco1
 	@partition=$(firstword $(wildcard $(PARTITION_PLACED_DEF)) $(SYNTH_PARTITION_NETLIST)); \
 	echo "early: mxu_partition on $$partition"; \
 	signoff run signoff/mxu_partition.toml --early $$partition -j $(THREADS) --out $(BUILD)/signoff-early-partition
@@ -61,17 +76,21 @@ early: synth-partition synth-top
 	$(if $(missing_partition_views),@echo "early: the partition has no $(notdir $(missing_partition_views)) yet and the top is judged without its views")
 	signoff run signoff/mxu_top.toml --early $(SYNTH_TOP_NETLIST) -j $(THREADS) --out $(BUILD)/signoff-early-top \
 	  $(if $(missing_partition_views),-D partition_views=$(BUILD)/layout/mxu_partition/views-incomplete)
+	@echo "early: mxu_top_eco1 on $(SYNTH_ECO1_NETLIST)"
+	signoff run signoff/mxu_top_eco1.toml --early $(SYNTH_ECO1_NETLIST) -j $(THREADS) --out $(BUILD)/signoff-early-top-eco1 \
+	  $(if $(missing_partition_views),-D partition_views=$(BUILD)/layout/mxu_partition/views-incomplete)
 
 # Configuration check
 validate:
 	signoff validate signoff/mxu_partition.toml
 	signoff validate signoff/mxu_top.toml
+	signoff validate signoff/mxu_top_eco1.toml
 
 # Full sign-off
-# Every level is rebuilt to GDS from the sources, sign-off judges the partition and then the top, and the
-# project's own checks run on the routed netlists with the parasitics that sign-off extracted (the kit has one
-# set of extraction rules, so the slow corner's file serves both corners). Every step runs
-# even when one before it fails, and the target fails if any did.
+# Every level is rebuilt to GDS from the sources, ECO 1 on the top included, and sign-off judges the partition, the
+# release 1.2 top and the ECO'd top. The project's own checks run on the ECO'd top's routed netlist with the
+# parasitics that sign-off extracted (the kit has one set of extraction rules, so the slow corner's file serves
+# both corners). Every step runs even when one before it fails, and the target fails if any did.
 # SIGNOFF_FLAGS passes options to each run, such as --record, which writes its figures to runs/signoff.csv.
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_FLAGS ?=
@@ -84,11 +103,12 @@ signoff:
 	$(MAKE) --no-print-directory route-top || failed="$$failed route-top"; \
 	echo "signoff: mxu_top"; \
 	signoff run signoff/mxu_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/mxu_top || failed="$$failed mxu_top"; \
-	$(MAKE) --no-print-directory checks CHECKS_STAGE=final \
-	  CHECKS_PARTITION_SPEF=$(SIGNOFF_OUT)/mxu_partition/parasitics/SS.spef \
-	  CHECKS_TOP_SPEF=$(SIGNOFF_OUT)/mxu_top/parasitics/SS.spef || failed="$$failed checks"; \
+	$(MAKE) --no-print-directory route-eco1 eco1-frozen-check || failed="$$failed route-eco1"; \
+	echo "signoff: mxu_top_eco1"; \
+	signoff run signoff/mxu_top_eco1.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/mxu_top_eco1 || failed="$$failed mxu_top_eco1"; \
+	$(MAKE) --no-print-directory checks-eco1 || failed="$$failed checks"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed"; exit 1; fi; \
-	echo "signoff: PASS, both levels and the project's checks"
+	echo "signoff: PASS, the partition, the top, the ECO'd top and the project's checks"
 
 # Continuous integration
 # Each step runs even when an earlier one failed, so that one run shows every failure.
@@ -108,16 +128,19 @@ ci:
 help:
 	@echo "Targets:"
 	@echo "  ci               the continuous-integration steps: $(CI_STEPS)"
-	@echo "  signoff          every level to GDS, sign-off of both levels and the project's checks"
+	@echo "  signoff          every level to GDS with ECO 1, sign-off of every level and the project's checks"
 	@echo "  checks           the project's own checks; checks-bad shows each failing on a bad input"
 	@echo "  handoff          GDS, LEF, Liberty, netlists, SPEF, SDC and pin order of both levels"
 	@echo "  synth-partition  synthesize mxu_partition alone"
 	@echo "  synth-top        synthesize mxu_top with the partition as a hardened block"
+	@echo "  synth-eco1       synthesize the top with ECO 1's patch applied"
+	@echo "  route-eco1       ECO 1 on the routed top of release 1.2, to GDS"
+	@echo "  checks-eco1      the project's own checks on the ECO'd top"
 	@echo "  equiv-partition  prove the partition's last netlist equal to its RTL"
 	@echo "  equiv-top        prove the top's last netlist equal to its RTL, partitions at their pins"
-	@echo "  check            sign-off lock, design and bench checks on both levels"
-	@echo "  early            early sign-off of constraints on both levels"
-	@echo "  validate         read both sign-off configurations"
+	@echo "  check            sign-off lock, design and bench checks on every level, the ECO'd top included"
+	@echo "  early            early sign-off of constraints on every level"
+	@echo "  validate         read every sign-off configuration"
 	@echo "Tools and their versions are listed in tools/README.rst."
 
 .PHONY: check early validate help ci signoff

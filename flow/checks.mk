@@ -74,15 +74,17 @@ scan-check:
 	@echo "scan-check: PASS, every chain of both levels"
 
 # Four-state simulation after reset, on the RTL and on the netlist
-# The RTL instantiates kit clock gates, whose models come from Liberty like the netlist's cells.
-rtl_kit_cells = $(sort $(shell grep -ho '\b[A-Za-z0-9]*_ASAP7_75t_[A-Z]*\b' $(TOP_RTL)))
+# The RTL instantiates kit clock gates, whose models come from Liberty like the netlist's cells. An ECO'd top names
+# its patched copy of the RTL in CHECKS_TOP_RTL.
+CHECKS_TOP_RTL ?= $(TOP_RTL)
+rtl_kit_cells = $(sort $(shell grep -ho '\b[A-Za-z0-9]*_ASAP7_75t_[A-Z]*\b' $(CHECKS_TOP_RTL)))
 
 reset-check:
-	@$(call checks_require,$(TOP_RTL) $(checks_netlists))
+	@$(call checks_require,$(CHECKS_TOP_RTL) $(checks_netlists))
 	@mkdir -p $(CHECKS)/reset
 	@$(checks_cell_models) --cells $(rtl_kit_cells) --out $(CHECKS)/reset/rtl_cells.v
 	@echo "reset-check: mxu_top RTL"
-	@$(call checks_bench,reset_x_tb,$(TOP_RTL) $(checks_macro_models) $(CHECKS)/reset/rtl_cells.v tests/reset_x_tb.sv,,\
+	@$(call checks_bench,reset_x_tb,$(CHECKS_TOP_RTL) $(checks_macro_models) $(CHECKS)/reset/rtl_cells.v tests/reset_x_tb.sv,,\
 	  +seed=1,$(CHECKS)/reset/rtl.log,reset_x: PASS)
 	@grep "^reset_x:" $(CHECKS)/reset/rtl.log
 	@echo "reset-check: mxu_top netlist ($(CHECKS_TOP_NETLIST))"
@@ -235,9 +237,9 @@ scan-check-bad:
 
 reset-check-bad:
 	@mkdir -p $(CHECKS)/bad/rtl
-	@cp rtl/mxu_apb_registers.sv $(CHECKS)/bad/rtl/ && patch -s $(CHECKS)/bad/rtl/mxu_apb_registers.sv $(CHECKS_BAD)/bist_done_unreset.patch
+	@cp $(filter %/mxu_apb_registers.sv,$(CHECKS_TOP_RTL)) $(CHECKS)/bad/rtl/ && patch -s $(CHECKS)/bad/rtl/mxu_apb_registers.sv $(CHECKS_BAD)/bist_done_unreset.patch
 	@$(checks_cell_models) --cells $(rtl_kit_cells) --out $(CHECKS)/bad/rtl_cells.v
-	$(call expect_refusal,($(call checks_simulation,reset_x_tb,$(patsubst rtl/mxu_apb_registers.sv,$(CHECKS)/bad/rtl/mxu_apb_registers.sv,$(TOP_RTL)) \
+	$(call expect_refusal,($(call checks_simulation,reset_x_tb,$(patsubst %/mxu_apb_registers.sv,$(CHECKS)/bad/rtl/mxu_apb_registers.sv,$(CHECKS_TOP_RTL)) \
 	  $(checks_macro_models) $(CHECKS)/bad/rtl_cells.v tests/reset_x_tb.sv,,+seed=1,$(CHECKS)/bad/reset_sim.log); status=$$?; cat $(CHECKS)/bad/reset_sim.log; exit $$status),\
 	  $(CHECKS)/bad/reset.log,$(CHECKS_BAD)/reset_bad_expected.txt)
 

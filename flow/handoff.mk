@@ -22,7 +22,7 @@ handoff_spef_tag = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
 # They are written like the partition's, one corner a session, from constraints without the driving cell.
 top_view_scripts := flow/lib/setup.tcl flow/mxu_top/setup.tcl flow/lib/routed_timing.tcl flow/lib/stage_abstract.tcl flow/lib/view_derates.py \
   constraints/mxu_top.sdc $(TOP_VIEW_SDC) $(VIEW_ROUTER_SETTINGS)
-top_view_env = $(top_env) LAYOUT_VIEW_SDC=$(TOP_VIEW_SDC) LAYOUT_ABSTRACT_STAGE=final LAYOUT_VIEWS=$(TOP_VIEWS) \
+top_view_env = $(top_env) LAYOUT_DIR=$(HANDOFF_LAYOUT)/mxu_top LAYOUT_VIEW_SDC=$(TOP_VIEW_SDC) LAYOUT_ABSTRACT_STAGE=final LAYOUT_VIEWS=$(TOP_VIEWS) \
   LAYOUT_VIEW_SPEF=$(abspath $(TOP_VIEWS)/views.spef) LAYOUT_VIEW_SETTINGS=$(VIEW_ROUTER_SETTINGS)
 top_view_inputs := $(HANDOFF_LAYOUT)/mxu_top/final.odb $(foreach corner,$(handoff_corners),$(handoff_partition_views)/mxu_partition_$(corner).lib) \
   $(TOP_VIEWS)/views.spef
