@@ -129,3 +129,38 @@ budget-report-eco1:
 	@$(MAKE) --no-print-directory budget-report $(eco1_checks_vars)
 
 .PHONY: checks-eco1 checks-bad-eco1 budget-report-eco1
+
+# Bad cases of the ECO's own checks, each of which must be refused
+# A new pointer bit clocked from an old entry's gated clock in the patched netlist, which the patch must not take
+# for its twin's leaf; and a frozen table that has lost one removed cell.
+ECO1_BAD := $(BUILD)/eco1-bad
+
+eco1-patch-bad: $(SYNTH_ECO1_NETLIST) $(SYNTH_TOP_NETLIST) $(TOP_LAYOUT)/final.def $(TOP_LAYOUT)/scan_chains.txt
+	@mkdir -p $(ECO1_BAD)
+	@gated=$$(grep -A1 'g_entry\[0\]\.u_entry_gate\.u_icg ' $(SYNTH_ECO1_NETLIST) | sed -n 's/.*\.GCLK(\(.*\)),/\1/p'); \
+	  test -n "$$gated" || { echo "eco1-patch-bad: FAIL, no gated clock of entry 0 in $(SYNTH_ECO1_NETLIST)"; exit 1; }; \
+	  sed '/fifo_count\[3\]\$$_SDFF_PP0_ /,/);/ s/\.CLK(clk)/.CLK('"$$gated"')/' $(SYNTH_ECO1_NETLIST) > $(ECO1_BAD)/mxu_top.v
+	@! cmp -s $(SYNTH_ECO1_NETLIST) $(ECO1_BAD)/mxu_top.v || { echo "eco1-patch-bad: FAIL, the bad netlist was not changed"; exit 1; }
+	@echo "eco1-patch-bad: the patch must refuse a new flop whose twin has another clock"
+	@if $(PYTHON) scripts/eco_patch.py --base-synth $(SYNTH_TOP_NETLIST) --patched-synth $(ECO1_BAD)/mxu_top.v \
+	  --routed-def $(TOP_LAYOUT)/final.def --chains $(TOP_LAYOUT)/scan_chains.txt --liberty $(eco1_liberty) --lef $(eco1_lefs) \
+	  --tcl $(ECO1_BAD)/edits.tcl --report $(ECO1_BAD)/patch.json --new-chains $(ECO1_BAD)/scan_chains.txt > $(ECO1_BAD)/patch.log 2>&1; then \
+	  cat $(ECO1_BAD)/patch.log; echo "eco1-patch-bad: FAIL, the bad netlist was patched"; exit 1; fi
+	@grep -q "fifo_count\[3\].* have different clocks" $(ECO1_BAD)/patch.log || { cat $(ECO1_BAD)/patch.log; \
+	  echo "eco1-patch-bad: FAIL, refused for another reason"; exit 1; }
+	@tail -1 $(ECO1_BAD)/patch.log
+	@echo "eco1-patch-bad: PASS, the bad netlist was refused"
+
+eco1-frozen-bad: $(ECO1_LAYOUT)/patch.json
+	@mkdir -p $(ECO1_BAD)
+	@awk '!dropped && /^  "_[0-9]+_",$$/ { dropped = 1; next } { print }' $(ECO1_FROZEN) > $(ECO1_BAD)/frozen.toml
+	@test $$(grep -c '^  "' $(ECO1_BAD)/frozen.toml) -lt $$(grep -c '^  "' $(ECO1_FROZEN)) || { echo "eco1-frozen-bad: FAIL, no cell was dropped"; exit 1; }
+	@echo "eco1-frozen-bad: the comparison must refuse a frozen table that has lost a removed cell"
+	@if $(subst --out $(ECO1_FROZEN),--out $(ECO1_BAD)/frozen.toml,$(eco1_frozen_command)) --check > $(ECO1_BAD)/frozen.log 2>&1; then \
+	  cat $(ECO1_BAD)/frozen.log; echo "eco1-frozen-bad: FAIL, the bad table passed"; exit 1; fi
+	@cat $(ECO1_BAD)/frozen.log
+	@echo "eco1-frozen-bad: PASS, the bad table was refused"
+
+eco1-checks-bad: eco1-patch-bad eco1-frozen-bad
+
+.PHONY: eco1-patch-bad eco1-frozen-bad eco1-checks-bad
