@@ -70,13 +70,13 @@
       "+test=random +seed=2",
       "+test=special",
       "+test=ordering",
-      "+test=bist",
+      "+test=apb,bist",
       "+test=bist_fault +memory_fault=u_bank_b1",
       "+test=bist_fault +memory_fault=u_partition_se.u_accumulator1",
       "+test=bist_fault +memory_fault=u_",
-      "+test=reset_core +seed=3",
-      "+test=reset_apb +seed=4",
-      "+test=apb"
+      "+test=reset_core,port_reset +seed=3",
+      "+test=reset_apb,port_bist +seed=4",
+      "+test=load_port,drain_port +seed=5"
     ]
   },
   "spec": "doc/interface.rst",

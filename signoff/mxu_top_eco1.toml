@@ -16,15 +16,15 @@ gds = "$layout/final.gds"
 
 # ECO 1 targets, printed by the patched bench
 [[goal]]
-figure = "load_element_cycles"
+figure = "bench_load_element_cycles"
 max = 128
 
 [[goal]]
-figure = "load_pass_cycles"
+figure = "bench_load_pass_cycles"
 max = 160
 
 [[goal]]
-figure = "drain_tile_cycles"
+figure = "bench_drain_tile_cycles"
 max = 128
 
 # Element banks
