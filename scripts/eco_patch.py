@@ -737,6 +737,48 @@ def main():
                 previous = leaf_net[(flop.replace("\\", ""), "QN")]
             commands.append(f"eco_connect {{{successor}}} SI {{{previous}}}")
 
+    # Give the new loads of a kept net a buffer of their own
+    # A register's output that keeps its old loads otherwise takes the new cones' pins and wire as well, and in the
+    # crosstalk bound the load port's address register then drove its old forwarding path 16.8 ps short (run E1c).
+    kept_leaves = set()
+    anchored = {}
+    for (name, pin), net in leaf_net.items():
+        if name in new_registers:
+            continue
+        kept = [load for load in loads_left.get(net, []) if load[0] not in dead and load[1] != "SI"]
+        if kept:
+            kept_leaves.add(net)
+    for port, net in gate_net.items():
+        if patched.ports.get(port) == "input":
+            kept = [load for load in loads_left.get(net, []) if load[0] not in dead and load[1] != "SI"]
+            if kept:
+                kept_leaves.add(net)
+    leaf_buffer = {}
+    for net in sorted(kept_leaves):
+        counter["leaf"] += 1
+        buffer = f"{args.prefix}_leaf{counter['leaf']}"
+        output = f"{args.prefix}_leaf_n{counter['leaf']}"
+        leaf_buffer[net] = (buffer, output)
+        new_cells[buffer] = "BUFx2_ASAP7_75t_R"
+        anchored[buffer] = location(net_driver[net][0])
+    rewritten = []
+    for command in commands:
+        fields = command.split()
+        if fields[0] == "eco_connect":
+            cell = fields[1].strip("{}")
+            net = fields[3].strip("{}")
+            if net in leaf_buffer and cell in new_cells and cell not in leaf_buffer.values():
+                command = f"eco_connect {fields[1]} {fields[2]} {{{leaf_buffer[net][1]}}}"
+        rewritten.append(command)
+    commands = []
+    for net, (buffer, output) in sorted(leaf_buffer.items()):
+        commands.append(f"eco_net {{{output}}}")
+        commands.append(f"eco_cell {{{buffer}}} BUFx2_ASAP7_75t_R")
+        commands.append(f"eco_connect {{{buffer}}} A {{{net}}}")
+        commands.append(f"eco_connect {{{buffer}}} Y {{{output}}}")
+    commands.extend(rewritten)
+    log(f"{len(leaf_buffer)} kept nets give their new loads a buffer")
+
     for inst in sorted(dead):
         commands.append(f"eco_remove {{{inst}}}")
 
@@ -752,8 +794,10 @@ def main():
                 net = fields[3].strip("{}")
                 cell_nets[cell].add(net)
                 net_cells[net].add(cell)
-    position = {}
+    position = dict(anchored)
     for name in new_cells:
+        if name in position:
+            continue
         if name.replace("\\", "") in twin:
             position[name] = location(twin[name.replace("\\", "")])
     fixed_points = collections.defaultdict(list)

@@ -175,6 +175,13 @@ set_wire_rc -clock -layer M5
 clock_tree_synthesis -clk_nets $gated_nets -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 source $platform/setRC.tcl
+
+# Put each kept net's buffer back beside the net's driver, so that the old net stays as short as it was
+foreach inst [$block getInsts] {
+  if {[string match eco1_leaf* [$inst getName]]} {
+    $inst setLocation {*}[dict get $eco_first_place [$inst getName]]
+  }
+}
 detailed_placement
 check_placement -verbose
 global_connect
