@@ -112,3 +112,67 @@ way. Bench runs are named by their plusargs (for example ``test=workload``).
      - serious
      - The interface guide defines the result bit for bit: alignment to 32 bits below the largest product with truncation, round to nearest even at conversion and accumulation, flush to zero below 2^-126, NaN from a 0xFF scale and from special elements.
      - ``test=special`` against the model
+
+ECO 1
+-----
+
+The ECO 1 plan and the interface guide's ECO 1 behaviour were reviewed in the
+same way before the patch was written, by a reviewer who was given only the
+requirements, the interface guide and the plan. The cases worked were a load
+waiting in the load port register when the next MMA's first read is granted,
+a load and an MMA accepted at the same edge, scale beats back to back during
+a pass, ``drain_ready`` held low and toggling with the buffer full, a core or
+an APB reset alone in mid-burst on each port, a BIST start with beats
+buffered, and scan shift with the new flops. The figures of the guide (128,
+136 and 128 cycles, eight cycles for a drain entry) were recomputed and held.
+The ECO bench runs are named by their plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - An MMA reading A1 is accepted one cycle before the running pass's last fetch, and a beat to A1 is transferred at the next edge. If "busy" meant only a bank that a running pass holds, ``load_ready`` would stay high, the beat would wait in the register for the new MMA, and the next beat would land on it.
+     - serious
+     - The plan defines a busy bank from the edge at which an MMA reading it is accepted until that pass's last fetch there, and the ready prediction uses the flag that holds the beat.
+     - ``test=load_port,drain_port`` (beats taken 3, 2 and 1 edges before and at the acceptance of the MMA that reads them) and the ``load_ready`` check after every transfer
+   * - E2
+     - A new entry's clock gate clocked from the nearest leaf of the tree would take an old entry's gated clock and never load.
+     - serious
+     - Each new register takes its twin's leaf only where the patched netlist gives both the same clock, and the patch script refuses otherwise. The new clock gates take the old gates' ``clk`` leaf, and a tree is built below each.
+     - ``make eco1-patch-bad``; sign-off's ``equiv`` and ``clocks`` on the ECO'd top; ``drain_tile_cycles`` in gate-level simulation
+   * - E3
+     - The ready rules left out the BIST hold, so a beat could be written into a bank under March C-.
+     - minor
+     - ``load_ready`` is low from the cycle after the hold rises, as in release 1.2; the guide and the plan say so.
+     - ``test=reset_apb,port_bist``
+   * - E4
+     - When ``drain_ready`` falls, nine beats can be held or in flight, not eight.
+     - minor
+     - The guide gives nine: eight in the buffer or on their way and one on the port.
+     - ``test=load_port,drain_port`` (stalls with the buffer full); the count itself is not visible at the ports
+   * - E5
+     - ``offer_fresh`` drives its chain neighbour's scan input, so a removal rule that counts loads would keep it, or removing it would open its chain.
+     - minor
+     - Registers that the patched netlist lacks are removed by name and their chain neighbours joined; a scan input does not count as a load.
+     - Scan shift through all 48 chains of the ECO'd top; sign-off's ``frozen`` (the removed cells listed)
+   * - E6
+     - The repair step named no mode, margins, legalization of repair cells or check of the ``drain_data`` hold budget.
+     - minor
+     - The repair runs in the flow's mode, which leaves ``scan_en`` free, with the top's margins and uncertainties, and legalizes with every start cell locked. ``make signoff`` runs the budget report on the ECO'd top.
+     - Sign-off's ``slack`` in every mode; the budget report on the ECO'd top
+   * - E7
+     - The plan placed neither the testbench patch nor the make targets, and did not name the reference of the equivalence proof.
+     - minor
+     - Both patches stand in ``eco/eco1``; make applies them to a copy, ``make signoff`` builds and judges the ECO'd top, and sign-off proves it against the patched RTL's synthesized netlist.
+     - ``make signoff``; sign-off's ``equiv`` and ``rtl`` on the ECO'd top
+   * - E8
+     - One drain read a cycle holds only if an entry's release counts at the edge of the next reservation; otherwise a DRAIN takes 144 cycles.
+     - note
+     - The release and the reservation count at the same edge; the plan says so.
+     - ``drain_tile_cycles`` (128)

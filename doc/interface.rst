@@ -451,12 +451,18 @@ leaves at least 32 beats between scale beats, so that no scale beat waits:
 Offered back to back in that order into banks and slots that no earlier MMA
 reads, the 132 transfers take 136 cycles from the first to the last, both
 counted. Four scale beats back to back during a pass take about 16 cycles
-each. In release 1.2 the port took one transfer in three cycles, and a
+each. An MMA that reads a bank into which an earlier element beat still
+waits is accepted only once that beat is written, so when the beat waits
+for the pass before the MMA, the MMA follows that pass a few cycles later
+than the window allows (6 cycles in the bench), and the two passes are not
+back to back. In release 1.2 the port took one transfer in three cycles, and a
 pass's beats took about 400 cycles.
 
 A DRAIN (ECO 1) starts reading its tile 14 cycles after the last fetch of
-the last pass on that tile, sends its first beat 9 cycles after it starts
-reading, and then one beat in every cycle while ``drain_ready`` stays high:
+the last pass on that tile, or soon after its transfer when no pass on the
+tile is in flight (its first beat then leaves 23 cycles after the transfer
+in the bench, with no other DRAIN waiting or sending), sends its first beat
+9 cycles after it starts reading, and then one beat in every cycle while ``drain_ready`` stays high:
 128 beats in 128 cycles, alongside a pass on the other tile. When
 ``drain_ready`` falls, at most nine beats are held or in flight, eight in
 the buffer or on their way to it and one on the port, and reading resumes

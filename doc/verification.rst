@@ -115,13 +115,13 @@ stay open.
   only the first failure of a run is meaningful.
 - The first-write limit of 16 cycles is seen only by the RTL assertions,
   not at the ports.
-- The micro-op and load ports take at most one transfer every third cycle,
-  because ``uop_ready`` and ``load_ready`` are decided from the registered
-  offer. A pass's 132 load beats take about 400 of its 1,024 cycles.
-- A drain runs at half rate, about 260 cycles a tile, because of the
-  four-entry skid buffer in the drain collector.
-- The bench never offers a load and an MMA that reads its target in the
-  same cycle. The RTL counts the micro-op as the earlier of the two.
+- In release 1.2 the micro-op and load ports take at most one transfer
+  every third cycle, because ``uop_ready`` and ``load_ready`` are decided
+  from the registered offer, and a drain runs at half rate, about 260
+  cycles a tile. ECO 1 makes the load and drain ports full rate (see
+  below). The micro-op port stays at one transfer in three cycles.
+- The release 1.2 bench never offers a load and an MMA that reads its
+  target in the same cycle. The ECO 1 bench does (``test=load_port``).
 - In the 30 ns between one end of a crossing entering reset and the other,
   STATUS, ERROR or a captured BIST result can show a changing value for one
   ``pclk`` cycle before that end is cleared too.
@@ -129,3 +129,78 @@ stay open.
   no reset. They are unknown until the first session clears them and are
   read only at the end of a session.
 - ``LANE_ELEMENTS`` of 2 is not built.
+
+ECO 1 bench
+-----------
+
+The ECO'd top is verified by the same bench with the patch
+``eco/eco1/tb.patch`` applied, which make applies to a copy under the build
+folder (``make eco1-sources``). The bench in ``tb/`` stays as it is. The
+patch was written from the interface guide's ECO 1 behaviour, without the
+RTL patch. ``+test=`` takes a comma-separated list, both resets being
+pulsed between tests, so that the twelve runs hold the new tests. Each old
+test still runs first in its run with its own seed.
+
+.. list-table:: Runs of the ECO 1 bench
+   :header-rows: 1
+
+   * - Run
+     - What it checks
+   * - ``+test=workload``, ``random``, ``special``, ``ordering``, ``bist_fault``
+     - As for release 1.2.
+   * - ``+test=apb,bist``
+     - The release 1.2 ``apb`` and ``bist`` tests in one run.
+   * - ``+test=reset_core,port_reset +seed=3``
+     - ``reset_core``, then ``rst_n`` alone at the minimum length in an element burst, in a run of scale beats into one slot, beside a pass, in a DRAIN at full rate and in a DRAIN with its buffer full, each followed by a load and a DRAIN offered in the first cycle after the pin rises. ``presetn`` alone in a 128-beat burst and in a DRAIN, both of which must still take 128 cycles, with a load, a DRAIN and an APB read offered in the first cycle after it rises.
+   * - ``+test=reset_apb,port_bist +seed=4``
+     - ``reset_apb``, then a BIST start during 32 scale beats back to back, with an element beat waiting for a running pass's bank, during a full-rate element stream, with the last beats of a tile in the drain buffer, and during a DRAIN with ``drain_ready`` toggling.
+   * - ``+test=load_port,drain_port +seed=5``
+     - ``FIGURE load_element_cycles``, ``load_pass_cycles`` and ``drain_tile_cycles`` (each fails above its goal); idle ``load_ready`` and transfers in the first cycle of an offer; element beats that wait for a pass with unmapped and scale beats behind them; beats to the first-fetched words and scales of the next pass taken 3, 2 and 1 edges before and at the edge at which that MMA is taken; a load and an MMA taken at one edge on every bank and slot relation; scale beats back to back during a pass and into slots that the running or a waiting MMA reads; ``drain_ready`` low for 40 to 200 cycles with the buffer full, toggling each cycle and in random runs, and the last beat of a DRAIN held back.
+
+In every run the bench also checks ``load_ready`` after each transfer
+against the guide's table, high on an idle port, and low (with
+``uop_ready``) while the core domain is in reset. Three checks of the
+release 1.2 bench changed, because the new rates made them wrong: the load
+port's check that no transfer comes in the first cycle of an offer is gone
+(the micro-op port's stays); a micro-op and a load taken at one edge reach
+the model micro-op first, as the Ordering section says; and a core reset
+forgets the unit's state only after the transfers of the edge before it,
+which a drain at full rate meets at almost every edge (the flaw was in
+release 1.2 too).
+
+On the patched RTL the figures are 128, 136 and 128 cycles against goals
+of 128, 160 and 128, and ``pass_cycles`` is 1,024. Each new check was seen
+to fail once: on the release 1.2 RTL (idle ready, first-cycle transfers,
+the three figures at 382, 394 and 252 cycles), under a mutant, or with a
+fault put into a scratch copy of the bench.
+
+Mutants and coverage of the patched RTL: 29 of the 30 default mutants and
+19 of 20 control mutants are caught; the two survivors are Top 6 and Top 93
+above, in the unchanged partition. All 12 default mutants in the load port,
+the micro-op port and the drain collector are caught, and of 27 more drawn
+there with seeds 2 to 4, all are caught but one that was proved equivalent
+(a reset term of ``drain_last_taken``). Draws with seeds 2 to 4 leave
+survivors outside the changed units (seed 2: 16, 19, 97; seed 3: 7, 21, 90,
+91; seed 4: 13, 25, 26, 94, 100, 106, 108), which predate the ECO and are not
+argued here. Line coverage is 99.6% and branch coverage 99.3%; the
+uncovered points lie outside the changed units.
+
+Hazards of ECO 1 without a test in the patched bench:
+
+- The exact cycle at which ``load_ready`` rises again after a waiting
+  element beat or a scale beat. Only the cycle after the transfer, and the
+  spacing of back-to-back scale beats (at most 20 cycles), are checked.
+- The timing of a scale beat's release when it waits for an earlier pass's
+  K-block 0 in mid-pass. The results are checked.
+- The bound of nine beats held or in flight after ``drain_ready`` falls,
+  the rate at which reading resumes, the 14 cycles from the last fetch to
+  the start of reading and the 9 cycles to the first beat: none is visible
+  at the ports.
+- The micro-op port's use of the load pins for a beat to an idle bank: the
+  beat is written in the next cycle, before any fetch, so a fault there is
+  not visible. It is covered only where the beat waits.
+- The refusal of a BIST start that finds the last element beat of a stream
+  still in the load port register on an idle unit: both stream variants
+  ran the session.
+- Resets in the new tests are 40 ns long only, at one random beat and phase
+  for each case.
