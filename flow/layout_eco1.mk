@@ -50,7 +50,7 @@ synth-eco1: $(SYNTH_ECO1_NETLIST)
 # Patch of the routed top
 # scripts/eco_patch.py compares the two synthesized netlists endpoint by endpoint and writes the edits that bring each
 # changed endpoint's cone, the new registers and their clocks and scan order into the routed database.
-ECO1_LAYOUT := $(LAYOUT)/mxu_top_eco1
+ECO1_LAYOUT ?= $(LAYOUT)/mxu_top_eco1
 eco1_liberty = $(foreach group,AO OA SIMPLE INVBUF,$(wildcard $(ASAP7)/lib/NLDM/asap7sc7p5t_$(group)_RVT_SS_nldm_2*.lib.gz)) \
   $(ASAP7)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
 eco1_lefs = $(kit_lefs)/fakeram7_64x256.lef $(kit_lefs)/fakeram7_256x32.lef $(PARTITION_VIEWS)/mxu_partition.lef

@@ -703,6 +703,23 @@ def main():
             anchor = chain["flops"][-2]
         insert_after[anchor].append(def_name(name))
         chain["count"] += 1
+    # Keep each chain's new flops together after its first anchor, entry by entry in their twins' order
+    # Stitched one by one after their twins, every new flop took two steps between the old tree and its entry's new
+    # one, and 226 of those steps took a hold buffer (run E1d).
+    def entry_of(name):
+        match = re.search(r"g_entry\\\[(\d+)\\\]", name)
+        return int(match.group(1)) if match else -1
+
+    for chain in chains:
+        segment = []
+        first_anchor = None
+        for flop in chain["flops"]:
+            if flop in insert_after:
+                if first_anchor is None:
+                    first_anchor = flop
+                segment.extend(insert_after.pop(flop))
+        if segment:
+            insert_after[first_anchor] = sorted(segment, key=entry_of)
     for chain in chains:
         order = []
         for flop in chain["flops"]:

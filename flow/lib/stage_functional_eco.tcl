@@ -201,10 +201,14 @@ foreach net [$block getNets] {
 }
 
 # Repair slew, load, setup and hold on the placement estimate
+# The ECO's cones are repaired for setup to a margin, because their gates stand further apart than synthesis
+# assumed and their wires couple: the load port's ready path met sign-off with +154.9 ps but read 25.5 ps short
+# in the crosstalk bound, with every coupling capacitor counted twice (run E1d).
+set eco_setup_margin 150
 estimate_parasitics -placement
 time_on_wires
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $preroute_hold_margin {*}$hold_repair_options
 detailed_placement
 check_placement -verbose
