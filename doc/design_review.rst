@@ -164,7 +164,7 @@ The ECO bench runs are named by their plusargs.
    * - E6
      - The repair step named no mode, margins, legalization of repair cells or check of the ``drain_data`` hold budget.
      - minor
-     - The repair runs in the flow's mode, which leaves ``scan_en`` free, with the top's margins and uncertainties, and legalizes with every start cell locked. ``make signoff`` runs the budget report on the ECO'd top.
+     - The repair runs in the flow's mode, which leaves ``scan_en`` free, with the top's margins and uncertainties, and legalizes with every start cell locked. ``make budget-report-eco1`` holds the partitions' budgets in the ECO'd flat design.
      - Sign-off's ``slack`` in every mode; the budget report on the ECO'd top
    * - E7
      - The plan placed neither the testbench patch nor the make targets, and did not name the reference of the equivalence proof.

@@ -520,18 +520,19 @@ ECO procedure
 The ECO is one layout stage on ``final.odb`` of the release 1.2 top:
 
 #. Apply the patches in ``eco/eco1`` (the RTL and the testbench) to a copy of the sources under the build folder, and synthesize the patched RTL with the top's script and settings. This netlist is the ECO's synthesized netlist, against which sign-off proves the ECO'd layout, and the patched testbench is the ECO's bench.
-#. Compare every register, clock gate, macro input and output port of the patched netlist with release 1.2's synthesized netlist by the structure of its fan-in cone, traced back to registers, ports and macros by name. An endpoint whose cone differs, or that is new, is changed.
-#. Take the fillers out. Copy each changed endpoint's cone from the patched netlist into the database with new names. Leaves connect to the existing registers' outputs, ports and macro pins. Remove every cell whose outputs no longer reach a load, where a scan input does not count as a load, and remove the registers that the patched netlist no longer has, joining their chain neighbours.
-#. Create the new flops as scan flops and the new clock gates, and place every new cell near the cells that it connects to, with every start cell locked. Detailed placement then legalizes only the new cells.
-#. Clock each new register from the clock that the patched netlist gives it: a new bit of a widened register and a new clock gate take the leaf net of the register bit or gate that it sits beside, which must have the same clock in the patched netlist, and under each new entry's clock gate the gated clock is buffered as the tree did for the entry four below.
-#. Append the new flops to the spine's ``clk`` chains with the fewest flops, nearest first, before each chain's last flop, so that every chain keeps its ports and stays within 350 flops.
-#. Spread the new cells over the free sites with the start cells locked, legalize them, and repair slew, load, setup and hold on the placement estimate, touching only the new cells and changed nets. Route the changed nets incrementally.
+#. Compare every register, clock gate, macro input and output port of the patched netlist with release 1.2's synthesized netlist, with the cone traced back to registers, ports and macros by name. Synthesis maps unchanged logic differently around a change, so the cones are compared by value, on random vectors from the same leaf values, and by the leaves that they read. An endpoint whose cone differs, or that is new, is changed, and sign-off's equivalence proof catches any that this misses.
+#. Take the fillers out. Copy each changed endpoint's cone from the patched netlist into the database with new names. Leaves connect to the existing registers' outputs, macro pins and the input ports' buffers, and a net that keeps old loads feeds its new loads through a buffer of their own beside its driver. Remove every cell whose outputs no longer reach a load, where a scan input does not count as a load, and remove the registers that the patched netlist no longer has, joining their chain neighbours.
+#. Create the new flops as scan flops and the new clock gates, put every new cell near the cells that it connects to, and spread the new cells over the free sites by an incremental global placement with every start cell locked. Detailed placement then legalizes only the new cells.
+#. Clock each new register from the clock that the patched netlist gives it: a new bit of a widened register and a new clock gate take the leaf net of the register bit or gate that it sits beside, which must have the same clock in the patched netlist, and the tree builder builds a tree below each new entry's clock gate on the placed entry.
+#. Stitch the new flops into the spine's ``clk`` chains: each goes to its twin's chain where that has room, else to the chain with room whose flop is nearest, and each chain's new flops stand together after the first of their anchors, entry by entry. Every chain keeps its ports and its last flop and stays within 350 flops.
+#. Repair slew, load, setup and hold on the placement estimate, touching only the new cells and changed nets, setup to 150 ps of margin, because the new cones' gates stand further apart than synthesis assumed and their wires couple (the crosstalk bound read the new ready path 25.5 ps short without it). Route the changed nets incrementally.
 #. Repair hold at the fast corner on the extracted wires, to the top's margin and with its hold uncertainties, in the flow's mode, which leaves ``scan_en`` free so that shift paths are repaired too, again only on the ECO's cells and nets. Fill, and write the DEF, netlist and GDS.
 
 Sign-off then runs on the ECO'd top, and ``make signoff`` runs the project's
 own checks on it (scan shift through every chain, four-state reset, SLVT
 share, flat timing, BIST and SRAMs inert, the flat clock report, the
-crosstalk bound) and the partition budget report.
+crosstalk bound), and ``make budget-report-eco1`` holds the partitions' pin
+groups to their budgets in the ECO'd flat design.
 
 The ECO'd top has its own sign-off configuration with the same limits, and a
 ``frozen`` check against release 1.2's ``final.def``: ports, pins, pin order,
