@@ -454,6 +454,56 @@ explain each run that decided something.
      - 0
      - 16,865
      - 2,556
+   * - E1a
+     - top, ECO 1
+     - patch, legalized beside the twins
+     - not judged
+     - not judged
+     - not judged
+     - 26,765 tracks
+     - 62,451 (router)
+     - not judged
+     - not judged
+   * - E1b
+     - top, ECO 1
+     - sign-off run, unpatched bench; FAIL clock slew, port buffers, frozen
+     - not kept
+     - not kept
+     - not kept
+     - not judged
+     - 0
+     - 18,912 (router)
+     - not judged
+   * - E1c
+     - top, ECO 1
+     - partial sign-off; crosstalk bound setup -16.8 (router's extraction)
+     - +71.4
+     - 0
+     - +2.7
+     - not judged
+     - not judged
+     - 18,749 (router)
+     - not judged
+   * - E1d
+     - top, ECO 1
+     - sign-off run, all but record pass
+     - +154.9
+     - 0
+     - +2.4
+     - 11 edges, 16 tracks
+     - 0
+     - 19,194
+     - 3,077
+   * - E1e
+     - top, ECO 1
+     - partial sign-off (slack); crosstalk bound +21.8 setup, +0.6 hold
+     - +192.8
+     - 0
+     - +2.6
+     - not judged
+     - 0 (router)
+     - 19,023 (router)
+     - not judged
 
 Records:
 
@@ -477,6 +527,9 @@ Records:
 - ``views.rst``: runs R4 and T11, the timing views' derates and clock tree
   paths, the partition's ``drain_data`` hold budget and the hold buffers of
   both levels.
+- ``eco1.rst``: runs E1a to E1e, ECO 1 on the routed top of release 1.2:
+  the cones brought in, the placement, clock and scan of the new flops, the
+  repair, and the figures before and after.
 - ``release-1.2.rst``: runs R6 and T14, the release run of release 1.2 from
   a clean checkout, with its hand-off set, budgets and bad cases.
 - ``hold-recovery.rst``: runs R6a to R6g and T14a to T14k, the hold

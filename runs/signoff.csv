@@ -28,3 +28,21 @@ mxu_top,setup_slack_ns,0.190701
 mxu_top,synth_cells,10509
 mxu_top,timed_endpoints,30059
 mxu_top,wire_length_um,313840
+mxu_top_eco1,bench_bist_cycles,2646
+mxu_top_eco1,bench_drain_tile_cycles,128
+mxu_top_eco1,bench_load_element_cycles,128
+mxu_top_eco1,bench_load_pass_cycles,136
+mxu_top_eco1,bench_pass_cycles,1024
+mxu_top_eco1,cell_area_um2,3061.3
+mxu_top_eco1,core_area_um2,49857
+mxu_top_eco1,die_area_um2,50844.3
+mxu_top_eco1,excepted_endpoints,812
+mxu_top_eco1,exceptions,12
+mxu_top_eco1,hold_slack_ns,0.002557
+mxu_top_eco1,max_delays_ns,11.111
+mxu_top_eco1,period_ns,1.111
+mxu_top_eco1,power_mw,133.759
+mxu_top_eco1,setup_slack_ns,0.192825
+mxu_top_eco1,synth_cells,11820
+mxu_top_eco1,timed_endpoints,36283
+mxu_top_eco1,wire_length_um,355838
