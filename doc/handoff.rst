@@ -5,10 +5,15 @@ Ilorin-MXU is delivered as one hard block, ``mxu_top``, a 272.916 x 186.300
 um rectangle that holds the spine and four placed copies of the hardened
 ``mxu_partition``. Its signals use M1 to M7, and its supply mesh is on M8 and
 M9. These notes tell you how to place it in the core, feed it, clock it, test
-it and time it. Figures come from the release run of release 1.2, whose
-layouts R6 (partition) and T14 (top) gave SIGNOFF PASS, and from the
-hand-off set built in the same run (run record "Release run of release 1.2
-(R6, T14)"), unless a figure names another run.
+it and time it. The block is release 1.3: the top of release 1.2 with ECO 1,
+which makes the load and drain ports full rate (Ilorin-MXU interface,
+sections Load port, Drain port and Rates). Figures come from the release
+run of release 1.3, whose layouts R6 (partition) and E1 (ECO'd top) gave
+SIGNOFF PASS, and from the hand-off set built from them in the same run
+(run record "Release run of release 1.3"), unless a figure names another
+run. The top's files are those of the ECO'd top. Its ports, pins, outline
+and supply are those of release 1.2, and sign-off's frozen check holds
+every release 1.2 cell that the ECO kept where it stood.
 
 Hand-off set
 ------------
@@ -84,9 +89,9 @@ straps. The drop analysis of T14 assumes this feed:
 The exact source points are listed under ``[power]`` in the top's sign-off
 configuration. For the drop analysis each 64x256 and 128x64 SRAM draws 3 mW
 and each 256x32 SRAM 1.5 mW. Static drop was 1.62% on VDD and 1.49% on VSS at
-the top (T14) and 0.28% on VDD and 0.30% on VSS in the partition (R6),
-against shares of 1.9% and 0.6% of the 2.5% limit, so the flat bound is
-1.90% and 1.79%. If
+the ECO'd top (E1, as on T14) and 0.28% on VDD and 0.30% on VSS in the
+partition (R6), against shares of 1.9% and 0.6% of the 2.5% limit, so the
+flat bound is 1.90% and 1.79%. If
 your bumps sit elsewhere, the top's figure no longer holds and the drop must
 be analysed again.
 
@@ -117,46 +122,49 @@ slew, and what the latency file written with each view holds.
 
    * - Clock
      - Corner
-     - Timing view (T14)
-     - Flat clock report (T14)
+     - Timing view (E1)
+     - Flat clock report (E1)
      - Spread in the flat report
    * - ``clk``
      - SS
-     - 275.4
-     - 275.5
-     - 32.3
+     - 280.4
+     - 280.4
+     - 48.6
    * - ``clk``
      - TT
-     - 202.9
-     - 202.9
-     - 25.0
+     - 206.7
+     - 206.7
+     - 42.2
    * - ``clk``
      - FF
-     - 161.5
-     - 161.5
-     - 23.5
+     - 164.7
+     - 164.6
+     - 39.5
    * - ``pclk``
      - SS
      - 67.0
      - 67.0
-     - 30.1
+     - 30.2
    * - ``pclk``
      - TT
      - 48.2
      - 48.2
-     - 30.3
+     - 30.4
    * - ``pclk``
      - FF
+     - 38.2
      - 38.1
-     - 38.1
-     - 29.4
+     - 29.5
 
 The views and the flat report read the same parasitics, as sign-off extracts
-them, and agree within 0.1 ps. The ``clk`` figures cover the spine's 3,688
-registers. The partitions' registers are balanced to them, 1.2 to 6.6 ps
-later at SS and 4.8 to 9.9 ps later at FF (T14). These figures replace the
-release 1.0 table, which counted the driving cell that the top's
-constraints put on ``clk`` and so read about 15 ps later.
+them, and agree within 0.1 ps. The ``clk`` figures cover the spine's 4,723
+registers, the ECO's 1,036 new ones among them. The partitions' registers
+are balanced to them, from 2.6 ps earlier to 2.7 ps later at SS (E1). The
+ECO's four new FIFO entries hang on trees of their own below their clock
+gates, and the earliest and latest registers of the spine are two of
+theirs, so the spread grew from 32.3 ps (release 1.2, SS) to 48.6 ps. These
+figures replace the release 1.0 table, which counted the driving cell that
+the top's constraints put on ``clk`` and so read about 15 ps later.
 
 Port budgets
 ------------
@@ -268,7 +276,7 @@ registers.
      - 226 or 227
    * - 32 to 46
      - ``clk``
-     - 245 or 246
+     - 246 to 350 (the ECO's new flops included)
    * - 47
      - ``pclk``
      - 85
@@ -314,35 +322,37 @@ with the same constraints on sign-off's parasitics, and each port group's
 worst difference is listed: setup and hold at inputs, the late and early
 clock-to-output delay at outputs. A group beyond 5 ps would be a finding.
 In the release run every group of the partition agrees within 0.4 ps and
-every group of the top within 0.8 ps, with no finding (R6, T14).
+every group of the ECO'd top within 0.8 ps, with no finding (R6, E1).
 
 Known limits
 ------------
 
 - The SRAM views are typical only. Timing through them carries a 10% derate
   in place of slow and fast views, so every figure that passes through an
-  SRAM is an estimate (R6, T14).
+  SRAM is an estimate (R6, E1).
 - Crosstalk is bounded, not analysed. The router's repair against it is
   turned off at the top, where it had added 27,293 buffers without any limit
   asking for it (run T2). Flat timing with every coupling capacitor counted
   twice for setup and not at all for hold leaves +21.8 ps of setup at the slow
-  corner and +0.8 ps of hold at the fast corner (release run). The layout's
+  corner and +0.6 ps of hold at the fast corner on the ECO'd top (release
+  run). The layout's
   hold margins were set from this bound (Implementation plan, section Timing
   budgets), and it is the tightest of the project's checks.
 - The partitions promise ``drain_data`` held 40 ps after their clock at the
-  fast corner and 80 ps at the slow one. The drain collector needs up to
-  24.5 ps and 50.7 ps (T14), so 15.5 ps is left at the fast corner. The
-  partitions expect their inputs no earlier than their hold budgets (Port
-  budgets above); the spine meets them with at least 14.2 ps to spare at
-  the fast corner (T14).
-- The micro-op and load ports each take at most one transfer in three
-  cycles, because their ready is decided from the registered offer
+  fast corner and 80 ps at the slow one. The ECO'd drain collector needs up
+  to 27.8 ps and 58.5 ps (E1; release 1.2: 24.5 ps and 50.7 ps), so 12.2 ps
+  is left at the fast corner. The partitions expect their inputs no earlier
+  than their hold budgets (Port budgets above); the spine meets them with at
+  least 14.5 ps to spare at the fast corner (E1).
+- The micro-op port takes at most one transfer in three cycles, because its
+  ready is decided from the registered offer. Since ECO 1 the load port
+  takes one element beat a cycle and a DRAIN sends one beat a cycle
   (Ilorin-MXU interface, section "Rates").
 - The views of release 1.0 differed from the top's own timing by more than
   5 ps in 41 of 78 group figures, for the missing derates, the router's
   extraction and a table lookup that left out each output pin's own wire
   (run record Hand-off set). Their causes are fixed, and the views of
-  release 1.2 agree with the routed levels within 0.8 ps in every group.
+  release 1.3 agree with the routed levels within 0.8 ps in every group.
 - The views cover the SS, TT and FF corners of the kit at one voltage and
   temperature each, and the SRAMs inside them have typical views only.
 - The SPEF files of the three corners are equal, since the kit has one set

@@ -209,9 +209,9 @@ A pin is read at the cell pins just inside the partition, so the short
 partition wire between the pin and its first cell counts on the top's side.
 ``make budget-report`` writes the figures, and the tables below give the
 worst pin of each group at each instance, with its slack to the budget in
-parentheses. They come from the routed layouts of the release 1.2 run (R6 and
-T14) with their sign-off parasitics, in functional mode, where ``scan_en`` and ``test_mode``
-are constant and untimed. Hold is given at every corner, since the input
+parentheses. They come from the routed layouts of the release 1.3 run (R6 and
+the ECO'd top E1) with their sign-off parasitics, in functional mode, where
+``scan_en`` and ``test_mode`` are constant and untimed. Hold is given at every corner, since the input
 budgets are set at each.
 
 .. list-table:: Setup at the slow corner (ps)
@@ -225,52 +225,52 @@ budgets are set at each.
      - ``u_partition_se``
    * - ``op_*``
      - arrival at most 667
-     - 449.0 (+217.6)
-     - 386.5 (+280.1)
-     - 316.0 (+350.6)
-     - 296.3 (+370.3)
+     - 453.6 (+213.0)
+     - 390.2 (+276.4)
+     - 316.8 (+349.8)
+     - 297.1 (+369.5)
    * - ``drain_read``, ``drain_tile``, ``drain_addr``
      - arrival at most 667
-     - 357.8 (+308.8)
-     - 357.5 (+309.1)
-     - 221.3 (+445.3)
-     - 220.8 (+445.8)
+     - 370.7 (+295.9)
+     - 370.1 (+296.5)
+     - 222.7 (+443.9)
+     - 222.3 (+444.3)
    * - ``bist_*`` inputs
      - arrival at most 667
-     - 378.4 (+288.2)
-     - 389.4 (+277.2)
-     - 437.8 (+228.8)
-     - 388.2 (+278.4)
+     - 383.7 (+282.9)
+     - 394.1 (+272.5)
+     - 448.5 (+218.1)
+     - 392.0 (+274.6)
    * - ``rst_n``
      - arrival at most 667
-     - 368.3 (+298.3)
-     - 371.3 (+295.3)
-     - 421.0 (+245.6)
-     - 431.1 (+235.5)
+     - 392.1 (+274.5)
+     - 387.9 (+278.7)
+     - 451.0 (+215.6)
+     - 451.6 (+215.0)
    * - ``scan_in``
      - arrival at most 667
-     - 369.2 (+297.4)
-     - 355.5 (+311.1)
-     - 258.2 (+408.4)
-     - 257.3 (+409.3)
+     - 383.0 (+283.6)
+     - 365.8 (+300.8)
+     - 263.4 (+403.2)
+     - 262.4 (+404.2)
    * - ``drain_data``
      - required at least 409
-     - 913.7 (+504.3)
-     - 905.2 (+495.8)
-     - 989.9 (+580.5)
-     - 995.6 (+586.2)
+     - 915.7 (+506.3)
+     - 907.7 (+498.3)
+     - 990.7 (+581.3)
+     - 996.0 (+586.6)
    * - ``bist_fail``
      - required at least 409
-     - 882.9 (+473.5)
-     - 820.1 (+410.7)
-     - 919.4 (+510.0)
-     - 919.7 (+510.3)
+     - 883.6 (+474.2)
+     - 820.4 (+411.0)
+     - 920.1 (+510.7)
+     - 920.4 (+511.0)
    * - ``scan_out``
      - required at least 409
-     - 704.9 (+295.5)
-     - 677.7 (+268.3)
-     - 798.8 (+389.4)
-     - 796.9 (+387.5)
+     - 706.9 (+297.5)
+     - 677.1 (+267.7)
+     - 804.0 (+394.6)
+     - 801.9 (+392.5)
 
 .. list-table:: Hold at the fast corner (ps)
    :header-rows: 1
@@ -283,52 +283,52 @@ budgets are set at each.
      - ``u_partition_se``
    * - ``op_*``
      - arrival at least 35
-     - 57.7 (+22.7)
-     - 59.2 (+24.2)
-     - 49.2 (+14.2)
-     - 54.2 (+19.2)
+     - 57.8 (+22.8)
+     - 59.8 (+24.8)
+     - 49.5 (+14.5)
+     - 54.0 (+19.0)
    * - ``drain_read``, ``drain_tile``, ``drain_addr``
      - arrival at least 40
-     - 105.9 (+65.9)
-     - 100.7 (+60.7)
-     - 63.9 (+23.9)
-     - 66.8 (+26.8)
+     - 109.8 (+69.8)
+     - 103.9 (+63.9)
+     - 64.3 (+24.3)
+     - 66.6 (+26.6)
    * - ``bist_*`` inputs
      - arrival at least 60
-     - 92.4 (+32.4)
-     - 100.3 (+40.3)
-     - 101.5 (+41.5)
-     - 80.9 (+20.9)
+     - 93.5 (+33.5)
+     - 96.8 (+36.8)
+     - 102.1 (+42.1)
+     - 81.4 (+21.4)
    * - ``rst_n``
      - arrival at least 95
-     - 146.5 (+51.5)
-     - 147.7 (+52.7)
-     - 166.5 (+71.5)
-     - 170.6 (+75.6)
+     - 156.0 (+61.0)
+     - 154.4 (+59.4)
+     - 178.5 (+83.5)
+     - 179.9 (+84.9)
    * - ``scan_in``
      - arrival at least 0
-     - 50.5 (+50.5)
-     - 50.0 (+50.0)
-     - 10.6 (+10.6)
-     - 10.0 (+10.0)
+     - 52.5 (+52.5)
+     - 52.4 (+52.4)
+     - 11.5 (+11.5)
+     - 10.8 (+10.8)
    * - ``drain_data``
      - requirement at most 40
-     - 24.5 (+15.5)
-     - 20.3 (+19.7)
-     - 21.8 (+18.2)
-     - 19.6 (+20.4)
+     - 27.8 (+12.2)
+     - 20.7 (+19.3)
+     - 22.3 (+17.7)
+     - 20.2 (+19.8)
    * - ``bist_fail``
      - requirement at most 8
-     - -29.1 (+37.1)
-     - -40.1 (+48.1)
-     - -17.7 (+25.7)
-     - -19.8 (+27.8)
+     - -28.6 (+36.6)
+     - -41.4 (+49.4)
+     - -17.3 (+25.3)
+     - -19.5 (+27.5)
    * - ``scan_out``
      - requirement at most 8
-     - -46.3 (+54.3)
-     - -51.3 (+59.3)
-     - -17.5 (+25.5)
-     - -17.6 (+25.6)
+     - -48.0 (+56.0)
+     - -51.0 (+59.0)
+     - -16.6 (+24.6)
+     - -16.7 (+24.7)
 
 .. list-table:: Hold at the typical corner (ps)
    :header-rows: 1
@@ -341,52 +341,52 @@ budgets are set at each.
      - ``u_partition_se``
    * - ``op_*``
      - arrival at least 50
-     - 84.1 (+34.1)
-     - 86.0 (+36.0)
-     - 70.1 (+20.1)
+     - 84.4 (+34.4)
+     - 87.0 (+37.0)
+     - 70.9 (+20.9)
      - 77.6 (+27.6)
    * - ``drain_read``, ``drain_tile``, ``drain_addr``
      - arrival at least 60
-     - 148.8 (+88.8)
-     - 142.1 (+82.1)
-     - 91.9 (+31.9)
+     - 154.4 (+94.4)
+     - 146.4 (+86.4)
+     - 92.6 (+32.6)
      - 95.9 (+35.9)
    * - ``bist_*`` inputs
      - arrival at least 85
-     - 132.2 (+47.2)
-     - 144.2 (+59.2)
-     - 146.0 (+61.0)
-     - 116.4 (+31.4)
+     - 133.9 (+48.9)
+     - 139.0 (+54.0)
+     - 146.9 (+61.9)
+     - 117.0 (+32.0)
    * - ``rst_n``
      - arrival at least 130
-     - 207.1 (+77.1)
-     - 208.6 (+78.6)
-     - 236.5 (+106.5)
-     - 241.8 (+111.8)
+     - 220.5 (+90.5)
+     - 218.4 (+88.4)
+     - 253.3 (+123.3)
+     - 254.3 (+124.3)
    * - ``scan_in``
      - arrival at least 0
-     - 68.4 (+68.4)
-     - 68.4 (+68.4)
-     - 16.4 (+16.4)
-     - 15.7 (+15.7)
+     - 71.2 (+71.2)
+     - 72.1 (+72.1)
+     - 17.8 (+17.8)
+     - 17.0 (+17.0)
    * - ``drain_data``
      - requirement at most 60
-     - 34.2 (+25.8)
-     - 24.6 (+35.4)
-     - 23.4 (+36.6)
-     - 23.5 (+36.5)
+     - 39.5 (+20.5)
+     - 26.0 (+34.0)
+     - 24.1 (+35.9)
+     - 24.0 (+36.0)
    * - ``bist_fail``
      - requirement at most 8
-     - -46.2 (+54.2)
-     - -58.1 (+66.1)
-     - -30.2 (+38.2)
-     - -29.2 (+37.2)
+     - -45.5 (+53.5)
+     - -59.1 (+67.1)
+     - -29.6 (+37.6)
+     - -28.9 (+36.9)
    * - ``scan_out``
      - requirement at most 8
-     - -65.9 (+73.9)
-     - -71.4 (+79.4)
-     - -25.3 (+33.3)
-     - -25.1 (+33.1)
+     - -68.1 (+76.1)
+     - -71.0 (+79.0)
+     - -23.8 (+31.8)
+     - -23.8 (+31.8)
 
 .. list-table:: Hold at the slow corner (ps)
    :header-rows: 1
@@ -399,52 +399,52 @@ budgets are set at each.
      - ``u_partition_se``
    * - ``op_*``
      - arrival at least 80
-     - 131.1 (+51.1)
-     - 133.9 (+53.9)
-     - 106.5 (+26.5)
-     - 117.8 (+37.8)
+     - 131.8 (+51.8)
+     - 136.0 (+56.0)
+     - 107.9 (+27.9)
+     - 118.1 (+38.1)
    * - ``drain_read``, ``drain_tile``, ``drain_addr``
      - arrival at least 90
-     - 223.3 (+133.3)
-     - 214.2 (+124.2)
-     - 139.8 (+49.8)
-     - 146.3 (+56.3)
+     - 229.8 (+139.8)
+     - 220.8 (+130.8)
+     - 141.2 (+51.2)
+     - 146.7 (+56.7)
    * - ``bist_*`` inputs
      - arrival at least 130
-     - 202.8 (+72.8)
-     - 221.1 (+91.1)
-     - 224.0 (+94.0)
-     - 178.4 (+48.4)
+     - 205.5 (+75.5)
+     - 213.5 (+83.5)
+     - 225.3 (+95.3)
+     - 179.4 (+49.4)
    * - ``rst_n``
      - arrival at least 200
-     - 313.7 (+113.7)
-     - 315.7 (+115.7)
-     - 358.9 (+158.9)
-     - 365.9 (+165.9)
+     - 333.6 (+133.6)
+     - 330.5 (+130.5)
+     - 383.2 (+183.2)
+     - 383.8 (+183.8)
    * - ``scan_in``
      - arrival at least 0
-     - 100.6 (+100.6)
-     - 101.4 (+101.4)
-     - 26.6 (+26.6)
-     - 25.7 (+25.7)
+     - 100.4 (+100.4)
+     - 102.6 (+102.6)
+     - 24.5 (+24.5)
+     - 23.4 (+23.4)
    * - ``drain_data``
      - requirement at most 80
-     - 50.7 (+29.3)
-     - 40.9 (+39.1)
-     - 29.0 (+51.0)
-     - 33.3 (+46.7)
+     - 58.5 (+21.5)
+     - 42.3 (+37.7)
+     - 30.5 (+49.5)
+     - 37.1 (+42.9)
    * - ``bist_fail``
      - requirement at most 8
-     - -74.1 (+82.1)
-     - -86.6 (+94.6)
-     - -51.8 (+59.8)
-     - -49.3 (+57.3)
+     - -72.8 (+80.8)
+     - -87.7 (+95.7)
+     - -50.6 (+58.6)
+     - -48.5 (+56.5)
    * - ``scan_out``
      - requirement at most 8
-     - -97.1 (+105.1)
      - -104.0 (+112.0)
-     - -39.2 (+47.2)
-     - -38.5 (+46.5)
+     - -107.1 (+115.1)
+     - -41.3 (+49.3)
+     - -40.8 (+48.8)
 
 Every group meets its setup and hold budget at every corner (0 groups over
 budget). In release 1.0 (R3 and T10) ``drain_data`` of every instance needed
@@ -452,9 +452,12 @@ the partition's outputs held 22 to 28 ps after the partition's clock at the
 fast corner, more than the 8 ps that the partition's constraints then
 promised. Since release 1.1 the constraints promise 40 ps at the fast
 corner, 60 at the typical and 80 at the slow one (Implementation plan,
-section Timing budgets). On T14 the need is 19.6 to 24.5 ps at the fast
-corner and 29.0 to 50.7 ps at the slow one, so 15.5 ps of the budget is left
-at the fast corner and 29.3 ps at the slow one. The inputs meet their
-budgets of release 1.2 with at least 14.2 ps to spare at the fast corner
-(``op_*`` of ``u_partition_sw``); the spine delivers ``op_*`` at least
-49.2 ps after the partition's clock there, as in release 1.1.
+section Timing budgets). On the ECO'd top (E1) the need is 20.2 to 27.8 ps
+at the fast corner and 30.5 to 58.5 ps at the slow one, so 12.2 ps of the
+budget is left at the fast corner and 21.5 ps at the slow one (release 1.2,
+T14: 24.5 and 50.7 ps at most), since the ECO's new clock gates and counter
+bits hang on existing leaves of the tree and bring the collect registers'
+clock a little later. The inputs meet
+their budgets of release 1.2 with at least 14.5 ps to spare at the fast
+corner (``op_*`` of ``u_partition_sw``); the spine delivers ``op_*`` at
+least 49.5 ps after the partition's clock there.

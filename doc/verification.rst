@@ -169,8 +169,12 @@ which a drain at full rate meets at almost every edge (the flaw was in
 release 1.2 too).
 
 On the patched RTL the figures are 128, 136 and 128 cycles against goals
-of 128, 160 and 128, and ``pass_cycles`` is 1,024. Each new check was seen
-to fail once: on the release 1.2 RTL (idle ready, first-cycle transfers,
+of 128, 160 and 128, and ``pass_cycles`` is 1,024. Sign-off's gate-level
+simulation runs the same twelve runs on the patched synthesized netlist and
+on the ECO'd routed netlist, each from three random start states and from
+all ones, and all 24 pass in the release run of release 1.3, so each run's
+bound on its figure holds on the netlists too. Each new check was seen to
+fail once: on the release 1.2 RTL (idle ready, first-cycle transfers,
 the three figures at 382, 394 and 252 cycles), under a mutant, or with a
 fault put into a scratch copy of the bench.
 

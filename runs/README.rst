@@ -504,6 +504,16 @@ explain each run that decided something.
      - 0 (router)
      - 19,023 (router)
      - not judged
+   * - E1
+     - top, ECO 1
+     - SIGNOFF PASS (release 1.3, recorded)
+     - +192.8
+     - 0
+     - +2.6
+     - 11 edges, 16 tracks
+     - 0
+     - 19,023
+     - 3,061
 
 Records:
 
@@ -527,6 +537,8 @@ Records:
 - ``views.rst``: runs R4 and T11, the timing views' derates and clock tree
   paths, the partition's ``drain_data`` hold budget and the hold buffers of
   both levels.
+- ``release-1.3.rst``: runs R6, T14 and E1, the release run of release 1.3
+  from a clean checkout, with the hand-off set built from the ECO'd top.
 - ``eco1.rst``: runs E1a to E1e, ECO 1 on the routed top of release 1.2:
   the cones brought in, the placement, clock and scan of the new flops, the
   repair, and the figures before and after.
@@ -546,7 +558,10 @@ Runs R6a to R6g and T14a to T14k are layout runs on the working build: WNS
 and hold are the flow's own figures after its last stage (both corners
 loaded), area is the router's design area with the macros, and DRC and
 overflow were not judged; where a run also had a partial sign-off or the
-crosstalk bound, the stage column says so. Apart from these,
+crosstalk bound, the stage column says so. Runs E1a to E1e are ECO runs on
+the working build: WNS and hold are sign-off's where the stage column names
+a sign-off run and are left out otherwise, and cells are the router's
+count where marked. Apart from these,
 from R1 and T3 on, WNS, hold and DRC are sign-off's own figures (setup at
 SS, hold at FF, with extracted parasitics); the DRC column counts markers
 beyond those that stock blocks also have. The sign-off command keeps its
