@@ -161,7 +161,7 @@ them, and agree within 0.1 ps. The ``clk`` figures cover the spine's 4,723
 registers, the ECO's 1,036 new ones among them. The partitions' registers
 are balanced to them, from 2.6 ps earlier to 2.7 ps later at SS (E1). The
 ECO's four new FIFO entries hang on trees of their own below their clock
-gates, and the earliest and latest registers of the spine are two of
+gates, and at SS the earliest and latest registers of the spine are two of
 theirs, so the spread grew from 32.3 ps (release 1.2, SS) to 48.6 ps. These
 figures replace the release 1.0 table, which counted the driving cell that
 the top's constraints put on ``clk`` and so read about 15 ps later.

@@ -179,7 +179,7 @@ The flat clock report gives ``clk`` at the spine's 4,723 registers a mean of
 280.4 ps at SS, 206.7 ps at TT and 164.6 ps at FF from an ideal edge at the
 pin (release 1.2: 275.5, 202.9, 161.5 ps), each partition's registers within
 2.6 ps earlier to 2.7 ps later, and a skew of 48.6 ps at SS and 39.5 ps at
-FF (43.7 and 31.1 ps), both between two of the new entries' registers. The
+FF (43.7 and 31.1 ps), at SS between two of the new entries' registers. The
 worst clock-pin transition at TT stays 46.3 ps, at an accumulator's read
 clock. The crosstalk bound's worst hold path is release 1.2's, ``scan_in[39]``
 into ``u_broadcast.north_b[29]``, 0.2 ps closer than in release 1.2
