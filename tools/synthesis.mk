@@ -36,9 +36,10 @@ synth-partition: $(SYNTH_PARTITION_NETLIST)
 synth-top: $(SYNTH_TOP_NETLIST)
 
 # Synthesis of one level by tools/synth.tcl
-# $(1) top, $(2) sources, $(3) SDC, $(4) macro libs, $(5) macro LEFs, $(6) black boxes, $(7) modules built apart
+# $(1) top, $(2) sources, $(3) SDC, $(4) macro libs, $(5) macro LEFs, $(6) black boxes, $(7) modules built apart,
+# $(8) price on leaky cells where the level has its own
 synthesis_command = env PLATFORM_DIR=$(ASAP7) SYNTH_TOP=$(1) SYNTH_OUT=$(@D) SYNTH_NETLIST=$(@D)/new.v SYNTH_THREADS=$(THREADS) \
-  SYNTH_VT="$(SYNTH_VT)" SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) SYNTH_SOURCES="$(2)" SYNTH_SDC=$(3) SYNTH_MACRO_LIBS="$(4)" SYNTH_MACRO_LEFS="$(5)" \
+  SYNTH_VT="$(SYNTH_VT)" SYNTH_LEAK_PRICE=$(or $(8),$(SYNTH_LEAK_PRICE)) SYNTH_SOURCES="$(2)" SYNTH_SDC=$(3) SYNTH_MACRO_LIBS="$(4)" SYNTH_MACRO_LEFS="$(5)" \
   SYNTH_BLACKBOXES="$(6)" SYNTH_KEEP_MODULES="$(7)" $(GATESYN) tools/synth.tcl
 
 # Finish a run: keep the old netlist where the new one is the same, so that an edit that changes
