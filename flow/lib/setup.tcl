@@ -16,7 +16,12 @@ set_thread_count $::env(LAYOUT_THREADS)
 set ::env(SIGNOFF_MODE) flow
 
 # Read the level's own settings
+# A speed grade is a level of its own, built from the module that its base level builds.
 set flow_dir [file normalize [file join [file dirname [info script]] ..]]
+set module $level
+if {[info exists ::env(LAYOUT_MODULE)] && $::env(LAYOUT_MODULE) ne ""} {
+  set module $::env(LAYOUT_MODULE)
+}
 source $flow_dir/$level/setup.tcl
 
 # Read the timing views of one corner, or of several for hold repair behind the tree

@@ -62,7 +62,7 @@ proc output_arrivals {} {
 # Write the timing view
 # Before routing the arcs hold estimated wires, and a placed partition also has ideal clock latency and the
 # load of its whole clock net on the clock pin, which suits placement of the top but not its clock tree.
-set raw_view $views/${level}_${corner}_model.lib
+set raw_view $views/${module}_${corner}_model.lib
 if {$stage eq "final"} {
   write_timing_model -library_name ${level}_$corner $raw_view
   set title "Timing view of $level at the $corner corner, from the routed layout and its wires as sign-off extracts them"
@@ -75,7 +75,7 @@ if {$stage eq "final"} {
 # Write the mean clock arrival at the registers, which the level above balances the block's clock pin to
 # It lies midway between the early and late arrival, so it holds no derate. Before the tree the clock is ideal,
 # and the mean is 0.
-set latency_file $views/${level}_$corner.latency
+set latency_file $views/${module}_$corner.latency
 set channel [open $latency_file w]
 puts $channel "# Mean arrival of each clock at the registers of $level at the $corner corner, from its clock pin, in ps"
 foreach clock [all_clocks] {
@@ -88,7 +88,7 @@ puts "abstract: wrote $latency_file"
 # The timing model leaves every derate out of its clock-to-output arcs, though its constraint arcs keep them, so
 # the arrivals give each output's own factor. The ports' load stays out, as in the model.
 set_load 0 [all_outputs]
-set arrivals_file $views/${level}_${corner}_arrivals.tsv
+set arrivals_file $views/${module}_${corner}_arrivals.tsv
 set channel [open $arrivals_file w]
 puts $channel "# port\tclock\tedge\trise_early\trise_late\tfall_early\tfall_late\tderates"
 foreach row [output_arrivals] {
@@ -101,7 +101,7 @@ foreach row [output_arrivals] {
 close $channel
 
 # Give every clock-to-output arc its derates, and the clock tree paths the mean arrival
-set view $views/${level}_$corner.lib
+set view $views/${module}_$corner.lib
 exec $::env(LAYOUT_PYTHON) $flow_dir/lib/view_derates.py --model $raw_view --arrivals $arrivals_file \
   --latency $latency_file --title $title --out $view
 file delete $raw_view
@@ -109,10 +109,10 @@ puts "abstract: wrote $view"
 
 # Write the abstract once, with the slow view
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $views/$level.lef
+  write_abstract_lef -bloat_occupied_layers $views/$module.lef
   if {$stage eq "final"} {
-    mark_view $views/$level.lef "# Abstract of $level, from the routed layout"
+    mark_view $views/$module.lef "# Abstract of $level, from the routed layout"
   } else {
-    mark_view $views/$level.lef "# Early abstract of $level, from $source"
+    mark_view $views/$module.lef "# Early abstract of $level, from $source"
   }
 }

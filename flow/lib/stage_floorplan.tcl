@@ -16,7 +16,7 @@ foreach lef $block_lefs {
 
 # Read the synthesized netlist
 read_verilog $::env(LAYOUT_NETLIST)
-link_design $level
+link_design $module
 read_sdc $sdc_file
 
 source $flow_dir/$level/floorplan.tcl

@@ -32,6 +32,11 @@ set core_width [expr {sqrt($core_area / $core_aspect)}]
 set core_height [expr {$core_width * $core_aspect}]
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {ceil($core_height / $row_height / 2) * 2 * $row_height}]
+
+# Keep the outline that the level's settings give, where they give one
+if {[info exists core_size]} {
+  lassign $core_size core_width core_height
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um at %.0f%%" \
@@ -67,4 +72,4 @@ tapcell -distance $tap_distance \
   -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-source $flow_dir/mxu_partition/pins.tcl
+source $flow_dir/$level/pins.tcl

@@ -154,4 +154,4 @@ tapcell -distance $tap_distance \
   -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-source $flow_dir/mxu_top/pins.tcl
+source $flow_dir/$level/pins.tcl

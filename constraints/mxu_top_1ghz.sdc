@@ -1,0 +1,140 @@
+# Ilorin-MXU top-level constraints, 1 GHz speed grade
+
+# Mode
+set mode func
+if {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) ne ""} {
+  set mode $::env(SIGNOFF_MODE)
+}
+if {$mode ni {func mbist shift flow}} {
+  error "mxu_top_1ghz.sdc: unknown mode $mode"
+}
+
+# Core clock
+set clk_period 1000.0
+if {$mode eq "shift"} {
+  set clk_period 10000.0
+}
+create_clock -name clk -period $clk_period [get_ports clk]
+set_clock_uncertainty -setup 35 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# APB clock
+set pclk_period 10000.0
+create_clock -name pclk -period $pclk_period [get_ports pclk]
+set_clock_uncertainty -setup 35 [get_clocks pclk]
+set_clock_uncertainty -hold 8 [get_clocks pclk]
+
+# Hold margins of the core port registers and the banks, in the layout flow only
+# The crosstalk bound (flat hold with no coupling capacitance) read paths into both short with the level's 6 ps
+# margin. The load and micro-op ports feed their registers straight from the pins, and load_data missed by up to
+# 2.8 ps at the fast corner and 3.4 ps at the slow one (run T14g): the flat design counts the input delays from a
+# register whose clock takes another branch of the tree, and with no coupling the branches speed up unequally. The
+# banks' wide write data and addresses run side by side to their pin edges, and the bound read their inputs up to
+# 11.0 ps faster without coupling (run T14f) and write data from the load port 5.2 ps short (run T14h). The flow
+# therefore times the port registers with 14 ps of hold uncertainty in place of 8, which adds 6 ps to their margin,
+# and the banks with 16 ps, which adds 8 ps. Sign-off's modes keep 8 ps.
+if {$mode eq "flow"} {
+  set_clock_uncertainty -hold 14 [get_pins {u_load_port.offer_*/CLK u_uop_port.offer_*/CLK}]
+  set_clock_uncertainty -hold 16 [get_pins {u_bank_*.u_sram/clk u_scale_*.u_sram/clk}]
+}
+
+# Test controls
+if {$mode in {func mbist}} {
+  # Hold scan shift off in functional and BIST operation
+  set_case_analysis 0 [get_ports scan_en]
+  # Hold test mode off, so that the reset synchronizers are in the path
+  set_case_analysis 0 [get_ports test_mode]
+} elseif {$mode eq "shift"} {
+  # Hold scan shift on, so that only the chains are timed
+  set_case_analysis 1 [get_ports scan_en]
+  # Hold test mode on, so that the reset pins bypass their synchronizers
+  set_case_analysis 1 [get_ports test_mode]
+}
+
+# Boundary drive and load
+# Timing views leave out the driving cell, because the core counts its own driver into every arc.
+if {![info exists ::top_views]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+}
+set_load 5 [all_outputs]
+
+# On-chip variation
+set_timing_derate -early -cell_delay -net_delay 0.95
+set_timing_derate -late -cell_delay -net_delay 1.05
+
+# Derate the element banks twice as much, because their views are typical only
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_64x256]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_64x256]
+
+# Derate the scale banks twice as much, because their views are typical only
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_256x32]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_256x32]
+
+# Take the partitions' arcs as their views give them
+# The views already hold the sign-off derates in every arc, so a derate on the partition would count twice.
+set_timing_derate -early -cell_delay 1.0 [get_lib_cells */mxu_partition]
+set_timing_derate -late -cell_delay 1.0 [get_lib_cells */mxu_partition]
+
+# Port budgets
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival clk]
+set apb_outside [at_mean_arrival pclk]
+
+# Micro-op, load and drain ports
+# The budgets stay at their functional values in shift, where they are loose.
+set core_inputs [get_ports {uop_valid uop_data* load_valid load_addr* load_data* drain_ready}]
+set core_outputs [get_ports {uop_ready load_ready drain_valid drain_data* drain_last}]
+set_input_delay {*}$core_outside -max 450 $core_inputs
+set_input_delay {*}$core_outside -min 0 $core_inputs
+set_output_delay {*}$core_outside -max 500 $core_outputs
+set_output_delay {*}$core_outside -min 0 $core_outputs
+
+# APB port and BIST status
+set apb_share 0.45
+set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
+set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr bist_done bist_fail}]
+set_input_delay {*}$apb_outside -max [expr {$apb_share * $pclk_period}] $apb_inputs
+set_input_delay {*}$apb_outside -min 0 $apb_inputs
+set_output_delay {*}$apb_outside -max [expr {$apb_share * $pclk_period}] $apb_outputs
+set_output_delay {*}$apb_outside -min 0 $apb_outputs
+
+# Scan and test ports
+# Chains 0 to 46 run on clk and chain 47 on pclk. Their ports get a fifth of the period.
+set test_share 0.2
+set core_test_inputs [get_ports {scan_en test_mode scan_in[*]}]
+set core_test_inputs [delete_from_list $core_test_inputs [get_ports {scan_in[47]}]]
+set core_test_outputs [delete_from_list [get_ports {scan_out[*]}] [get_ports {scan_out[47]}]]
+set_input_delay {*}$core_outside -max [expr {$test_share * $clk_period}] $core_test_inputs
+set_input_delay {*}$core_outside -min 0 $core_test_inputs
+set_output_delay {*}$core_outside -max [expr {$test_share * $clk_period}] $core_test_outputs
+set_output_delay {*}$core_outside -min 0 $core_test_outputs
+set_input_delay {*}$apb_outside -max [expr {$test_share * $pclk_period}] [get_ports {scan_in[47]}]
+set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[47]}]
+set_output_delay {*}$apb_outside -max [expr {$test_share * $pclk_period}] [get_ports {scan_out[47]}]
+set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[47]}]
+
+# Asynchronous reset pins
+set reset_bound [expr {min($clk_period, $pclk_period)}]
+
+# Bound the core reset pin to one core period, because it is asynchronous and only the reset synchronizers sample it
+set_max_delay $reset_bound -ignore_clock_latency -from [get_ports rst_n]
+# Drop its hold check, because it has no clock at the pin
+set_false_path -hold -from [get_ports rst_n]
+
+# Bound the APB reset pin to one core period, because it is also synchronized into the core domain
+set_max_delay $reset_bound -ignore_clock_latency -from [get_ports presetn]
+# Drop its hold check, because it has no clock at the pin
+set_false_path -hold -from [get_ports presetn]
+
+# Crossings between clk and pclk
+set crossing_bound [expr {min($clk_period, $pclk_period)}]
+
+# Bound every crossing from clk to pclk to one core period, because the clocks are asynchronous and only the delay ahead of the synchronizer needs a limit
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+# Drop hold from clk to pclk, because the clocks are asynchronous and the synchronizer takes either value
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+
+# Bound every crossing from pclk to clk to one core period, because the clocks are asynchronous and only the delay ahead of the synchronizer needs a limit
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+# Drop hold from pclk to clk, because the clocks are asynchronous and the synchronizer takes either value
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

@@ -1,0 +1,91 @@
+{
+    "top": "mxu_partition",
+    "files": [
+        "rtl/mxu_pkg.sv",
+        "rtl/mxu_clock_gate.sv",
+        "rtl/mxu_check_arm.sv",
+        "rtl/mxu_element_decode.sv",
+        "rtl/mxu_fp32_convert.sv",
+        "rtl/mxu_fp32_add.sv",
+        "rtl/mxu_lane.sv",
+        "rtl/mxu_accumulator_memory.sv",
+        "rtl/mxu_partition.sv"
+    ],
+    "inc": [],
+    "clocks": [
+        {
+            "port": "clk",
+            "period_ns": 1.0,
+            "target_ns": 1.0
+        }
+    ],
+    "reset": {
+        "port": "rst_n",
+        "active": "low",
+        "sync": true
+    },
+    "bench": {
+        "top": "mxu_tb",
+        "files": [
+            "rtl/mxu_sync.sv",
+            "rtl/mxu_data_sync.sv",
+            "rtl/mxu_reset_sync.sv",
+            "rtl/mxu_apb_registers.sv",
+            "rtl/mxu_bist_controller.sv",
+            "rtl/mxu_control.sv",
+            "rtl/mxu_uop_port.sv",
+            "rtl/mxu_sequencer.sv",
+            "rtl/mxu_load_port.sv",
+            "rtl/mxu_cofetch_arbiter.sv",
+            "rtl/mxu_bank_memory.sv",
+            "rtl/mxu_scale_memory.sv",
+            "rtl/mxu_broadcast.sv",
+            "rtl/mxu_drain_collector.sv",
+            "rtl/mxu_top.sv",
+            "model/mxu_model_pkg.sv",
+            "tb/mxu_stimulus_pkg.sv",
+            "tb/mxu_port_checker.sv",
+            "tb/mxu_tb.sv"
+        ],
+        "inc": [],
+        "data": [
+            "tests/cases"
+        ],
+        "seconds": 40,
+        "instance": "dut.u_partition_nw",
+        "plusargs": [
+            "+test=workload",
+            "+test=random +seed=1",
+            "+test=random +seed=2",
+            "+test=special",
+            "+test=ordering",
+            "+test=bist",
+            "+test=bist_fault +memory_fault=u_bank_b1",
+            "+test=bist_fault +memory_fault=u_partition_se.u_accumulator1",
+            "+test=bist_fault +memory_fault=u_",
+            "+test=reset_core +seed=3",
+            "+test=reset_apb +seed=4",
+            "+test=apb"
+        ]
+    },
+    "spec": "doc/partition.rst",
+    "model": "model/mxu_model_pkg.sv",
+    "macros": [
+        "fakeregfile_128x64"
+    ],
+    "platform": "asap7",
+    "flow": {
+        "config": null,
+        "sdc": [
+            "constraints/mxu_partition_1ghz.sdc"
+        ]
+    },
+    "goal": {
+        "figure": null,
+        "claimed": null
+    },
+    "lineage": {
+        "kind": "own",
+        "documents": []
+    }
+}

@@ -1,0 +1,3 @@
+# Partition clock tree, 1 GHz speed grade
+
+source $flow_dir/mxu_partition/clock.tcl

@@ -1,0 +1,3 @@
+# Partition power grid, 1 GHz speed grade
+
+source $flow_dir/mxu_partition/power.tcl

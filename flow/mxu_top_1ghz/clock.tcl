@@ -1,0 +1,3 @@
+# Top clock tree, 1 GHz speed grade
+
+source $flow_dir/mxu_top/clock.tcl

@@ -1,0 +1,3 @@
+# Top ECO, 1 GHz speed grade
+
+source $flow_dir/mxu_top/eco.tcl

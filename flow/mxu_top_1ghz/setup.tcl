@@ -1,0 +1,4 @@
+# Top settings, 1 GHz speed grade
+
+source $flow_dir/mxu_top/setup.tcl
+
