@@ -552,3 +552,346 @@ full and reads in flight; a core reset and an APB reset alone in mid-burst on
 each port, and an access in the first cycle after each reset ends; a BIST
 start while beats are buffered; scan shift and SRAMs inert with the new
 flops. The findings stand in the design review (entries E1 onward).
+
+1 GHz speed grade
+-----------------
+
+The 1 GHz speed grade is release 1.3 built for a 1.0 ns ``clk``, as two new
+levels, ``mxu_partition_1ghz`` and ``mxu_top_1ghz``. They are built from the
+release's RTL, the top with the patches of ECO 1, so the function and every
+cycle count stay as they are. The top keeps its outline and pins, and the
+partition keeps its outline. The limits are those of release 1.3 with
+``clk`` at 1.0 ns in the functional and BIST modes. The uncertainty, the
+core port delays in ns, APB at 45% of 10 ns, shift at 100 MHz, the IR shares
+and the SLVT limit of 35% at each level are unchanged. The 900 MHz levels
+keep their netlists and layouts as they are.
+
+The routed R6 partition timed at 1.0 ns (sign-off's extraction, slow corner,
+functional mode) misses setup by 73.1 ps at 477 endpoints, all in the lanes,
+the FP32 conversion and the FP32 add. The ECO'd top E1 timed at 1.0 ns on
+its own, with R6's timing views, meets setup by 81.2 ps. The figures below
+come from these two timings unless marked otherwise, and the crosstalk
+figures from both levels of E1 joined flat with sign-off's extraction.
+Figures through the macros' typical-only views are estimates.
+
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+The 60%/40% split stays. An input must reach the partition's pin by 600 ps
+after the partition's mean clock arrival, which leaves 400 ps inside, or
+365 ps after the setup uncertainty, for the input buffer, at most 15 um of
+wire and the register's setup. An output must leave by 400 ps, which gives
+the top 600 ps to its register, and the top may not require it earlier than
+365 ps. At 900 MHz the split gave 667 and 444 ps. The spine's delays do not
+depend on the period, so the table sets E1's measured arrivals (Partition
+interface, section Port budgets in the flat design) against the new
+budgets, and E1's required times less the 111 ps by which the period
+shrinks.
+
+.. list-table:: Setup budgets at 1.0 ns (ps)
+   :header-rows: 1
+
+   * - Pins
+     - Budget
+     - Top's side, E1 (left at 1.0 ns)
+     - Partition's side, R6 at 1.0 ns
+   * - ``op_*``
+     - arrive by 600
+     - 453.6 (+146.4), ``u_partition_nw``
+     - +251.5
+   * - drain request, BIST controls, ``rst_n``, ``scan_in``
+     - arrive by 600
+     - 451.6 (+148.4), ``rst_n``
+     - +207.9, ``scan_in``
+   * - ``drain_data``
+     - required no earlier than 365
+     - 796.6 (+431.6)
+     - +111.7
+   * - ``bist_fail``, ``scan_out``
+     - required no earlier than 365
+     - 566.0 (+201.0), ``scan_out``
+     - +108.6, ``scan_out``
+
+The hold budgets stay. Each input's budget is three quarters of the
+earliest arrival that the spine delivered (section Timing budgets), and
+that arrival is the clock-to-output of the spine's registers plus their
+wire, neither of which depends on the period. The ``drain_data`` promise
+rests on the clock-to-output of the partition's own output registers and
+stays for the same reason.
+
+.. list-table:: Hold budgets at 1.0 ns (ps after the partition's clock), unchanged
+   :header-rows: 1
+
+   * - Pins
+     - Fast, typical, slow
+     - Least margin at the fast corner, E1
+   * - ``op_*``
+     - 35, 50, 80
+     - +14.5
+   * - ``drain_read``, ``drain_tile``, ``drain_addr``
+     - 40, 60, 90
+     - +24.3
+   * - BIST controls
+     - 60, 85, 130
+     - +21.4
+   * - ``rst_n``
+     - 95, 130, 200
+     - +59.4
+   * - Scan inputs
+     - 0, 0, 0
+     - +10.8
+   * - ``drain_data``, held for
+     - 40, 60, 80
+     - +12.2
+
+The grade's top is a new layout, so ``make budget-report`` must show the
+delivery and the ``drain_data`` need again at every corner (``make budget-report-1ghz``). You must not give faster cells to the
+spine's drivers of these pins (the north and far broadcast registers and
+the drain request, BIST and reset registers), because that shortens the
+delivery, and they have at least 146 ps of setup to spare. The partition's
+``drain_data`` registers keep their RVT cells for the same reason (145 ps
+clock-to-output at the slow corner, +111.7 ps of setup).
+
+Paths at 1.0 ns
+~~~~~~~~~~~~~~~
+
+.. list-table:: Partition, R6 timed at 1.0 ns, slow corner (ps)
+   :header-rows: 1
+
+   * - Path
+     - Slack
+   * - Input registers to the lane's shift amounts (``aligned_shift``), and to the products
+     - -67.2, -48.6
+   * - Shift amounts and products to the lane's sum (``sum_magnitude``)
+     - -73.1
+   * - Lane sum to the FP32 conversion (``contribution``), and ``stage_valid`` to it
+     - +12.2, -30.4
+   * - Accumulator read to ``old_word``
+     - +585.1
+   * - ``old_word`` and ``contribution`` to the FP32 add (``sum_raw``), and ``sum_raw`` to ``write_data``
+     - -65.5, -58.0, +5.2
+   * - ``write_data`` to the accumulators, and their read address and enable
+     - +558.1, +308.0
+
+.. list-table:: Top, E1 timed at 1.0 ns on R6's views, slow corner (ps)
+   :header-rows: 1
+
+   * - Path
+     - Slack
+   * - ``pass_fetch`` through the co-fetch arbiter to a bank's enable and address, and the worst bank enable
+     - +248.8, +256.6, +177.4
+   * - Broadcast stage 1 to the south registers, and south to far
+     - +669.7, +688.3
+   * - North registers to the northern partitions' input registers, and far registers to the southern
+     - +411.6, +552.9
+   * - ``bist_enable`` to the banks' write data, and the expected bit to the group compare
+     - +88.8, +126.7
+   * - Worst of the top, ``u_load_port.offer_addr`` to ``forward_b_data``
+     - +81.2
+
+Broadcast. A register-to-register stage has 965 ps at 1.0 ns after the
+uncertainty, of which the spine's RVT flops take 100 to 140 ps of
+clock-to-output at the slow corner, and the last stage must reach a
+partition pin by 600 ps. On E1 the south and far registers stand around the
+monitor's keep-out (x 126 to 147 um, y 51.6 to 72.6 um). Stage 1 to south
+spans at most 44 um and south to far 19 um. The last stage is the long one,
+with 79 um on average and 101 um at most from the far registers to the
+southern pins, and 128 and 165 um from the north registers to the northern
+pins. The northern pair therefore arrives latest and keeps 146 ps at 1.0 ns,
+and the southern pair keeps 283 ps. The stages need no change.
+
+Accumulator. The read takes 239.8 ps from ``rclk`` to ``rdata`` at the slow
+corner, 21.8 ps of it the 10% derate, and still reaches ``old_word`` with
++585.1 ps. The FP32 add misses, and its second stage keeps only +5.2 ps.
+The add's registers and the write registers hang on clock gates of their
+own (``u_add_gate``, ``u_write_gate``), so the add can borrow from the
++558.1 ps at the write data (section Closing order). The lane's two failing
+stages cannot borrow, because their input registers are held by the input
+hold budgets and the conversion stage after them keeps only +12.2 ps.
+
+Co-fetch. The arbiter is combinational between the sequencer's fetch
+registers and the address and enable pins of the six spine macros, so its
+grant drives both bank addresses and both scale addresses in the cycle that
+decides it. Against the banks' 50 ps setup it keeps +248.8 ps to an enable
+and +256.6 ps to an address, and the worst bank enable, which since ECO 1
+starts at the micro-op port's offer register, keeps +177.4 ps.
+
+BIST. At-speed BIST runs at 1 GHz, and the ``mbist`` mode has the functional
+constraints, so the figures hold there too. The thinnest BIST path is the
+select of the banks' BIST input multiplexer, where ``bist_enable`` reaches
+the 1,088 write-data bits of the six spine macros through nine RVT buffers
+(714 ps) and keeps +88.8 ps. The compare after each macro's read keeps
++324.0 ps in the partition and +367.2 ps at the banks. No multicycle path is
+planned on ``bist_enable``, although it is static during a session, because
+it would need a proof or a bench assertion. LVT cells on its tree gain about
+a fifth of its delay instead.
+
+Hold and the crosstalk bound
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Hold is checked against the same clock edge, so the period does not enter
+it. R6 reads +6.9 ps at the fast corner at both 1.111 and 1.0 ns, and E1 on
+its own +2.5 ps at both. The margins therefore stay as numbers. The
+partition repairs to 6 ps beyond the 8 ps uncertainty, with 19 ps of
+uncertainty on the accumulators' inputs in the flow, and the top to 7 ps,
+with 14 ps on the port registers and 16 ps on the banks. SLVT, useful skew
+and the port registers' own clock move the grade's hold paths, so hold
+repair and ``make xtalk-check`` run again on its layouts.
+
+The top's 7 ps assumed that coupling is worth at most 4.3 ps on the spine's
+hold paths near the margin (run T14f). On E1 at the fast corner, 471 spine
+endpoints lie within 12 ps of the margin, with a median worth of 3.1 ps, but
+``u_broadcast.south_a[36]`` to ``far_a[36]`` reads +19.0 ps with coupling
+and +7.3 ps without, ``load_data[184]`` +17.5 and +6.6 ps, and
+``scan_in[39]`` into the scan input of ``u_broadcast.north_b[29]``, the
+bound's thinnest path, +15.5 and +0.6 ps.
+
+That last path is worth 14.9 ps. Its pin stands on the south edge at
+x = 186.6 um, its wire runs 39 um west to a buffer, and the buffer's wire
+runs 82 um north past the monitor to the chain's first flop at (142.9,
+78.6) um, with 6.7 of its 12.6 fF in coupling. Without coupling that wire's
+delay falls from 13.0 to 5.0 ps, and its sharper edge raises the flop's hold
+time by 3.8 ps. To keep the bound at +1 ps with the wire as it is, the path
+needs 15.9 ps at sign-off, or 17 ps beyond the uncertainty in the flow,
+which reads hold up to 0.9 ps better than sign-off. That is 10 ps more than
+the top's margin.
+
+The grade removes the cause instead. Each chain starts at the flop nearest
+its ``scan_in`` pin, but chain 39 holds no flop in the southern spine. The
+grade's stitch gives each of the chains 32 to 46 a first flop within about
+20 um of its pin, from the roughly 240 ``clk`` flops below y = 50 um (on E1,
+the southern drain capture and far broadcast registers among them). The
+input wire is then short, and its hold comes from a placed cell rather than
+a coupled wire. The other scan inputs on E1 are worth 0.4 to 3.0 ps, which
+the 7 ps covers, and ``make xtalk-check`` must read at least +1 ps on every
+``scan_in`` path. A chain whose first flop cannot stand there gets 18 ps of
+hold uncertainty on that flop in the flow, which with the 7 ps margin gives
+the 17 ps.
+
+Load port input hold
+~~~~~~~~~~~~~~~~~~~~
+
+E1 carries 724 hold buffers on the load port's inputs, about 2.6 a bit. The
+port delays count from the register nearest the mean clock arrival, and at
+the fast corner that register's early clock stands against the port
+register's late one with no credit for a common path. On E1
+``load_data[5]`` meets a reference at 158.2 ps and its own register at
+177.9 ps. Its port wire and input buffer give 19.5 ps, and the flow asks
+29.1 ps more with the port registers' 14 ps uncertainty and the 7 ps
+margin. Its two buffers give 29.3 ps at the fast corner and cost 62.2 ps at
+the slow one. At 1 GHz the input path has 550 ps after the 450 ps input
+delay instead of 661 ps, and the worst ``load_data`` bit keeps +314.8 ps
+with its buffers. The buffers are no setup risk at this grade, but their
+hold rests on the reference pick and on coupled wires.
+
+The grade's top fixes the cause. The load and micro-op port registers stand
+in the strip about 10 um from the ``clk`` pin, and they get a branch of
+their own from near the root, set so that their late arrival at the fast
+corner comes about 30 ps earlier than on E1. Their inputs then meet hold
+with the input buffer alone. The element and scale banks and the rest of the
+load port, which these registers feed, ride the same branch, so that the
+write paths keep their hold (+23.8 ps into the banks today). Paths into this
+group lose about 50 ps of setup at the slow corner, the least of them the
+BIST select at +88.8 ps. Paths out of it gain that setup and lose about
+30 ps of hold at the fast corner, where the least today is a scan step at
++8.8 ps, so the scan order keeps the group's flops together and hold repair
+covers the few steps that cross. Per ps of hold at the fast corner, the
+earlier clock costs about 1.7 ps of setup at the slow corner, where a
+``BUFx2`` costs about 2.1 ps.
+
+The kit's HB delay cells were never tried. ``HB2xp67`` to ``HB4xp67`` give
+23 to 42 ps a cell at the fast corner against 17 ps for a ``BUFx2`` at the
+same slew and load, but they cost setup in the same ratio, and the flow bars
+them with the other fractional-drive cells because of the cut pitch. They
+stay a fallback for hold that the clock does not reach, allowed only after
+a DRC run on a copy shows no new class of marker.
+
+Power, IR drop and SLVT
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Power scales with the clock by 1.111, and the drops below are scaled by the
+same factor. That overstates them, because the specification's macro
+figures for IR analysis do not change with the clock and the top's worst
+VDD point lies at a scale bank.
+
+.. list-table:: Power and static IR drop
+   :header-rows: 1
+
+   * - Figure
+     - 900 MHz (E1, R6)
+     - 1 GHz (estimate)
+     - Share
+   * - Power, top with its four partitions, and one partition
+     - 133.8 mW, 23.95 mW
+     - 148.7 mW, 26.6 mW
+     -
+   * - Drop at the top, VDD and VSS
+     - 1.62%, 1.49%
+     - 1.80%, 1.66%
+     - 1.9%
+   * - Drop in the partition, VDD and VSS
+     - 0.28%, 0.30%
+     - 0.31%, 0.33%
+     - 0.6%
+
+The top's VDD keeps only 0.1 point at the estimate, so the grade's sign-off
+drop analysis decides it. If it fails, the spine's M8 straps can be brought
+closer within the spine's width, clear of the partitions' stacks (run T5
+lost the west partitions' supply with 6.4 um M8 straps over them).
+
+In the kit's libraries SLVT cells are 15 to 20% faster than LVT at the slow
+corner, and LVT 20 to 25% faster than RVT. SLVT leaks about 10 times as much
+as LVT at the typical corner and 6.3 times at the slow one. The partition
+has 2.7% SLVT (600 of 22,118 cells) and the top 0.0%. The partition must
+close with about 20 ps of setup slack, because the crosstalk bound
+(coupling counted twice) read its worst path 19.1 ps below sign-off on E1
+(+21.8 against +40.9 ps). At 1.0 ns, 15,743 of its cells lie on paths with
+less than +20 ps. If each needs SLVT on the share of its path that closes
+its gap, at 15 to 18% over 800 to 900 ps of logic, the partition needs
+about 5,000 to 6,700 SLVT cells, 22 to 30% (estimate). That is within the
+limit with little room, so synthesis, placement and useful skew must carry
+part of the gap. RVT cells come first, since 911 cells on failing paths are
+RVT and LVT is unrestricted. The top needs no SLVT.
+
+The partition's cells leak 16 uW at the typical corner and 0.14 mW at the
+slow one (library sums over R6's netlist), a quarter of it at the typical
+corner in the 600 SLVT cells. Each cell moved from LVT to SLVT adds about
+7 nW at the typical corner and 40 nW at the slow one, so 5,000 to 6,700 SLVT
+cells bring the partition to about 50 to 60 uW and 0.32 to 0.39 mW
+(estimate), 1.5% of its 26.6 mW at the slow corner.
+
+Latency
+~~~~~~~
+
+Cycle behaviour does not change, so the latency table (section Latency)
+holds as it is. It budgets 13 cycles from acceptance to the first
+accumulator write for the northern pair and 14 for the southern, and the
+first write comes by the 15th edge at worst, against the scoreboard's 16.
+``bench_pass_cycles`` stays 1,024 (1.024 us at 1 GHz), and ECO 1's load and
+drain figures stay 128, 136 and 128 cycles. The BIST session's 2,583
+core-domain cycles stay, but its crossings take about seven ``pclk``
+periods, 63 cycles at 900 MHz and about 70 at 1 GHz, so the session should
+read about 2,653 cycles (estimate), far within 20,000. The 40 ns minimum
+reset length is set by ``pclk`` and stays. Any RTL change in the grade would
+have to redo this table, its assertions (``FIRST_BEAT_LIMIT``,
+``ACC_WRITE_LATENCY``) and the bench's figures.
+
+Closing order
+~~~~~~~~~~~~~
+
+You close each level in layout before any RTL changes, in this order:
+
+#. Cell choice. RVT cells on failing paths go to LVT, and SLVT goes where a path still misses, within the 35% limit. The grade's settings let repair choose SLVT, which the 900 MHz levels bar, and each stage's report gives the share. The port drivers and ``drain_data`` registers of section Partition port budgets keep their cells.
+#. Synthesis of each level at 1.0 ns with the grade's constraints, so that the lane's sum and the FP32 add get structures for the shorter period. SLVT keeps its 900 MHz price, so synthesis uses it only where it buys slack.
+#. Placement and partition pins. On R6 the FP32 add spreads along 80 um of the accumulators' edge, and its worst path carries four RVT cells of its alignment shifter (243 ps). ``op_a_elements`` feeds all four lanes, so its pins and registers belong at the middle of the lanes' span. Pins may move along the spine-facing edge, while the outline and the top's pins stay.
+#. Useful skew. The branches of ``u_add_gate`` and ``u_write_gate`` move later together by about 90 ps at the slow corner, from one shared delay, which closes the add out of the +558.1 ps at the write data and adds hold there (+14.0 ps at the fast corner today). The add's short paths into ``sum_exponent`` and its flags (+34.9 ps at the fast corner) and the two gates' enables then take hold cells. In the lanes only the 8 ps of nominal skew against the worst path and the conversion stage's +12.2 ps are available, because the input registers stay at the partition's clock for their hold budgets. At the top the port registers take the branch of section Load port input hold.
+#. Repair of setup, then of hold at the fast corner on extracted wires, to the margins above.
+
+A stage that layout cannot close gets an RTL change, and then only as the
+grade's own patch in ``eco/``, applied to a copy of the sources as ECO 1's
+patches are, or as a parameter whose default leaves the 900 MHz netlists
+unchanged. The change must keep every cycle count, for example by moving
+part of the FP32 add's rounding from before ``write_data`` to after it,
+where 558 ps wait at the accumulators' inputs. It then redoes the latency
+table and the bench, and sign-off proves the grade's netlists against the
+patched RTL.
