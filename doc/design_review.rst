@@ -176,3 +176,77 @@ The ECO bench runs are named by their plusargs.
      - note
      - The release and the reservation count at the same edge; the plan says so.
      - ``drain_tile_cycles`` (128)
+
+1 GHz speed grade
+-----------------
+
+The grade's plan (Implementation plan, section 1 GHz speed grade) was
+reviewed before its layout was committed, by a reviewer who was given only
+the requirements, the interface guide, the partition interface and the
+plan. The cases worked were the partition's failing stages at 1.0 ns and the
+useful skew that the plan first proposed, the partition's clock reference
+under that skew, the load port's input hold against the earlier clock,
+paths into the port registers' group, coupled hold paths at the top, the
+specification's 900 MHz figures, the checks that the grade needs, the order
+of synthesis and cell choice, and the synchronizers' settling time. Runs GP1
+and GT1 are the grade's sign-off runs (runs/grade-1ghz.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The useful skew borrowed the conversion stage's +12.2 ps for the lane, but ``stage_valid`` to ``contribution`` already misses by 30.4 ps at 1.0 ns, and clocking the sum stage later takes it to about -42.6 ps.
+     - serious
+     - The plan takes no useful skew in the partition. Cell choice closes every stage, the conversion stage included (SLVT in repair, setup slack given back for power on paths that have it).
+     - Run GP1: sign-off's ``slack`` at 1.0 ns in every mode and corner, +32.0 ps at the slow corner
+   * - G2
+     - A skewed add and write branch enters the partition's mean clock arrival, which the top balances to and every port budget counts from, so the ``drain_data`` hold need could pass the 40 ps promise.
+     - serious
+     - No skewed branch is built in the partition (G1). The partition's views give the mean arrival as before, and the grade's flat design is measured against every budget.
+     - ``make budget-report-1ghz`` at every corner; ``make checks-1ghz`` (flat clock report)
+   * - G3
+     - The earlier port clock was sized from ``load_data[5]``, which took two buffers, while the average bit took 2.6; the worst bits would still miss by one buffer, and a branch sized for them costs about 75 ps of setup.
+     - minor
+     - The data gate moves one level of the tree earlier (about 14 ps at the fast corner) and the kit's delay cells, offered to hold repair alone, take the rest bit by bit.
+     - Runs GT1a, GT1b, GT1d and GT1: hold buffers on the load port's inputs counted on each (836, 597, 245 and 255)
+   * - G4
+     - Paths into the port registers' group were not all listed, and ECO 1's ready cones, which the crosstalk bound read 25.5 ps short on an early ECO layout, would lose the earlier clock's setup.
+     - minor
+     - Only the load port's data registers move earlier; the ready registers keep their clock. The top's setup is judged by sign-off and by the crosstalk bound (setup with coupling at twice its value) on the grade's flat layout.
+     - Run GT1: sign-off's ``slack``; ``make checks-1ghz`` (``xtalk-check`` setup, flat timing in func and mbist)
+   * - G5
+     - One shared delay on the add and write branches leaves ``sum_raw`` to ``write_data`` at +5.2 ps, short of the partition's 20 ps for the bound, and spends the write data's slack that the RTL fallback counts on.
+     - minor
+     - No useful skew in the partition (G1); the add closes by cell choice, and the write data keeps its slack for any later change.
+     - Run GP1: sign-off's ``slack``; ``make checks-1ghz`` (``xtalk-check`` setup)
+   * - G6
+     - The top's 7 ps hold margin covers coupling up to 4.3 ps, but on E1 ``south_a[36]`` to ``far_a[36]`` is worth 11.7 ps and ``load_data[184]`` 10.9 ps, and a restitched chain would carry one long step inside.
+     - minor
+     - The chains are not restitched; the spine's scan inputs get 10 ps more margin in the flow at their own paths. The crosstalk bound must pass on every hold path of the grade's flat layout.
+     - ``make checks-1ghz`` (``xtalk-check`` hold at the slow and fast corners in func and shift)
+   * - G7
+     - The interface guide and the partition interface give only the 900 MHz figures (``clk`` 1.111 ns, 2,646 BIST cycles, 667 and 409 ps port budgets). With ``clk`` at 1.0 ns and ``pclk`` at 10 ns the bench sees the crossings at one phase only.
+     - minor
+     - Both guides now give the grade's figures beside the 900 MHz ones: 1.0 ns, a BIST session of 2,650 cycles, 600 and 365 ps. The bench is locked and draws no ``pclk`` phase, so the single phase stands as an open item.
+     - Sign-off's ``bench`` on both levels of the grade (``bench_bist_cycles`` 2,650); the phase is not covered
+   * - G8
+     - The plan named few of the checks the grade needs: the slot against the 900 MHz top, the BIST session on the routed netlist at 1.0 ns, scan shift, the SLVT share, and the grade's limits.
+     - minor
+     - The plan lists them (section Checks of the grade): sign-off's ``frozen`` with pins, pin order and outline, ``make checks-1ghz``, ``make budget-report-1ghz``, the hand-off set of the grade, and the locked limits of both levels.
+     - Run GT1 (``frozen``); ``make checks-1ghz``; ``make handoff``
+   * - G9
+     - Synthesis at 1.0 ns came after cell choice in the closing order, and the SLVT estimate rested on the 900 MHz netlist; the outline stays while the cells grow.
+     - minor
+     - Synthesis runs first, with the 900 MHz price on SLVT, and the layout's repair chooses cells after it. The SLVT share is measured on the grade's netlists, and the utilization is reported against the 52% start.
+     - Run GP1 (29.5% SLVT, 57.2% utilization); ``make checks-1ghz`` (``slvt-check``)
+   * - G10
+     - Every synchronizer on ``clk`` has 111 ps less to settle, so its MTBF falls, and the plan did not restate it.
+     - note
+     - The kit gives no resolution time constant for its flops, so the MTBF is not computed; it stands as an open item. No third stage is added, since it would change the crossing latencies.
+     - Not covered

@@ -19,7 +19,7 @@ Clocks and resets
      - Description
    * - ``clk``
      - in
-     - Core clock, 1.111 ns (900 MHz). Every core port is sampled and driven on its rising edge.
+     - Core clock, 1.111 ns (900 MHz), or 1.0 ns in the 1 GHz speed grade. Every core port is sampled and driven on its rising edge.
    * - ``rst_n``
      - in
      - Core-domain reset, active low, asynchronous to both clocks at the pin.
@@ -562,12 +562,13 @@ that starts it to ``bist_done`` rising. The write counts at the rising edge
 of ``pclk`` that completes its access phase, with ``apb_psel``,
 ``apb_penable``, ``apb_pwrite`` and ``apb_pready`` all high. A session must
 not last more than 20,000 cycles. On an idle unit it lasts 2,646 cycles in
-the testbench run ``+test=bist``. Of these, 2,583 pass in the core domain
+the testbench run ``+test=bist`` at 900 MHz, and 2,650 cycles at 1 GHz. Of these, 2,583 pass in the core domain
 between the request reaching it and the ports reopening: one to raise the
 port hold, four to settle and check, one to clear the fail bits, 2,560 March
 operations and 17 to drain the compare pipelines. The rest are the two
 crossings and the registered status on ``pclk``, and depend on the phase
-between the two clocks.
+between the two clocks and on the ``clk`` period, because they take a fixed
+number of ``pclk`` periods.
 
 ``bist_done`` and ``bist_fail`` are registered copies of DONE and FAIL on
 ``pclk``.

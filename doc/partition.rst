@@ -137,7 +137,8 @@ Port budgets in the flat design
 Every port has the budget that the plan sets (section Timing budgets): an
 input arrives by 60% of the ``clk`` period and an output leaves by 40%. The
 partition's constraints state it as a port delay of 60% of the period
-(667 ps) outside the partition, counted from the mean clock arrival at the
+(667 ps at 900 MHz, 600 ps in the 1 GHz speed grade) outside the partition,
+counted from the mean clock arrival at the
 partition's registers, with the setup uncertainty of 35 ps charged to the
 partition's own side. For hold the partition promises its outputs for the
 8 ps of hold uncertainty after its clock, apart from ``drain_data`` (40 ps

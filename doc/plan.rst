@@ -756,17 +756,21 @@ needs 15.9 ps at sign-off, or 17 ps beyond the uncertainty in the flow,
 which reads hold up to 0.9 ps better than sign-off. That is 10 ps more than
 the top's margin.
 
-The grade removes the cause instead. Each chain starts at the flop nearest
-its ``scan_in`` pin, but chain 39 holds no flop in the southern spine. The
-grade's stitch gives each of the chains 32 to 46 a first flop within about
-20 um of its pin, from the roughly 240 ``clk`` flops below y = 50 um (on E1,
-the southern drain capture and far broadcast registers among them). The
-input wire is then short, and its hold comes from a placed cell rather than
-a coupled wire. The other scan inputs on E1 are worth 0.4 to 3.0 ps, which
-the 7 ps covers, and ``make xtalk-check`` must read at least +1 ps on every
-``scan_in`` path. A chain whose first flop cannot stand there gets 18 ps of
-hold uncertainty on that flop in the flow, which with the 7 ps margin gives
-the 17 ps.
+The path is short because the chain's first flop takes the port's wire
+alone, with no cell between, so its hold rests on a coupled wire. Each
+chain starts at the flop nearest its ``scan_in`` pin, but the chains' flops
+are taken by location from the whole spine, and on the grade's first top
+the first flops of chains 32 to 46 stand 76 to 234 um from their pins (run
+GT1a). Restitching the chains to start in the south would only move the
+long wire inside each chain, as a step between leaves that part near the
+root. The grade therefore gives these inputs the margin at their own
+paths: the flow takes the scan inputs of chains 32 to 46 as arriving 10 ps
+before the clock, so that with the 7 ps margin their repair ends 17 ps
+beyond the uncertainty, and the repair's cell stands between the pin and
+the wire. Sign-off's modes keep 0. The other scan inputs on E1 are worth 0.4
+to 3.0 ps, which the 7 ps covers. The crosstalk bound on the grade's flat
+layout (``make checks-1ghz``) must pass on every hold path, not only on
+``scan_in`` paths.
 
 Load port input hold
 ~~~~~~~~~~~~~~~~~~~~
@@ -784,27 +788,21 @@ delay instead of 661 ps, and the worst ``load_data`` bit keeps +314.8 ps
 with its buffers. The buffers are no setup risk at this grade, but their
 hold rests on the reference pick and on coupled wires.
 
-The grade's top fixes the cause. The load and micro-op port registers stand
-in the strip about 10 um from the ``clk`` pin, and they get a branch of
-their own from near the root, set so that their late arrival at the fast
-corner comes about 30 ps earlier than on E1. Their inputs then meet hold
-with the input buffer alone. The element and scale banks and the rest of the
-load port, which these registers feed, ride the same branch, so that the
-write paths keep their hold (+23.8 ps into the banks today). Paths into this
-group lose about 50 ps of setup at the slow corner, the least of them the
-BIST select at +88.8 ps. Paths out of it gain that setup and lose about
-30 ps of hold at the fast corner, where the least today is a scan step at
-+8.8 ps, so the scan order keeps the group's flops together and hold repair
-covers the few steps that cross. Per ps of hold at the fast corner, the
-earlier clock costs about 1.7 ps of setup at the slow corner, where a
-``BUFx2`` costs about 2.1 ps.
-
-The kit's HB delay cells were never tried. ``HB2xp67`` to ``HB4xp67`` give
-23 to 42 ps a cell at the fast corner against 17 ps for a ``BUFx2`` at the
-same slew and load, but they cost setup in the same ratio, and the flow bars
-them with the other fractional-drive cells because of the cut pitch. They
-stay a fallback for hold that the clock does not reach, allowed only after
-a DRC run on a copy shows no new class of marker.
+The grade's top takes the cause in two steps. First, the port data
+registers' clock gate moves from its leaf to the net that drives the leaf,
+as the 900 MHz top's ``early_clock_gates`` setting allows, which brings the
+256 registers about 14 ps earlier at the fast corner. The banks and the rest
+of the load port stay where they are, so only the paths out of these
+registers lose hold, and the scan order already keeps their flops together.
+Second, the shortfall that the clock leaves, which differs from bit to bit
+by its wire, is taken by the kit's delay cells. ``HB2xp67`` to ``HB4xp67``
+give 23 to 42 ps a cell at the fast corner against 17 ps for a ``BUFx2`` at
+the same slew and load, so a bit takes one cell, or keeps its port buffer
+resized to a delay cell, where it took two or three buffers. The flow
+offers them to hold repair alone: offered to every repair, they stood in as
+port and repair buffers too, where they only slow paths (run GT1c). The flow
+bars the fractional-drive cells because of the cut pitch, so sign-off's DRC
+on the grade's top decides whether they may stay.
 
 Power, IR drop and SLVT
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -884,8 +882,13 @@ You close each level in layout before any RTL changes, in this order:
 #. Cell choice. RVT cells on failing paths go to LVT, and SLVT goes where a path still misses, within the 35% limit. The grade's settings let repair choose SLVT, which the 900 MHz levels bar, and each stage's report gives the share. The port drivers and ``drain_data`` registers of section Partition port budgets keep their cells.
 #. Synthesis of each level at 1.0 ns with the grade's constraints, so that the lane's sum and the FP32 add get structures for the shorter period. SLVT keeps its 900 MHz price, so synthesis uses it only where it buys slack.
 #. Placement and partition pins. On R6 the FP32 add spreads along 80 um of the accumulators' edge, and its worst path carries four RVT cells of its alignment shifter (243 ps). ``op_a_elements`` feeds all four lanes, so its pins and registers belong at the middle of the lanes' span. Pins may move along the spine-facing edge, while the outline and the top's pins stay.
-#. Useful skew. The branches of ``u_add_gate`` and ``u_write_gate`` move later together by about 90 ps at the slow corner, from one shared delay, which closes the add out of the +558.1 ps at the write data and adds hold there (+14.0 ps at the fast corner today). The add's short paths into ``sum_exponent`` and its flags (+34.9 ps at the fast corner) and the two gates' enables then take hold cells. In the lanes only the 8 ps of nominal skew against the worst path and the conversion stage's +12.2 ps are available, because the input registers stay at the partition's clock for their hold budgets. At the top the port registers take the branch of section Load port input hold.
+#. Useful skew, only where cell choice leaves a stage short. The add and write branches (``u_add_gate``, ``u_write_gate``) could move later, but a skewed branch enters the partition's mean clock arrival, which the top balances to and the port budgets count from, and the conversion stage behind the lane has no slack to lend (design review, G1, G2 and G5). At the top the load port's data registers take the earlier clock of section Load port input hold.
 #. Repair of setup, then of hold at the fast corner on extracted wires, to the margins above.
+
+Synthesis runs at 1.0 ns before any cell choice in the layout, with the
+900 MHz price on SLVT, and the grade's partition keeps the 900 MHz outline,
+so its utilization after placement is reported against the 52% at which the
+900 MHz partition was sized.
 
 A stage that layout cannot close gets an RTL change, and then only as the
 grade's own patch in ``eco/``, applied to a copy of the sources as ECO 1's
@@ -895,3 +898,24 @@ part of the FP32 add's rounding from before ``write_data`` to after it,
 where 558 ps wait at the accumulators' inputs. It then redoes the latency
 table and the bench, and sign-off proves the grade's netlists against the
 patched RTL.
+
+Checks of the grade
+~~~~~~~~~~~~~~~~~~~
+
+Each level of the grade has its own sign-off configuration and its locked
+limits. Sign-off's ``frozen`` check holds the top's pins, pin order and
+outline to the final DEF of the ECO'd top of release 1.3. ``make
+checks-1ghz`` runs the project's checks on the grade's routed flat netlist
+(scan shift through all 48 chains, four-state reset, the SLVT share of each
+level, flat timing at 1.0 ns in the functional, BIST and shift modes at the
+slow and fast corners, the BIST session at 1 GHz with a fault in each kind
+of macro, the SRAMs inert in shift, the flat clock report and the crosstalk
+bound), and ``make budget-report-1ghz`` measures the partition's pins in
+the grade's flat design. ``make handoff`` builds the grade's set beside the
+900 MHz set, with every hand-off check. Each stage's report gives the SLVT
+share.
+
+Every synchronizer on ``clk`` has 111 ps less to settle at 1.0 ns. The kit
+gives no resolution time constant for its flops, so the grade's MTBF is not
+computed, and it stands as an open item. A third stage would change the
+crossing latencies and the BIST count, so none is added.
