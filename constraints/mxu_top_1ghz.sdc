@@ -113,6 +113,19 @@ set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[47]}]
 set_output_delay {*}$apb_outside -max [expr {$test_share * $pclk_period}] [get_ports {scan_out[47]}]
 set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[47]}]
 
+# Hold margin of the spine's scan inputs, in the layout flow only
+# Chains 32 to 46 enter on the south edge, and each runs up to 120 um to its first flop. On such a wire the crosstalk
+# bound (flat hold with no coupling capacitance) read 14.9 ps less than with it (scan_in[39] on E1, +0.6 ps). The
+# flow therefore takes these inputs as arriving 10 ps before the clock, so that with the level's 7 ps margin they
+# end 17 ps beyond the uncertainty. Sign-off's modes keep 0.
+if {$mode eq "flow"} {
+  set spine_scan_inputs {}
+  for {set chain 32} {$chain < 47} {incr chain} {
+    lappend spine_scan_inputs "scan_in\[$chain\]"
+  }
+  set_input_delay {*}$core_outside -min -10 [get_ports $spine_scan_inputs]
+}
+
 # Asynchronous reset pins
 set reset_bound [expr {min($clk_period, $pclk_period)}]
 

@@ -12,7 +12,7 @@ proc repair_routed_timing_round {hold_margin} {
 
   global_route -start_incremental
   repair_timing -setup
-  repair_timing -hold -hold_margin $hold_margin {*}$::hold_repair_options
+  repair_hold $hold_margin
   detailed_placement
 
   # Take the wires off the touched nets

@@ -58,8 +58,26 @@ if {[info exists ::env(LAYOUT_HOLD_SETTINGS)] && $::env(LAYOUT_HOLD_SETTINGS) ne
 }
 
 # Bar cells that the layout must not add
-# DFFHQx4 has no scan twin, and the fractional drives break the cut pitch. SLVT stays where synthesis put it, so that its share cannot grow in repair.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* DFFASRHQNx1_ASAP7* *_ASAP7_75t_SL}
+# DFFHQx4 has no scan twin, and the fractional drives break the cut pitch. SLVT stays where synthesis put it, so that
+# its share cannot grow in repair, unless the level's settings let repair choose it.
+set barred_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* DFFASRHQNx1_ASAP7*}
+if {![info exists repair_slvt] || !$repair_slvt} {
+  lappend barred_cells *_ASAP7_75t_SL
+}
+set_dont_use $barred_cells
+
+# Repair hold to a margin, with the level's delay cells offered to hold repair alone
+# Offered to every repair, the delay cells also stood in as port and repair buffers, where they only slow paths.
+proc repair_hold {margin} {
+  global hold_delay_cells hold_repair_options
+  if {[info exists hold_delay_cells]} {
+    unset_dont_use $hold_delay_cells
+  }
+  repair_timing -hold -hold_margin $margin {*}$hold_repair_options
+  if {[info exists hold_delay_cells]} {
+    set_dont_use $hold_delay_cells
+  }
+}
 
 # Write a stage's database, DEF and netlist
 proc save_stage {name} {

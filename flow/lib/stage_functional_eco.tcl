@@ -209,7 +209,7 @@ estimate_parasitics -placement
 time_on_wires
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $preroute_hold_margin {*}$hold_repair_options
+repair_hold $preroute_hold_margin
 detailed_placement
 check_placement -verbose
 global_connect

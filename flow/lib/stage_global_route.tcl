@@ -16,7 +16,10 @@ report_stage 5_1_grt_first
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $preroute_hold_margin {*}$hold_repair_options
+if {[info exists power_recovery] && [dict exists $power_recovery global_route]} {
+  repair_timing -recover_power [dict get $power_recovery global_route]
+}
+repair_hold $preroute_hold_margin
 detailed_placement
 global_route -end_incremental
 check_placement -verbose

@@ -20,6 +20,12 @@ buffer_ports
 repair_design
 repair_timing -setup
 
+# Give setup slack back for power, where the level's settings ask for it
+# Repair that may choose SLVT swaps cells to it on every path that it touches, and this takes it off paths with slack.
+if {[info exists power_recovery] && [dict exists $power_recovery place]} {
+  repair_timing -recover_power [dict get $power_recovery place]
+}
+
 # Legalize
 detailed_placement
 optimize_mirroring

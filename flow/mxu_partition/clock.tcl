@@ -24,5 +24,5 @@ set_propagated_clock [all_clocks]
 # Repair setup, then hold to the margin beyond the uncertainty
 # Flat timing reads hold inside a partition a few ps worse than the partition alone.
 repair_timing -setup
-repair_timing -hold -hold_margin $preroute_hold_margin {*}$hold_repair_options
+repair_hold $preroute_hold_margin
 detailed_placement

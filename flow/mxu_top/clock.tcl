@@ -93,5 +93,5 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 # Repair setup, then hold to the margin beyond the uncertainty
 repair_timing -setup
-repair_timing -hold -hold_margin $preroute_hold_margin {*}$hold_repair_options
+repair_hold $preroute_hold_margin
 detailed_placement

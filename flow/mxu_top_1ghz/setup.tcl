@@ -2,3 +2,16 @@
 
 source $flow_dir/mxu_top/setup.tcl
 
+# Repair may choose SLVT
+set repair_slvt 1
+
+# Clock the load port's data registers one level of the tree early
+# Their 256 inputs come from load_data with a minimum delay of 0 from the register nearest the mean clock arrival,
+# and behind their clock gate's leaf they were clocked 24 ps after it at the fast corner, so the grade's first top
+# took 836 hold buffers on its inputs (run GT1a). One level earlier they took 597 (run GT1b).
+set early_clock_gates {u_load_port.u_data_gate.u_icg}
+
+# Delay cells for hold repair alone
+# A delay cell gives 23 to 42 ps at the fast corner against 17 ps for a BUFx2, so an input takes one cell, or keeps
+# its port buffer resized, where it took two or three buffers (run GT1d: 262 hold buffers in all).
+set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
