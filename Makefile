@@ -80,17 +80,46 @@ early: synth-partition synth-top synth-eco1
 	signoff run signoff/mxu_top_eco1.toml --early $(SYNTH_ECO1_NETLIST) -j $(THREADS) --out $(BUILD)/signoff-early-top-eco1 \
 	  $(if $(missing_partition_views),-D partition_views=$(BUILD)/layout/mxu_partition/views-incomplete)
 
+# Lock check and early sign-off of the 1 GHz speed grade
+# Each level of the grade reads the bench of the level that it derives from, whose checks run in check, so its own
+# check here is the lock. Its synthesized netlists are judged early, the top with the grade's partition views once
+# they exist.
+PARTITION_1GHZ_PLACED_DEF ?= $(BUILD)/layout/mxu_partition_1ghz/3_place.def
+partition_1ghz_view_files = $(foreach corner,slow typical fast,$(PARTITION_1GHZ_VIEWS)/mxu_partition_$(corner).lib)
+missing_partition_1ghz_views = $(filter-out $(wildcard $(partition_1ghz_view_files)),$(partition_1ghz_view_files))
+
+check-1ghz:
+	@echo "check-1ghz: mxu_partition_1ghz"; \
+	signoff run signoff/mxu_partition_1ghz.toml --only lock -j $(THREADS) --out $(BUILD)/signoff-check-partition-1ghz; \
+	partition=$$?; \
+	echo "check-1ghz: mxu_top_1ghz"; \
+	signoff run signoff/mxu_top_1ghz.toml --only lock -j $(THREADS) --out $(BUILD)/signoff-check-top-1ghz; \
+	top=$$?; \
+	echo "check-1ghz: mxu_partition_1ghz exit $$partition, mxu_top_1ghz exit $$top"; \
+	test $$partition = 0 && test $$top = 0
+
+early-1ghz: synth-partition-1ghz synth-top-1ghz
+	@echo "early-1ghz: mxu_partition_1ghz on $(SYNTH_PARTITION_1GHZ_NETLIST)"
+	signoff run signoff/mxu_partition_1ghz.toml --early $(SYNTH_PARTITION_1GHZ_NETLIST) -j $(THREADS) --out $(BUILD)/signoff-early-partition-1ghz
+	@echo "early-1ghz: mxu_top_1ghz on $(SYNTH_TOP_1GHZ_NETLIST)"
+	$(if $(missing_partition_1ghz_views),@echo "early-1ghz: the grade's partition has no $(notdir $(missing_partition_1ghz_views)) yet and the top is judged without its views")
+	signoff run signoff/mxu_top_1ghz.toml --early $(SYNTH_TOP_1GHZ_NETLIST) -j $(THREADS) --out $(BUILD)/signoff-early-top-1ghz \
+	  $(if $(missing_partition_1ghz_views),-D partition_views=$(BUILD)/layout/mxu_partition_1ghz/views-incomplete)
+
 # Configuration check
 validate:
 	signoff validate signoff/mxu_partition.toml
 	signoff validate signoff/mxu_top.toml
 	signoff validate signoff/mxu_top_eco1.toml
+	signoff validate signoff/mxu_partition_1ghz.toml
+	signoff validate signoff/mxu_top_1ghz.toml
 
 # Full sign-off
 # Every level is rebuilt to GDS from the sources, ECO 1 on the top included, and sign-off judges the partition, the
-# release 1.2 top and the ECO'd top. The project's own checks run on the ECO'd top's routed netlist with the
-# parasitics that sign-off extracted (the kit has one set of extraction rules, so the slow corner's file serves
-# both corners). Every step runs even when one before it fails, and the target fails if any did.
+# release 1.2 top and the ECO'd top, then the 1 GHz grade's partition and top. The project's own checks run on the
+# ECO'd top's and on the 1 GHz top's routed netlists with the parasitics that sign-off extracted (the kit has one set
+# of extraction rules, so the slow corner's file serves both corners). Every step runs even when one before it
+# fails, and the target fails if any did.
 # SIGNOFF_FLAGS passes options to each run, such as --record, which writes its figures to runs/signoff.csv.
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_FLAGS ?=
@@ -107,12 +136,20 @@ signoff:
 	echo "signoff: mxu_top_eco1"; \
 	signoff run signoff/mxu_top_eco1.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/mxu_top_eco1 || failed="$$failed mxu_top_eco1"; \
 	$(MAKE) --no-print-directory checks-eco1 || failed="$$failed checks"; \
+	$(MAKE) --no-print-directory route-partition-1ghz || failed="$$failed route-partition-1ghz"; \
+	echo "signoff: mxu_partition_1ghz"; \
+	signoff run signoff/mxu_partition_1ghz.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/mxu_partition_1ghz || failed="$$failed mxu_partition_1ghz"; \
+	$(MAKE) --no-print-directory route-top-1ghz || failed="$$failed route-top-1ghz"; \
+	echo "signoff: mxu_top_1ghz"; \
+	signoff run signoff/mxu_top_1ghz.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/mxu_top_1ghz || failed="$$failed mxu_top_1ghz"; \
+	$(MAKE) --no-print-directory checks-1ghz || failed="$$failed checks-1ghz"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed"; exit 1; fi; \
-	echo "signoff: PASS, the partition, the top, the ECO'd top and the project's checks"
+	echo "signoff: PASS, the partition, the top, the ECO'd top, the 1 GHz partition and top, and the project's checks"
 
 # Continuous integration
 # Each step runs even when an earlier one failed, so that one run shows every failure.
-CI_STEPS ?= check place-partition equiv-partition abstract-partition place-top early floorplan-check floorplan-check-bad
+CI_STEPS ?= check place-partition equiv-partition abstract-partition place-top early floorplan-check floorplan-check-bad \
+  check-1ghz early-1ghz
 
 ci:
 	@passed=0; failed=0; failures=""; \
@@ -128,14 +165,17 @@ ci:
 help:
 	@echo "Targets:"
 	@echo "  ci               the continuous-integration steps: $(CI_STEPS)"
-	@echo "  signoff          every level to GDS with ECO 1, sign-off of every level and the project's checks"
+	@echo "  signoff          every level to GDS with ECO 1 and the 1 GHz grade, sign-off of every level and the project's checks"
 	@echo "  checks           the project's own checks; checks-bad shows each failing on a bad input"
-	@echo "  handoff          GDS, LEF, Liberty, netlists, SPEF, SDC and pin order of both levels"
+	@echo "  handoff          GDS, LEF, Liberty, netlists, SPEF, SDC and pin order of both levels of both grades"
 	@echo "  synth-partition  synthesize mxu_partition alone"
 	@echo "  synth-top        synthesize mxu_top with the partition as a hardened block"
 	@echo "  synth-eco1       synthesize the top with ECO 1's patch applied"
 	@echo "  route-eco1       ECO 1 on the routed top of release 1.2, to GDS"
 	@echo "  checks-eco1      the project's own checks on the ECO'd top"
+	@echo "  route-partition-1ghz, route-top-1ghz  the 1 GHz speed grade's levels to GDS"
+	@echo "  checks-1ghz      the project's own checks on the 1 GHz top"
+	@echo "  check-1ghz, early-1ghz  lock check and early sign-off of the 1 GHz levels"
 	@echo "  equiv-partition  prove the partition's last netlist equal to its RTL"
 	@echo "  equiv-top        prove the top's last netlist equal to its RTL, partitions at their pins"
 	@echo "  check            sign-off lock, design and bench checks on every level, the ECO'd top included"
@@ -143,4 +183,4 @@ help:
 	@echo "  validate         read every sign-off configuration"
 	@echo "Tools and their versions are listed in tools/README.rst."
 
-.PHONY: check early validate help ci signoff
+.PHONY: check early validate help ci signoff check-1ghz early-1ghz

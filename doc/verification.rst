@@ -208,3 +208,33 @@ Hazards of ECO 1 without a test in the patched bench:
   ran the session.
 - Resets in the new tests are 40 ns long only, at one random beat and phase
   for each case.
+
+1 GHz speed grade
+-----------------
+
+The grade's levels run the benches of the levels that they derive from,
+unchanged: ``mxu_partition_1ghz`` the partition's bench, through the top as
+for ``mxu_partition``, and ``mxu_top_1ghz`` the ECO 1 bench. Each design
+file gives ``clk`` at 1.0 ns, and the bench takes its period from there, so
+every run, the gate-level simulations and the figures run at 1 GHz.
+``pass_cycles`` stays 1,024 and ECO 1's three figures 128, 136 and 128
+cycles. A BIST session takes 2,650 cycles, four more than at 900 MHz: its
+2,583 core-domain cycles stay, and its crossings and the registered status
+take the same number of ``pclk`` periods, which hold more ``clk`` cycles at
+1.0 ns. The RTL is that of release 1.3, so sign-off's mutants and coverage
+give the same figures as on the 900 MHz levels.
+
+The project's checks run on the grade's routed flat netlist (``make
+checks-1ghz``): the scan shift, reset, BIST and shift-inert benches in
+``tests/`` take the grade's period (``CLK_PERIOD_NS``, 1.111 ns unless
+given), and flat timing, the clock report and the crosstalk bound read the
+grade's constraints. Runs and figures are in the run record of the grade.
+
+Gaps of the grade:
+
+- With ``clk`` at 1.0 ns and ``pclk`` at 10 ns, the bench's clocks keep
+  one phase for a whole run, so the crossings, the BIST length and the
+  reset tests meet one phase of ``pclk`` against ``clk`` only. The bench is
+  locked and draws no phase, so this is not covered.
+- The synchronizers' MTBF at 1.0 ns is not computed, since the kit gives no
+  resolution time constant for its flops.

@@ -20,6 +20,10 @@ checks_macro_models := $(foreach macro,$(checks_macros),models/$(macro).sv)
 checks_netlists = $(CHECKS_PARTITION_NETLIST) $(CHECKS_TOP_NETLIST)
 checks_cell_models = $(PYTHON) scripts/cell_models.py --liberty $(checks_cell_libs) --skip $(checks_macros)
 
+# Core clock period of the benches, where the level's differs from the 900 MHz levels' 1.111 ns
+CHECKS_CLK_PERIOD_NS ?=
+checks_clock_define = $(if $(CHECKS_CLK_PERIOD_NS),CLK_PERIOD_NS=$(CHECKS_CLK_PERIOD_NS))
+
 # $(call checks_require,FILES) fails on the first file that is missing or empty
 checks_require = for file in $(1); do test -s $$file || { echo "$@: FAIL, $$file is missing"; exit 1; }; done
 
@@ -84,12 +88,12 @@ reset-check:
 	@mkdir -p $(CHECKS)/reset
 	@$(checks_cell_models) --cells $(rtl_kit_cells) --out $(CHECKS)/reset/rtl_cells.v
 	@echo "reset-check: mxu_top RTL"
-	@$(call checks_bench,reset_x_tb,$(CHECKS_TOP_RTL) $(checks_macro_models) $(CHECKS)/reset/rtl_cells.v tests/reset_x_tb.sv,,\
+	@$(call checks_bench,reset_x_tb,$(CHECKS_TOP_RTL) $(checks_macro_models) $(CHECKS)/reset/rtl_cells.v tests/reset_x_tb.sv,$(checks_clock_define),\
 	  +seed=1,$(CHECKS)/reset/rtl.log,reset_x: PASS)
 	@grep "^reset_x:" $(CHECKS)/reset/rtl.log
 	@echo "reset-check: mxu_top netlist ($(CHECKS_TOP_NETLIST))"
 	@$(checks_cell_models) --netlist $(checks_netlists) --out $(CHECKS)/reset/cells.v
-	@$(call checks_bench,reset_x_tb,$(CHECKS)/reset/cells.v $(checks_macro_models) $(checks_netlists) tests/reset_x_tb.sv,RESET_NETLIST,\
+	@$(call checks_bench,reset_x_tb,$(CHECKS)/reset/cells.v $(checks_macro_models) $(checks_netlists) tests/reset_x_tb.sv,RESET_NETLIST $(checks_clock_define),\
 	  +seed=1,$(CHECKS)/reset/netlist.log,reset_x: PASS)
 	@grep "^reset_x:" $(CHECKS)/reset/netlist.log
 	@echo "reset-check: PASS, no control unknown after reset in the RTL or the netlist"
@@ -117,8 +121,9 @@ CHECKS_TOP_SPEF ?=
 TIMING_ANALYZER ?= sta
 PARASITICS_ESTIMATOR ?= openroad
 checks_partition_instances := u_partition_nw u_partition_ne u_partition_sw u_partition_se
-checks_partition_lef = $(PARTITION_VIEWS)/mxu_partition.lef
-checks_partition_lib = $(PARTITION_VIEWS)/mxu_partition_slow.lib
+CHECKS_PARTITION_VIEWS ?= $(PARTITION_VIEWS)
+checks_partition_lef = $(CHECKS_PARTITION_VIEWS)/mxu_partition.lef
+checks_partition_lib = $(CHECKS_PARTITION_VIEWS)/mxu_partition_slow.lib
 
 timing-check:
 	@$(call checks_require,$(checks_netlists) $(CHECKS_PARTITION_DEF) $(CHECKS_TOP_DEF) $(CHECKS_SDC) $(checks_partition_lef) $(checks_partition_lib) $(CHECKS_PARTITION_SPEF) $(CHECKS_TOP_SPEF))
@@ -185,17 +190,17 @@ bist-check:
 	@mkdir -p $(CHECKS)/bist
 	@$(checks_cell_models) --netlist $(checks_netlists) --out $(CHECKS)/bist/cells.v
 	@echo "bist-check: session without faults on $(CHECKS_TOP_NETLIST) and $(CHECKS_PARTITION_NETLIST)"
-	@$(call checks_bench,bist_netlist_tb,$(bist_sources),,+expect_result=00000000,$(CHECKS)/bist/clean.log,bist_netlist: PASS)
+	@$(call checks_bench,bist_netlist_tb,$(bist_sources),$(checks_clock_define),+expect_result=00000000,$(CHECKS)/bist/clean.log,bist_netlist: PASS)
 	@grep "^bist_netlist:" $(CHECKS)/bist/clean.log
 	@for fault in $(CHECKS_BIST_FAULTS); do \
 	  name=$${fault%%:*}; result=$${fault##*:}; \
 	  echo "bist-check: session with a fault in $$name"; \
-	  $(call checks_bench,bist_netlist_tb,$(bist_sources),,+memory_fault=$$name +expect_result=$$result,$(CHECKS)/bist/fault_$$name.log,bist_netlist: PASS); \
+	  $(call checks_bench,bist_netlist_tb,$(bist_sources),$(checks_clock_define),+memory_fault=$$name +expect_result=$$result,$(CHECKS)/bist/fault_$$name.log,bist_netlist: PASS); \
 	  grep "stuck\|^bist_netlist:" $(CHECKS)/bist/fault_$$name.log; \
 	done
 	@fault=$(CHECKS_BIST_ABORT_FAULT); name=$${fault%%:*}; result=$${fault##*:}; \
 	echo "bist-check: core reset $(CHECKS_BIST_ABORT_AT) core cycles into a session with a fault in $$name"; \
-	$(call checks_bench,bist_netlist_tb,$(bist_sources),,+memory_fault=$$name +abort_at=$(CHECKS_BIST_ABORT_AT) +expect_result=$$result,$(CHECKS)/bist/abort.log,bist_netlist: PASS); \
+	$(call checks_bench,bist_netlist_tb,$(bist_sources),$(checks_clock_define),+memory_fault=$$name +abort_at=$(CHECKS_BIST_ABORT_AT) +expect_result=$$result,$(CHECKS)/bist/abort.log,bist_netlist: PASS); \
 	grep "^bist_netlist:" $(CHECKS)/bist/abort.log
 	@echo "bist-check: PASS, all 14 memories pass, each fault shows in its own bit alone, and a core reset aborts a session"
 
@@ -210,7 +215,7 @@ shift-inert-check:
 	@$(checks_cell_models) --netlist $(checks_netlists) --out $(CHECKS)/shift_inert/cells.v
 	@echo "shift-inert-check: shift after traffic and BIST on $(CHECKS_TOP_NETLIST) and $(CHECKS_PARTITION_NETLIST)"
 	@($(call checks_bench,shift_inert_tb,$(CHECKS)/shift_inert/cells.v $(checks_macro_models) $(checks_netlists) tests/shift_inert_tb.sv,\
-	  SHIFT_CYCLES=$(scan_cycles),,$(shift_inert_log),shift_inert: PASS)) \
+	  SHIFT_CYCLES=$(scan_cycles) $(checks_clock_define),,$(shift_inert_log),shift_inert: PASS)) \
 	  || { grep "^shift_inert: FAIL" $(shift_inert_log); echo "$@: FAIL, see $(shift_inert_log)"; exit 1; }
 	@grep "^shift_inert:" $(shift_inert_log) | grep -v "cycles shifted"
 	@echo "shift-inert-check: PASS, no memory enable active in $(scan_cycles) shift cycles of each episode"

@@ -205,3 +205,51 @@ route-top-1ghz: $(TOP_1GHZ_LAYOUT)/final.gds
 
 .PHONY: place-partition-1ghz clock-partition-1ghz global-route-partition-1ghz route-partition-1ghz \
   place-top-1ghz clock-top-1ghz global-route-top-1ghz route-top-1ghz
+
+# Project checks on the 1 GHz top
+# The same checks as on the ECO'd top, on the grade's routed netlists, scan orders and constraints, with sign-off's
+# parasitics of both of its levels and the benches' core clock at 1.0 ns, in a folder of their own.
+checks_1ghz_vars = CHECKS=$(BUILD)/checks-1ghz CHECKS_STAGE=final \
+  CHECKS_PARTITION_NETLIST=$(PARTITION_1GHZ_LAYOUT)/final.v CHECKS_TOP_NETLIST=$(TOP_1GHZ_LAYOUT)/final.v \
+  CHECKS_PARTITION_DEF=$(PARTITION_1GHZ_LAYOUT)/final.def CHECKS_TOP_DEF=$(TOP_1GHZ_LAYOUT)/final.def \
+  CHECKS_PARTITION_SCAN_REPORT=$(PARTITION_1GHZ_LAYOUT)/scan_chains.txt CHECKS_TOP_SCAN_REPORT=$(TOP_1GHZ_LAYOUT)/scan_chains.txt \
+  CHECKS_TOP_RTL="$(ECO1_RTL)" CHECKS_PARTITION_VIEWS=$(PARTITION_1GHZ_VIEWS) CHECKS_CLK_PERIOD_NS=1.0 \
+  CHECKS_SDC=$(TOP_1GHZ_SDC) CHECKS_CLOCK_SDC=constraints/mxu_top_1ghz_views.sdc \
+  CHECKS_SIGNOFF_LIBERTY=$(SIGNOFF_OUT)/mxu_top_1ghz/liberty \
+  CHECKS_PARTITION_SPEF=$(SIGNOFF_OUT)/mxu_partition_1ghz/parasitics/SS.spef CHECKS_TOP_SPEF=$(SIGNOFF_OUT)/mxu_top_1ghz/parasitics/SS.spef
+
+checks-1ghz:
+	@$(MAKE) --no-print-directory checks $(checks_1ghz_vars)
+
+checks-bad-1ghz:
+	@$(MAKE) --no-print-directory checks-bad $(checks_1ghz_vars)
+
+budget-report-1ghz:
+	@$(MAKE) --no-print-directory budget-report $(checks_1ghz_vars)
+
+.PHONY: checks-1ghz checks-bad-1ghz budget-report-1ghz
+
+# Floorplan and scan of the grade's placed levels
+# Each level takes its floorplan settings from its 900 MHz level, so the check reads those. The partition keeps the
+# 900 MHz partition's outline in place of its planned utilization, and the bad case gives it another outline.
+floorplan_check_1ghz = $(floorplan_check) --level $(1) --settings flow/$(1)/setup.tcl \
+  --floorplan $(LAYOUT)/$(1)_1ghz/2_1_floorplan.def --placed $(LAYOUT)/$(1)_1ghz/3_place.def --chains $(LAYOUT)/$(1)_1ghz/4_cts.def \
+  --partition-lef $(PARTITION_1GHZ_VIEWS)/mxu_partition.lef $(if $(filter mxu_partition,$(1)),--outline-of $(2))
+
+floorplan-check-1ghz: $(foreach level,$(PARTITION_1GHZ_LAYOUT) $(TOP_1GHZ_LAYOUT),$(level)/3_place.odb $(level)/4_cts.odb) \
+    $(PARTITION_LAYOUT)/2_1_floorplan.def
+	@echo "floorplan-check-1ghz: mxu_partition_1ghz against flow/mxu_partition/setup.tcl and the 900 MHz outline"
+	@$(call floorplan_check_1ghz,mxu_partition,$(PARTITION_LAYOUT)/2_1_floorplan.def)
+	@echo "floorplan-check-1ghz: mxu_top_1ghz against flow/mxu_top/setup.tcl"
+	@$(call floorplan_check_1ghz,mxu_top)
+
+floorplan-check-1ghz-bad: $(PARTITION_1GHZ_LAYOUT)/3_place.odb $(PARTITION_1GHZ_LAYOUT)/4_cts.odb
+	@mkdir -p $(LAYOUT)
+	@echo "floorplan-check-1ghz-bad: the check must refuse the grade's partition against another outline"
+	@if $(call floorplan_check_1ghz,mxu_partition,$(bad_case)/partition.def) > $(LAYOUT)/floorplan_bad_1ghz.txt; then \
+	  cat $(LAYOUT)/floorplan_bad_1ghz.txt; echo "floorplan-check-1ghz-bad: FAIL, the other outline passed"; exit 1; fi
+	@grep ": FAIL outline:" $(LAYOUT)/floorplan_bad_1ghz.txt || { cat $(LAYOUT)/floorplan_bad_1ghz.txt; \
+	  echo "floorplan-check-1ghz-bad: FAIL, refused for another reason"; exit 1; }
+	@echo "floorplan-check-1ghz-bad: PASS, the other outline was refused"
+
+.PHONY: floorplan-check-1ghz floorplan-check-1ghz-bad

@@ -329,7 +329,7 @@ def port_registers(placed, loads, pin_nets, net, direction):
     return found
 
 
-def utilization(check, floorplan, macros, target):
+def utilization_share(floorplan, macros):
     left, bottom, right, top = floorplan.core(macros)
     core_area = (right - left) * (top - bottom)
     area = 0.0
@@ -342,10 +342,14 @@ def utilization(check, floorplan, macros, target):
         if component["master"].startswith("TAPCELL"):
             continue
         area += master["size"][0] * master["size"][1]
+    return area / core_area, missing
+
+
+def utilization(check, floorplan, macros, target):
+    share, missing = utilization_share(floorplan, macros)
     if missing:
         check.item("utilization", False, f"no LEF size for {', '.join(sorted(missing)[:5])}")
         return
-    share = area / core_area
     check.item("utilization", abs(share - target) <= 0.015,
                f"{100 * share:.1f}% of the core at the start, planned {100 * target:.0f}%")
 
@@ -463,7 +467,7 @@ def trace_chains(check, placed, settings, first_chain, domains):
                f"{len(off_chain)} scan flops on no chain" + (f" (first {off_chain[0]})" if off_chain else ""))
 
 
-def check_partition(check, settings, floorplan, placed, macros):
+def check_partition(check, settings, floorplan, placed, macros, outline=None):
     # Settings of the plan
     check.item("utilization setting", abs(setting_number(settings, "core_utilization", "settings") - 0.52) < 1e-6,
                f"core_utilization {settings.get('core_utilization')}")
@@ -476,7 +480,16 @@ def check_partition(check, settings, floorplan, placed, macros):
     check.item("chain limit setting", setting_number(settings, "scan_chain_limit", "settings") <= 350,
                f"scan_chain_limit {settings.get('scan_chain_limit')}")
 
-    utilization(check, floorplan, macros, 0.52)
+    # A speed grade keeps a released outline, so its utilization is only reported
+    if outline is None:
+        utilization(check, floorplan, macros, 0.52)
+    else:
+        check.item("outline", floorplan.die == outline.die,
+                   f"die {floorplan.die}, released outline {outline.die}")
+        share, missing = utilization_share(floorplan, macros)
+        check.item("cell sizes", not missing, f"no LEF size for {', '.join(sorted(missing)[:5])}" if missing else "every cell sized")
+        print(f"check_floorplan: {check.level}: utilization {100 * share:.1f}% of the core at the start, "
+              f"reported and not judged, since the outline is kept")
 
     # Pins on the spine-facing edge, which is east in R0
     die = placed.die
@@ -663,6 +676,7 @@ def main():
     parser.add_argument("--placed", required=True, help="placed DEF")
     parser.add_argument("--partition-lef", help="the partition's abstract, for the top")
     parser.add_argument("--chains", help="DEF whose scan chains are traced, if not the placed one")
+    parser.add_argument("--outline-of", help="released DEF whose outline the partition keeps, in place of the planned utilization")
     arguments = parser.parse_args()
 
     for path in (arguments.settings, arguments.floorplan, arguments.placed) + ((arguments.chains,) if arguments.chains else ()):
@@ -689,7 +703,12 @@ def main():
         CHAINS["def"] = Def(arguments.chains)
     check = Check(arguments.level)
     if arguments.level == "mxu_partition":
-        check_partition(check, settings, floorplan, placed, macros)
+        outline = None
+        if arguments.outline_of:
+            if not os.path.exists(arguments.outline_of):
+                raise SystemExit(f"check_floorplan: ERROR {arguments.outline_of} is missing")
+            outline = Def(arguments.outline_of)
+        check_partition(check, settings, floorplan, placed, macros, outline)
     else:
         check_top(check, settings, floorplan, placed, macros)
     print(f"check_floorplan: {arguments.level}: {check.passes} passed, {check.failures} failed")

@@ -1,7 +1,13 @@
 // BIST session testbench for the netlist
 `timescale 1ns / 100fs
+
+// Core clock period, 1.111 ns unless the run gives the level's own
+`ifndef CLK_PERIOD_NS
+`define CLK_PERIOD_NS 1.111
+`endif
+
 module bist_netlist_tb;
-  localparam real CLK_PERIOD = 1.111;
+  localparam real CLK_PERIOD = `CLK_PERIOD_NS;
   localparam real PCLK_PERIOD = 10.0;
   localparam real RESET_LENGTH = 40.0;
   localparam int SESSION_LIMIT = 20000;

@@ -1,7 +1,13 @@
 // Four-state reset testbench
 `timescale 1ns / 1ps
+
+// Core clock period, 1.111 ns unless the run gives the level's own
+`ifndef CLK_PERIOD_NS
+`define CLK_PERIOD_NS 1.111
+`endif
+
 module reset_x_tb;
-  localparam real CLK_PERIOD = 1.111;
+  localparam real CLK_PERIOD = `CLK_PERIOD_NS;
   localparam real PCLK_PERIOD = 10.0;
   localparam real RESET_LENGTH = 40.0;
   localparam real WATCH_LENGTH = 400.0;

@@ -1,5 +1,11 @@
 // Memories inert during scan shift
 `timescale 1ns / 100fs
+
+// Core clock period, 1.111 ns unless the run gives the level's own
+`ifndef CLK_PERIOD_NS
+`define CLK_PERIOD_NS 1.111
+`endif
+
 package shift_inert_pkg;
   string names[$];
   string read_pins[$];
@@ -105,7 +111,7 @@ module shift_inert_tb;
   localparam int CHAINS = 48;
   localparam int MACROS = 14;
   localparam int SHIFT_CYCLES = `SHIFT_CYCLES;
-  localparam real CLK_HALF = 1.111 / 2;
+  localparam real CLK_HALF = `CLK_PERIOD_NS / 2;
   localparam real SHIFT_HALF = 5.0;
   localparam real PCLK_PERIOD = 10.0;
   localparam int BIST_WAIT_LIMIT = 4000;
