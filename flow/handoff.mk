@@ -12,6 +12,10 @@ TOP_VIEWS ?= $(BUILD)/layout/mxu_top/views
 TOP_VIEW_SDC ?= constraints/mxu_top_views.sdc
 
 handoff_levels := mxu_partition mxu_top
+
+# Speed grade of the set, empty for 900 MHz; the grade's constraints and settings carry its name
+HANDOFF_GRADE ?=
+handoff_suffix = $(if $(HANDOFF_GRADE),_$(HANDOFF_GRADE))
 handoff_modes := func mbist shift
 handoff_corners := slow typical fast
 handoff_spef_corners := SS TT FF
@@ -20,9 +24,10 @@ handoff_spef_tag = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
 
 # Timing views and abstract of the top
 # They are written like the partition's, one corner a session, from constraints without the driving cell.
-top_view_scripts := flow/lib/setup.tcl flow/mxu_top/setup.tcl flow/lib/routed_timing.tcl flow/lib/stage_abstract.tcl flow/lib/view_derates.py \
-  constraints/mxu_top.sdc $(TOP_VIEW_SDC) $(VIEW_ROUTER_SETTINGS)
-top_view_env = $(top_env) LAYOUT_DIR=$(HANDOFF_LAYOUT)/mxu_top LAYOUT_VIEW_SDC=$(TOP_VIEW_SDC) LAYOUT_ABSTRACT_STAGE=final LAYOUT_VIEWS=$(TOP_VIEWS) \
+top_view_scripts := flow/lib/setup.tcl flow/mxu_top/setup.tcl $(if $(HANDOFF_GRADE),flow/mxu_top$(handoff_suffix)/setup.tcl) \
+  flow/lib/routed_timing.tcl flow/lib/stage_abstract.tcl flow/lib/view_derates.py \
+  constraints/mxu_top$(handoff_suffix).sdc $(TOP_VIEW_SDC) $(VIEW_ROUTER_SETTINGS)
+top_view_env = $(if $(HANDOFF_GRADE),$(top_$(HANDOFF_GRADE)_env),$(top_env)) LAYOUT_DIR=$(HANDOFF_LAYOUT)/mxu_top LAYOUT_VIEW_SDC=$(TOP_VIEW_SDC) LAYOUT_ABSTRACT_STAGE=final LAYOUT_VIEWS=$(TOP_VIEWS) \
   LAYOUT_VIEW_SPEF=$(abspath $(TOP_VIEWS)/views.spef) LAYOUT_VIEW_SETTINGS=$(VIEW_ROUTER_SETTINGS)
 top_view_inputs := $(HANDOFF_LAYOUT)/mxu_top/final.odb $(foreach corner,$(handoff_corners),$(handoff_partition_views)/mxu_partition_$(corner).lib) \
   $(TOP_VIEWS)/views.spef
@@ -115,10 +120,13 @@ $(HANDOFF)/MANIFEST.tsv: $(handoff_files) $(handoff_reports) scripts/handoff_man
 	$(PYTHON) scripts/handoff_manifest.py --folder $(HANDOFF) --out $@ \
 	  $(foreach level,$(handoff_levels),--run $(level)=$(HANDOFF_SIGNOFF)/$(level)/report.json)
 
+# The 900 MHz set first, then the 1 GHz grade's
 handoff: $(HANDOFF)/MANIFEST.tsv
 	@echo "handoff: $(words $(handoff_files)) files of both levels in $(HANDOFF), listed in $(HANDOFF)/MANIFEST.tsv"
+	$(if $(HANDOFF_GRADE),,@$(MAKE) --no-print-directory handoff-1ghz)
 
 # Every bad case of the hand-off checks, each of which must be refused
 handoff-bad: handoff-sdc-bad handoff-sdc-readback-bad handoff-netlist-bad handoff-views-bad
+	$(if $(HANDOFF_GRADE),,@$(MAKE) --no-print-directory handoff-bad-1ghz)
 
 .PHONY: handoff handoff-bad handoff-sdc-bad top-views

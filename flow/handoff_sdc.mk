@@ -18,12 +18,12 @@ handoff_corner_sdcs := $(foreach level,$(handoff_levels),$(foreach mode,$(handof
 # $(call handoff_corner_sdc_rule,LEVEL,MODE,CORNER)
 define handoff_corner_sdc_rule
 $(call handoff_corner_sdc,$(1),$(2),$(3)): $(HANDOFF_LAYOUT)/$(1)/final.def $(HANDOFF_SIGNOFF)/$(1)/parasitics/$(3).spef \
-    constraints/$(1).sdc scripts/handoff_sdc.tcl $(call handoff_sdc_block_libs,$(1),$(3)) $(call handoff_sdc_block_lefs,$(1))
+    constraints/$(1)$(handoff_suffix).sdc scripts/handoff_sdc.tcl $(call handoff_sdc_block_libs,$(1),$(3)) $(call handoff_sdc_block_lefs,$(1))
 	@mkdir -p $$(@D) $(HANDOFF_WORK)
 	@echo "handoff: $(2) constraints of $(1) at $(3)"
 	@env HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_SDC_OUT=$$@.written \
 	  HANDOFF_DEF=$(HANDOFF_LAYOUT)/$(1)/final.def HANDOFF_SPEF=$(HANDOFF_SIGNOFF)/$(1)/parasitics/$(3).spef \
-	  HANDOFF_SDC=constraints/$(1).sdc HANDOFF_SIGNOFF_LIBERTY=$(HANDOFF_SIGNOFF)/$(1)/liberty \
+	  HANDOFF_SDC=constraints/$(1)$(handoff_suffix).sdc HANDOFF_SIGNOFF_LIBERTY=$(HANDOFF_SIGNOFF)/$(1)/liberty \
 	  HANDOFF_BLOCK_LIBS="$(call handoff_sdc_block_libs,$(1),$(3))" \
 	  HANDOFF_BLOCK_LEFS="$(call handoff_sdc_block_lefs,$(1))" \
 	  $(HANDOFF_SDC_TIMER) -no_init -no_splash -exit -threads 1 scripts/handoff_sdc.tcl \

@@ -46,7 +46,7 @@ define view_timing
 @mkdir -p $(@D)
 @echo "handoff-views: $(1) $(4), mode $(2), $(3) corner"
 @start=$$(date +%s); env COMPARE_LEVEL=$(1) COMPARE_MODE=$(2) COMPARE_CORNER=$(3) COMPARE_SESSION=$(4) COMPARE_OUT=$(6).partial \
-  COMPARE_SDC=$(HANDOFF_VIEWS_SDC)/$(1)_views.sdc COMPARE_LATENCY=$(call view_latency,$(1),$(3)) $(5) \
+  COMPARE_SDC=$(HANDOFF_VIEWS_SDC)/$(1)$(handoff_suffix)_views.sdc COMPARE_LATENCY=$(call view_latency,$(1),$(3)) $(5) \
   timeout $(HANDOFF_VIEWS_TIMEOUT) $(HANDOFF_TIMER) -no_init -exit -threads 1 scripts/view_timing.tcl > $(6).log 2>&1 \
   || { tail -20 $(6).log; echo "handoff-views: FAIL, $(1) $(4) session, mode $(2), $(3) corner"; exit 1; }; \
   echo "handoff-views: $(1) $(4), mode $(2), $(3) corner, took $$(( $$(date +%s) - start )) s"
@@ -73,20 +73,20 @@ $(foreach level,$(view_levels),$(eval $(call view_wrapper,$(level))))
 define view_sessions
 $(HANDOFF_VIEWS_WORK)/$(1)_$(2)_$(3)_routed.tsv: $(HANDOFF_LAYOUT)/$(1)/final.v \
     $(HANDOFF_SIGNOFF)/$(1)/parasitics/$(call view_spef_tag,$(3)).spef $(call view_seq_libs,$(1),$(3)) $(call view_blocks,$(1),$(3)) \
-    $(call view_latency,$(1),$(3)) $(HANDOFF_VIEWS_SDC)/$(1).sdc $(HANDOFF_VIEWS_SDC)/$(1)_views.sdc scripts/view_timing.tcl
+    $(call view_latency,$(1),$(3)) $(HANDOFF_VIEWS_SDC)/$(1)$(handoff_suffix).sdc $(HANDOFF_VIEWS_SDC)/$(1)$(handoff_suffix)_views.sdc scripts/view_timing.tcl
 	$$(call view_timing,$(1),$(2),$(3),routed,COMPARE_NETLIST=$(HANDOFF_LAYOUT)/$(1)/final.v \
 	  COMPARE_SPEF=$(HANDOFF_SIGNOFF)/$(1)/parasitics/$(call view_spef_tag,$(3)).spef \
 	  COMPARE_SEQ_DIR=$(call view_seq_dir,$(1)) COMPARE_MACROS="$(call view_macros,$(1))" COMPARE_BLOCK_LIBS="$(call view_blocks,$(1),$(3))",$$@)
 
 $(HANDOFF_VIEWS_WORK)/$(1)_$(2)_$(3)_extracted.tsv: $(HANDOFF_LAYOUT)/$(1)/final.v $(call view_extraction,$(1),$(3)) \
     $(call view_seq_libs,$(1),$(3)) $(call view_blocks,$(1),$(3)) \
-    $(call view_latency,$(1),$(3)) $(HANDOFF_VIEWS_SDC)/$(1).sdc $(HANDOFF_VIEWS_SDC)/$(1)_views.sdc scripts/view_timing.tcl
+    $(call view_latency,$(1),$(3)) $(HANDOFF_VIEWS_SDC)/$(1)$(handoff_suffix).sdc $(HANDOFF_VIEWS_SDC)/$(1)$(handoff_suffix)_views.sdc scripts/view_timing.tcl
 	$$(call view_timing,$(1),$(2),$(3),extracted,COMPARE_NETLIST=$(HANDOFF_LAYOUT)/$(1)/final.v \
 	  COMPARE_SPEF=$(call view_extraction,$(1),$(3)) \
 	  COMPARE_SEQ_DIR=$(call view_seq_dir,$(1)) COMPARE_MACROS="$(call view_macros,$(1))" COMPARE_BLOCK_LIBS="$(call view_blocks,$(1),$(3))",$$@)
 
 $(HANDOFF_VIEWS_WORK)/$(1)_$(2)_$(3)_view.tsv: $(HANDOFF)/$(1)/$(1)_$(3).lib $(HANDOFF_VIEWS_WORK)/$(1)_wrapper.v \
-    $(call view_latency,$(1),$(3)) $(HANDOFF_VIEWS_SDC)/$(1).sdc $(HANDOFF_VIEWS_SDC)/$(1)_views.sdc scripts/view_timing.tcl
+    $(call view_latency,$(1),$(3)) $(HANDOFF_VIEWS_SDC)/$(1)$(handoff_suffix).sdc $(HANDOFF_VIEWS_SDC)/$(1)$(handoff_suffix)_views.sdc scripts/view_timing.tcl
 	$$(call view_timing,$(1),$(2),$(3),view,COMPARE_VIEW=$$< COMPARE_WRAPPER=$(HANDOFF_VIEWS_WORK)/$(1)_wrapper.v \
 	  COMPARE_CELL_DERATE="$(view_derate_view)",$$@)
 endef
@@ -137,7 +137,7 @@ $(view_bad)/$(1)/mxu_partition_slow.lib: $(HANDOFF)/mxu_partition/mxu_partition_
 	@$(PYTHON) scripts/view_shift.py --liberty $$< $(view_bad_$(1)) --out $$@
 
 $(view_bad)/$(1)/mxu_partition_func_slow_view.tsv: $(view_bad)/$(1)/mxu_partition_slow.lib $(HANDOFF_VIEWS_WORK)/mxu_partition_wrapper.v \
-    $(call view_latency,mxu_partition,slow) $(HANDOFF_VIEWS_SDC)/mxu_partition.sdc $(HANDOFF_VIEWS_SDC)/mxu_partition_views.sdc scripts/view_timing.tcl
+    $(call view_latency,mxu_partition,slow) $(HANDOFF_VIEWS_SDC)/mxu_partition$(handoff_suffix).sdc $(HANDOFF_VIEWS_SDC)/mxu_partition$(handoff_suffix)_views.sdc scripts/view_timing.tcl
 	$$(call view_timing,mxu_partition,func,slow,view,COMPARE_VIEW=$$< COMPARE_WRAPPER=$(HANDOFF_VIEWS_WORK)/mxu_partition_wrapper.v \
 	  COMPARE_CELL_DERATE="$(view_derate_view)",$$@)
 
