@@ -324,6 +324,70 @@ clock-to-output delay at outputs. A group beyond 5 ps would be a finding.
 In the release run every group of the partition agrees within 0.4 ps and
 every group of the ECO'd top within 0.8 ps, with no finding (R6, E1).
 
+1 GHz speed grade
+-----------------
+
+The 1 GHz grade is the same unit built for a 1.0 ns ``clk`` as a block of
+its own, for the core's faster bin. It takes the same slot in the core's
+floorplan: its outline, pins, pin order, supply bumps and monitor keep-out
+are those of release 1.3's ``mxu_top``, and sign-off's frozen check holds
+its pins, pin order and outline to that layout (run GT1). The module names
+stay ``mxu_top`` and ``mxu_partition``, so the grade's files stand in for
+the 900 MHz files one for one. Its function and every cycle count are those
+of release 1.3, apart from the BIST session, which takes 2,650 ``clk``
+cycles because its ``pclk`` part holds more cycles at 1.0 ns (Ilorin-MXU
+interface, section BIST).
+
+``make handoff`` builds the grade's set in ``build/handoff-1ghz`` after the
+900 MHz set, with the same files, checks and manifest; ``HANDOFF_1GHZ=DIR``
+puts it elsewhere. Every group of the views agrees with the routed levels
+within 0.4 ps (partition) and 0.7 ps (top), and every constraints file reads
+back within 1 ps of sign-off.
+
+The core's port delays are the same in nanoseconds: inputs 450 ps after
+``clk`` and outputs 500 ps before it. At 1.0 ns this leaves the block 550
+and 500 ps, 111 ps less than at 900 MHz on the inputs. APB stays at 45% of
+its 10 ns period and scan shift at 100 MHz.
+
+.. list-table:: 1 GHz grade, mean clock arrival at the spine's registers from an ideal edge at the pin (ps)
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``clk``, timing view
+     - 278.9
+     - 206.0
+     - 164.5
+   * - ``clk``, spread in the flat clock report
+     - 56.4
+     - 42.8
+     - 34.4
+   * - ``pclk``, timing view
+     - 80.7
+     - 61.6
+     - 50.9
+
+The partitions' registers are balanced to the spine's, 4.6 to 9.9 ps later
+at SS. The spread of ``clk`` is wider than in release 1.3 (48.6 ps at SS)
+because the load port's 256 data registers are clocked one level of the
+tree early, on purpose, for the hold of their inputs; the earliest sink is
+one of them and the latest a bank's clock pin.
+
+Known limits of the grade, beyond those above:
+
+- The partition uses 29.5% SLVT cells against the 35% limit, and leaks
+  0.33 mW against 0.28 mW at 900 MHz (sign-off's power corner).
+- The partitions' ``drain_data`` hold need at the fast corner is 32.3 ps
+  against the 40 ps promise, and the spine delivers ``op_*`` 8.6 ps beyond
+  its 35 ps budget (Partition interface, section 1 GHz speed grade).
+- The load port's inputs take 255 hold buffers and 233 of their port
+  buffers are the kit's delay cells (``HB1xp67`` to ``HB4xp67``), which the
+  900 MHz levels bar. Sign-off's DRC passed with them.
+- The crosstalk bound reads +14.2 ps of setup at SS and +1.1 ps of hold at
+  FF, the hold on a scan step out of the early-clocked load port registers.
+
 Known limits
 ------------
 

@@ -462,3 +462,102 @@ clock a little later. The inputs meet
 their budgets of release 1.2 with at least 14.5 ps to spare at the fast
 corner (``op_*`` of ``u_partition_sw``); the spine delivers ``op_*`` at
 least 49.5 ps after the partition's clock there.
+
+1 GHz speed grade
+-----------------
+
+``mxu_partition_1ghz`` is this partition built for a 1.0 ns ``clk``, with
+the same ports, pins, outline and timing contract. Its budgets keep the
+same shares of the shorter period: an input arrives by 600 ps and an output
+leaves by 400 ps, so the top may not require it before 365 ps after the
+setup uncertainty. The hold budgets do not depend on the period and stay as
+above, and so does the ``drain_data`` promise (Implementation plan, section
+1 GHz speed grade). ``make budget-report-1ghz`` measures the grade's flat
+design against them; the tables give the least slack of each group over
+the four instances (runs GP1 and GT1, sign-off parasitics, functional mode).
+
+.. list-table:: 1 GHz grade, setup at the slow corner (ps)
+   :header-rows: 1
+
+   * - Pins
+     - Budget
+     - Worst figure
+     - Slack
+   * - ``op_*``
+     - arrival at most 600
+     - 460.7 (``u_partition_nw``)
+     - +139.3
+   * - ``drain_read``, ``drain_tile``, ``drain_addr``
+     - arrival at most 600
+     - 370.4 (``u_partition_ne``)
+     - +229.6
+   * - ``bist_*`` inputs
+     - arrival at most 600
+     - 400.0 (``u_partition_sw``)
+     - +200.0
+   * - ``rst_n``
+     - arrival at most 600
+     - 439.9 (``u_partition_ne``)
+     - +160.1
+   * - ``scan_in``
+     - arrival at most 600
+     - 339.3 (``u_partition_nw``)
+     - +260.7
+   * - ``drain_data``
+     - required at least 365
+     - 778.3 (``u_partition_nw``)
+     - +413.3
+   * - ``bist_fail``
+     - required at least 365
+     - 706.2 (``u_partition_nw``)
+     - +341.2
+   * - ``scan_out``
+     - required at least 365
+     - 608.9 (``u_partition_ne``)
+     - +243.9
+
+.. list-table:: 1 GHz grade, hold (ps): least slack over the four instances at the fast, typical and slow corner
+   :header-rows: 1
+
+   * - Pins
+     - Fast
+     - Typical
+     - Slow
+   * - ``op_*``
+     - +8.6
+     - +13.6
+     - +18.4
+   * - ``drain_read``, ``drain_tile``, ``drain_addr``
+     - +22.5
+     - +29.6
+     - +46.1
+   * - ``bist_*`` inputs
+     - +20.2
+     - +30.8
+     - +46.4
+   * - ``rst_n``
+     - +54.1
+     - +78.9
+     - +113.2
+   * - ``scan_in``
+     - +10.7
+     - +16.0
+     - +23.5
+   * - ``drain_data`` (need 32.3, 42.0 and 59.4 ps against 40, 60 and 80)
+     - +7.7
+     - +18.0
+     - +20.6
+   * - ``bist_fail``
+     - +5.2
+     - +7.2
+     - +13.3
+   * - ``scan_out``
+     - +22.1
+     - +29.2
+     - +43.9
+
+The least margins are those of ``op_*`` at ``u_partition_se`` (+8.6 ps,
+against +14.5 ps on E1) and of ``drain_data`` at ``u_partition_nw``, whose
+drain collector flops need the data held 32.3 ps at the fast corner
+(27.8 ps on E1). Both come from the grade's spine, whose tree and repair
+differ from the ECO'd top's.

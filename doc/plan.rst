@@ -869,7 +869,8 @@ first write comes by the 15th edge at worst, against the scoreboard's 16.
 drain figures stay 128, 136 and 128 cycles. The BIST session's 2,583
 core-domain cycles stay, but its crossings take about seven ``pclk``
 periods, 63 cycles at 900 MHz and about 70 at 1 GHz, so the session should
-read about 2,653 cycles (estimate), far within 20,000. The 40 ns minimum
+read about 2,653 cycles (estimate), far within 20,000; runs GP1 and GT1
+read 2,650. The 40 ns minimum
 reset length is set by ``pclk`` and stays. Any RTL change in the grade would
 have to redo this table, its assertions (``FIRST_BEAT_LIMIT``,
 ``ACC_WRITE_LATENCY``) and the bench's figures.

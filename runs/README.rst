@@ -514,6 +514,96 @@ explain each run that decided something.
      - 0
      - 19,023
      - 3,061
+   * - GP1a
+     - partition, 1 GHz
+     - R6 timed at 1.0 ns (sign-off extraction)
+     - -73.1
+     - n/a
+     - n/a
+     - not judged
+     - not judged
+     - 22,118
+     - 2,890
+   * - GP1b
+     - partition, 1 GHz
+     - global route; SLVT in repair, leak price 0.2, 0.04, 0.01
+     - +24.7, +16.0, +17.8
+     - 0
+     - -9.0, -9.4, -8.6
+     - not judged
+     - not judged
+     - 23,379 (placement)
+     - not judged
+   * - GP1c
+     - partition, 1 GHz
+     - partial sign-off; power recovery after placement
+     - +32.0
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 23,395
+     - 3,011
+   * - GP1
+     - partition, 1 GHz
+     - SIGNOFF PASS (working build, recorded)
+     - +32.0
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 23,395
+     - 3,011
+   * - GT1a
+     - top, 1 GHz
+     - partial sign-off (28 passed; exceptions read a file changed during the run)
+     - +136.7
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 18,804
+     - 3,099
+   * - GT1b
+     - top, 1 GHz
+     - final stage; load port data gate one level up
+     - +118.1 (flow)
+     - 0
+     - +7.1 (flow)
+     - not judged
+     - not judged
+     - 18,720 (router)
+     - not judged
+   * - GT1c
+     - top, 1 GHz
+     - final stage; delay cells in every repair
+     - +98.7 (flow)
+     - 0
+     - +7.0 (flow)
+     - not judged
+     - not judged
+     - 18,507 (router)
+     - not judged
+   * - GT1d
+     - top, 1 GHz
+     - final stage; delay cells in hold repair alone
+     - +93.7 (flow)
+     - 0
+     - +7.1 (flow)
+     - not judged
+     - not judged
+     - 18,340 (router)
+     - not judged
+   * - GT1
+     - top, 1 GHz
+     - SIGNOFF PASS (working build, recorded)
+     - +130.7
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 18,388
+     - 3,066
 
 Records:
 
@@ -539,6 +629,10 @@ Records:
   both levels.
 - ``release-1.3.rst``: runs R6, T14 and E1, the release run of release 1.3
   from a clean checkout, with the hand-off set built from the ECO'd top.
+- ``grade-1ghz.rst``: runs GP1a to GP1c, GT1a to GT1d, GP1 and GT1, the
+  1 GHz speed grade's partition and top: the failing stages at 1.0 ns, SLVT
+  in repair and the power recovery, the load port's input hold, and the
+  grade's checks and hand-off set.
 - ``eco1.rst``: runs E1a to E1e, ECO 1 on the routed top of release 1.2:
   the cones brought in, the placement, clock and scan of the new flops, the
   repair, and the figures before and after.
@@ -558,7 +652,10 @@ Runs R6a to R6g and T14a to T14k are layout runs on the working build: WNS
 and hold are the flow's own figures after its last stage (both corners
 loaded), area is the router's design area with the macros, and DRC and
 overflow were not judged; where a run also had a partial sign-off or the
-crosstalk bound, the stage column says so. Runs E1a to E1e are ECO runs on
+crosstalk bound, the stage column says so. Runs GP1a to GP1c and GT1a to
+GT1d are the 1 GHz grade's runs on the working build, at 1.0 ns; where the
+stage column names no sign-off run, WNS and hold are the flow's own at that
+stage. Runs E1a to E1e are ECO runs on
 the working build: WNS and hold are sign-off's where the stage column names
 a sign-off run and are left out otherwise, and cells are the router's
 count where marked. Apart from these,
