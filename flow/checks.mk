@@ -273,8 +273,10 @@ shift-inert-check-bad:
 	$(call expect_refusal,$(MAKE) --no-print-directory shift-inert-check CHECKS=$(CHECKS)/bad \
 	  CHECKS_TOP_NETLIST=$(CHECKS)/bad/shift_inert/mxu_top.v,$(CHECKS)/bad/shift_inert.log,$(CHECKS_BAD)/shift_inert_bad_expected.txt)
 
+# The partition's netlist is named outright, since a level's checks may name both netlists rather than a stage
 missing-check-bad:
-	$(call expect_refusal,$(MAKE) --no-print-directory slvt-check CHECKS=$(CHECKS)/bad CHECKS_STAGE=no_such_stage,\
+	$(call expect_refusal,$(MAKE) --no-print-directory slvt-check CHECKS=$(CHECKS)/bad CHECKS_STAGE=no_such_stage \
+	  CHECKS_PARTITION_NETLIST=$(CHECKS)/bad/no_such_stage.v,\
 	  $(CHECKS)/bad/missing.log,$(CHECKS_BAD)/missing_bad_expected.txt)
 
 simulator-check-bad:
