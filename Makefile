@@ -80,20 +80,20 @@ early: synth-partition synth-top synth-eco1
 	signoff run signoff/mxu_top_eco1.toml --early $(SYNTH_ECO1_NETLIST) -j $(THREADS) --out $(BUILD)/signoff-early-top-eco1 \
 	  $(if $(missing_partition_views),-D partition_views=$(BUILD)/layout/mxu_partition/views-incomplete)
 
-# Lock check and early sign-off of the 1 GHz speed grade
-# Each level of the grade reads the bench of the level that it derives from, whose checks run in check, so its own
-# check here is the lock. Its synthesized netlists are judged early, the top with the grade's partition views once
-# they exist.
+# Lock and design checks and early sign-off of the 1 GHz speed grade
+# Each level of the grade reads the RTL and bench of the level that it derives from, whose bench, mutant and coverage
+# checks run in check, so its own checks here are the lock and the design file. Its synthesized netlists are judged
+# early, the top with the grade's partition views once they exist.
 PARTITION_1GHZ_PLACED_DEF ?= $(BUILD)/layout/mxu_partition_1ghz/3_place.def
 partition_1ghz_view_files = $(foreach corner,slow typical fast,$(PARTITION_1GHZ_VIEWS)/mxu_partition_$(corner).lib)
 missing_partition_1ghz_views = $(filter-out $(wildcard $(partition_1ghz_view_files)),$(partition_1ghz_view_files))
 
 check-1ghz:
 	@echo "check-1ghz: mxu_partition_1ghz"; \
-	signoff run signoff/mxu_partition_1ghz.toml --only lock -j $(THREADS) --out $(BUILD)/signoff-check-partition-1ghz; \
+	signoff run signoff/mxu_partition_1ghz.toml --only lock,design -j $(THREADS) --out $(BUILD)/signoff-check-partition-1ghz; \
 	partition=$$?; \
 	echo "check-1ghz: mxu_top_1ghz"; \
-	signoff run signoff/mxu_top_1ghz.toml --only lock -j $(THREADS) --out $(BUILD)/signoff-check-top-1ghz; \
+	signoff run signoff/mxu_top_1ghz.toml --only lock,design -j $(THREADS) --out $(BUILD)/signoff-check-top-1ghz; \
 	top=$$?; \
 	echo "check-1ghz: mxu_partition_1ghz exit $$partition, mxu_top_1ghz exit $$top"; \
 	test $$partition = 0 && test $$top = 0
@@ -175,7 +175,7 @@ help:
 	@echo "  checks-eco1      the project's own checks on the ECO'd top"
 	@echo "  route-partition-1ghz, route-top-1ghz  the 1 GHz speed grade's levels to GDS"
 	@echo "  checks-1ghz      the project's own checks on the 1 GHz top"
-	@echo "  check-1ghz, early-1ghz  lock check and early sign-off of the 1 GHz levels"
+	@echo "  check-1ghz, early-1ghz  lock and design checks and early sign-off of the 1 GHz levels"
 	@echo "  equiv-partition  prove the partition's last netlist equal to its RTL"
 	@echo "  equiv-top        prove the top's last netlist equal to its RTL, partitions at their pins"
 	@echo "  check            sign-off lock, design and bench checks on every level, the ECO'd top included"
