@@ -227,7 +227,10 @@ checks-bad-1ghz:
 budget-report-1ghz:
 	@$(MAKE) --no-print-directory budget-report $(checks_1ghz_vars)
 
-.PHONY: checks-1ghz checks-bad-1ghz budget-report-1ghz
+scan-input-report-1ghz:
+	@$(MAKE) --no-print-directory scan-input-report $(checks_1ghz_vars)
+
+.PHONY: checks-1ghz checks-bad-1ghz budget-report-1ghz scan-input-report-1ghz
 
 # Floorplan and scan of the grade's placed levels
 # Each level takes its floorplan settings from its 900 MHz level, so the check reads those. The partition keeps the

@@ -138,3 +138,21 @@ timing_coupling_scales = $(sort 1 $(CHECKS_XTALK_SETUP_SCALE) $(CHECKS_XTALK_HOL
 $(foreach tag,SS TT FF,$(foreach scale,$(timing_coupling_scales),$(eval $(call timing_flat_spef_rule,$(tag),$(scale)))))
 
 .PHONY: clock-check clock-check-bad xtalk-check xtalk-check-bad budget-report
+
+# Hold of every scan input in the flat design, with coupling at 1 and 0 times, at the fast corner in functional mode
+# A report, not a check: the crosstalk bound judges these paths with the rest.
+scan-input-report:
+	@$(call checks_require,$(checks_netlists) $(CHECKS_SDC) $(call timing_level_spefs,fast))
+	@$(MAKE) --no-print-directory $(call timing_flat_spef,fast,1) $(call timing_flat_spef,fast,0)
+	@mkdir -p $(CHECKS)/scan_inputs
+	@for scale in 1 0; do \
+	  log=$(CHECKS)/scan_inputs/fast_coupling$$scale.log; \
+	  echo "scan-input-report: func, fast corner, coupling at $$scale times"; \
+	  $(call timing_session,scripts/scan_input_hold.tcl,func,fast,$(CHECKS)/flat/FF_coupling$$scale.spef,$$log); \
+	  status=$$?; \
+	  grep "^scan_input_hold: result" $$log > /dev/null && [ $$status -eq 0 ] \
+	    || { grep "^scan_input_hold: FAIL" $$log; echo "scan-input-report: FAIL, see $$log"; exit 1; }; \
+	  grep "^scan_input_hold: scan_in" $$log | sed "s/^/[coupling $$scale] /"; \
+	done
+
+.PHONY: scan-input-report
