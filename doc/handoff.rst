@@ -5,13 +5,14 @@ Ilorin-MXU is delivered as one hard block, ``mxu_top``, a 272.916 x 186.300
 um rectangle that holds the spine and four placed copies of the hardened
 ``mxu_partition``. Its signals use M1 to M7, and its supply mesh is on M8 and
 M9. These notes tell you how to place it in the core, feed it, clock it, test
-it and time it. The block is release 1.3: the top of release 1.2 with ECO 1,
-which makes the load and drain ports full rate (Ilorin-MXU interface,
-sections Load port, Drain port and Rates). Figures come from the release
-run of release 1.3, whose layouts R6 (partition) and E1 (ECO'd top) gave
-SIGNOFF PASS, and from the hand-off set built from them in the same run
-(run record "Release run of release 1.3"), unless a figure names another
-run. The top's files are those of the ECO'd top. Its ports, pins, outline
+it and time it. The block is release 1.4. Its 900 MHz top is that of
+release 1.3, the top of release 1.2 with ECO 1, which makes the load and
+drain ports full rate (Ilorin-MXU interface, sections Load port, Drain port
+and Rates), and a 1 GHz speed grade of it takes the same slot (section 1 GHz
+speed grade below). Figures come from the release run of release 1.4, whose
+900 MHz layouts R6 (partition) and E1 (ECO'd top) equal release 1.3's and
+gave SIGNOFF PASS, and from the hand-off sets built in the same run (run
+record "Release run of release 1.4"), unless a figure names another run. The top's files are those of the ECO'd top. Its ports, pins, outline
 and supply are those of release 1.2, and sign-off's frozen check holds
 every release 1.2 cell that the ECO kept where it stood.
 

@@ -546,7 +546,7 @@ explain each run that decided something.
      - 3,011
    * - GP1
      - partition, 1 GHz
-     - SIGNOFF PASS (working build, recorded)
+     - SIGNOFF PASS (release 1.4, recorded)
      - +32.0
      - 0
      - +6.2
@@ -596,7 +596,7 @@ explain each run that decided something.
      - not judged
    * - GT1
      - top, 1 GHz
-     - SIGNOFF PASS (working build, recorded)
+     - SIGNOFF PASS (release 1.4, recorded)
      - +130.7
      - 0
      - +6.8
@@ -629,6 +629,9 @@ Records:
   both levels.
 - ``release-1.3.rst``: runs R6, T14 and E1, the release run of release 1.3
   from a clean checkout, with the hand-off set built from the ECO'd top.
+- ``release-1.4.rst``: runs R6, T14, E1, GP1 and GT1, the release run of
+  release 1.4 from a clean checkout, with both grades' hand-off sets,
+  budgets and bad cases.
 - ``grade-1ghz.rst``: runs GP1a to GP1c, GT1a to GT1d, GP1 and GT1, the
   1 GHz speed grade's partition and top: the failing stages at 1.0 ns, SLVT
   in repair and the power recovery, the load port's input hold, and the

@@ -172,3 +172,50 @@ section Hold and the crosstalk bound).
      - 1
      - 272
      - +125.1
+
+The first flops of the spine's chains 32 to 46 stand 76 to 234 um from
+their scan inputs on the south edge (GT1a), so the scan inputs' margin
+stays in the flow (Implementation plan, section Hold and the crosstalk
+bound). In GT1's flat design at the fast corner (``make
+scan-input-report-1ghz``) the scan inputs of chains 32 to 46 keep +6.2 ps
+(``scan_in[42]``) or more with no coupling, and ``scan_in[39]`` keeps
++23.6 ps, against +0.6 ps on E1; with coupling they keep +22.4 ps or more.
+
+Sign-off and checks
+-------------------
+
+GP1 and GT1 are whole sign-off runs of the committed settings, first on
+the working build and then in the release run of release 1.4, whose DEF
+files and recorded figures equal the working build's: SIGNOFF PASS, 28
+checks on the partition and 30 on the top, frozen included. ``make checks-1ghz`` passed on GT1's routed flat
+netlist with sign-off's parasitics, and ``make budget-report-1ghz`` found
+no group over budget.
+
+.. code-block:: text
+
+   SIGNOFF PASS mxu_partition_1ghz: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS mxu_top_1ghz: 30 passed; not applicable: antenna, rebuilt, faults, record
+   PASS  frozen       3 of 3 items passed
+   flat_timing: result mode func corner slow setup 32.0 hold 20.5
+   flat_timing: result mode func corner fast setup 305.4 hold 6.5
+   bist_netlist: resets released, clk period 1.000 ns, pclk period 10.000 ns
+   bist_netlist: session 2650 clk cycles from the START write to bist_done
+   xtalk-check: setup func slow coupling 2 slack 14.2
+   xtalk-check: hold func fast coupling 0 slack 1.1
+   checks: PASS, scan-check reset-check slvt-check timing-check bist-check shift-inert-check clock-check xtalk-check on stage final
+   budget-report: wrote build/checks-1ghz/budgets/budgets.txt, setup at the slow corner and hold at every corner, 0 findings over budget
+
+The crosstalk bound's thinnest hold path is now a scan step from an
+early-clocked load port data register, ``offer_data[127]``, into
+``buffer_beat[1]`` behind the buffer's clock gate (+1.1 ps), the cost of the
+earlier clock on the paths out of those registers that the plan named. The
+flow repairs such steps to its 7 ps margin, and the bound passes.
+
+The hand-off set of the grade (``make handoff-1ghz``) held 48 files: every
+group of the views within 0.4 ps (partition) and 0.7 ps (top) of the routed
+levels, every constraints file read back within 1 ps, and the netlist
+proofs passed. ``make handoff-bad-1ghz``, ``make checks-bad-1ghz``, ``make
+floorplan-check-1ghz`` and its bad case passed.
+
+The release run of release 1.4 rebuilt both levels from a clean checkout
+(runs/release-1.4.rst).

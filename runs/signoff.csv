@@ -13,6 +13,20 @@ mxu_partition,setup_slack_ns,0.040895
 mxu_partition,synth_cells,20521
 mxu_partition,timed_endpoints,11604
 mxu_partition,wire_length_um,105861
+mxu_partition_1ghz,bench_bist_cycles,2650
+mxu_partition_1ghz,bench_pass_cycles,1024
+mxu_partition_1ghz,cell_area_um2,3011.02
+mxu_partition_1ghz,core_area_um2,6290.34
+mxu_partition_1ghz,die_area_um2,6638.39
+mxu_partition_1ghz,excepted_endpoints,0
+mxu_partition_1ghz,exceptions,4
+mxu_partition_1ghz,hold_slack_ns,0.006199
+mxu_partition_1ghz,period_ns,1
+mxu_partition_1ghz,power_mw,26.3461
+mxu_partition_1ghz,setup_slack_ns,0.032022
+mxu_partition_1ghz,synth_cells,22461
+mxu_partition_1ghz,timed_endpoints,11604
+mxu_partition_1ghz,wire_length_um,109653
 mxu_top,bench_bist_cycles,2646
 mxu_top,bench_pass_cycles,1024
 mxu_top,cell_area_um2,2555.87
@@ -28,6 +42,24 @@ mxu_top,setup_slack_ns,0.190701
 mxu_top,synth_cells,10509
 mxu_top,timed_endpoints,30059
 mxu_top,wire_length_um,313840
+mxu_top_1ghz,bench_bist_cycles,2650
+mxu_top_1ghz,bench_drain_tile_cycles,128
+mxu_top_1ghz,bench_load_element_cycles,128
+mxu_top_1ghz,bench_load_pass_cycles,136
+mxu_top_1ghz,bench_pass_cycles,1024
+mxu_top_1ghz,cell_area_um2,3065.63
+mxu_top_1ghz,core_area_um2,49857
+mxu_top_1ghz,die_area_um2,50844.3
+mxu_top_1ghz,excepted_endpoints,808
+mxu_top_1ghz,exceptions,12
+mxu_top_1ghz,hold_slack_ns,0.006785
+mxu_top_1ghz,max_delays_ns,11
+mxu_top_1ghz,period_ns,1
+mxu_top_1ghz,power_mw,145.979
+mxu_top_1ghz,setup_slack_ns,0.130675
+mxu_top_1ghz,synth_cells,11849
+mxu_top_1ghz,timed_endpoints,36281
+mxu_top_1ghz,wire_length_um,360394
 mxu_top_eco1,bench_bist_cycles,2646
 mxu_top_eco1,bench_drain_tile_cycles,128
 mxu_top_eco1,bench_load_element_cycles,128
