@@ -264,8 +264,9 @@ through every chain of both routed netlists (release run).
 
 The first ordering moved the input of the path from the last flop to
 ``scan_out``. Where repair had put a buffer there that also drives
-functional loads, that buffer took the new last flop's output: eqcheck found
-the partition's netlist after the tree no longer equal to its RTL
+functional loads, that buffer took the new last flop's output: the
+equivalence checker found the partition's netlist after the tree no longer
+equal to its RTL
 (``write_data[63]`` into an accumulator), while the placed netlist was. Each
 chain now keeps its last flop (R6f, T14f), and both routed netlists are
 proved equal.
