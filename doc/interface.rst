@@ -59,7 +59,9 @@ An APB reset alone returns the APB registers to their reset values and
 clears every crossing between the two domains. Micro-ops, loads and drains in
 the core domain go on, except that ``uop_ready`` stays low while the APB
 domain is in reset and for the few cycles that ``CONTROL.UOP_ENABLE`` takes
-to cross again afterwards. Offered micro-ops wait and are not lost. A BIST
+to cross again afterwards. Offered micro-ops wait and are not lost. After
+ECO 2, ``load_ready`` does the same for ``CONTROL.LOAD_ENABLE`` (see `Load
+enable (ECO 2)`_): offered beats wait and are not lost. A BIST
 session that is running completes, the core ports reopen, and no result is
 reported on the APB side. A START written after the APB reset while that
 session still runs is taken once it has ended.
@@ -185,8 +187,9 @@ one 256-bit element word or eight 32-bit scale words.
 high in every cycle in which the load port can take a beat at the next edge,
 whether a beat is offered or not, so a transfer can take place in the first
 cycle of an offer. It is low while the core domain is in reset, from the
-cycle after a BIST start holds the ports, and in the cycles that follow a
-transfer as the table gives. In release 1.2 the port raised ``load_ready``
+cycle after a BIST start holds the ports, after ECO 2 while
+``CONTROL.LOAD_ENABLE`` is 0 (see `Load enable (ECO 2)`_), and in the cycles
+that follow a transfer as the table gives. In release 1.2 the port raised ``load_ready``
 only for an offer that it had already registered, for one transfer, and a
 transfer never took place in the first cycle of an offer.
 
@@ -203,6 +206,44 @@ transfer never took place in the first cycle of an offer.
      - low until the MMA has read its last word there and the beat is written
    * - Scale beat
      - low for at least one cycle, and until the beat has moved into the scale write buffer
+
+Load enable (ECO 2)
+~~~~~~~~~~~~~~~~~~~
+
+ECO 2 is a change of the 1 GHz speed grade's top after ECO 1, made in metal
+and via layers alone on spare cells of the grade's base
+(``mxu_top_1ghz_eco2``). The 900 MHz levels and the grade's base without it
+read ``CONTROL`` bit 1 as zero and ID as 0x4D580001.
+
+``CONTROL.LOAD_ENABLE`` (bit 1, reset 1) lets the core stop tile loads, for
+example ahead of a BIST start, which is refused while loads keep arriving.
+While it is 0, ``load_ready`` stays low; nothing else in the unit depends on
+it. It reaches the core domain through its own two-flop ``clk`` synchronizer,
+as ``CONTROL.UOP_ENABLE`` does:
+
+- Counting the rising edge of ``pclk`` that completes the APB write as the
+  write, ``load_ready`` is low from the fourth rising edge of ``clk`` after it
+  at the latest, and a write of 1 lets it rise again from the same bound on,
+  as the table of the previous section allows. Until then transfers may go on
+  taking place.
+- A transfer that has taken place completes as it would with LOAD_ENABLE at
+  1: its beat is written, forwarded or flagged as the sections above give.
+  Beats offered while ``load_ready`` is low wait, held by the core, and are
+  not lost. A value that is held for at least one ``pclk`` period, as every
+  write is, always reaches the core domain, so a clear followed at once by a
+  set closes the port for at least one cycle.
+- An APB reset alone returns LOAD_ENABLE to 1 and clears its crossing:
+  ``load_ready`` is low while the APB domain is in reset and until the
+  crossing has passed the 1, within 4 ``clk`` cycles after the APB domain
+  leaves reset, and then follows the table of the previous section.
+- A core reset alone leaves LOAD_ENABLE as it is and clears its crossing.
+  ``load_ready`` stays low through the reset and, with LOAD_ENABLE at 0,
+  afterwards until a write sets it; with LOAD_ENABLE at 1 it rises within 4
+  ``clk`` cycles after the core domain leaves reset.
+- A BIST session leaves LOAD_ENABLE as it is. The session holds the ports
+  whatever its value, and when the session ends or is refused the load port
+  reopens only if LOAD_ENABLE is 1. A start with LOAD_ENABLE at 0 and no beat
+  in the unit is not refused because of loads.
 
 An earlier MMA reads a bank from the edge at which it is accepted until its
 pass has fetched its last word there, whether it still waits in the unit or
@@ -495,13 +536,13 @@ that delay is specified yet.
    * - 0x000
      - ID
      - RO
-     - 0x4D580001
-     - Identification.
+     - 0x4D580001; 0x4D580002 after ECO 2
+     - Identification. Bits 7:0 count the revision: 0x01 up to ECO 1, 0x02 after ECO 2.
    * - 0x004
      - CONTROL
      - RW
-     - 0x00000001
-     - bit 0 UOP_ENABLE: while 0, ``uop_ready`` stays low. A change reaches the core domain within 4 ``clk`` cycles after two ``clk`` synchronizer stages.
+     - 0x00000001; 0x00000003 after ECO 2
+     - bit 0 UOP_ENABLE: while 0, ``uop_ready`` stays low. A change reaches the core domain within 4 ``clk`` cycles after two ``clk`` synchronizer stages. bit 1 LOAD_ENABLE (after ECO 2; reads 0 before): while 0, ``load_ready`` stays low, as `Load enable (ECO 2)`_ gives; it crosses in the same way through synchronizer stages of its own.
    * - 0x008
      - STATUS
      - RO

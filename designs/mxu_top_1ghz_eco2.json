@@ -1,0 +1,105 @@
+{
+  "top": "mxu_top",
+  "files": [
+    "build/eco2/src/rtl/mxu_pkg.sv",
+    "build/eco2/src/rtl/mxu_clock_gate.sv",
+    "build/eco2/src/rtl/mxu_check_arm.sv",
+    "build/eco2/src/rtl/mxu_element_decode.sv",
+    "build/eco2/src/rtl/mxu_fp32_convert.sv",
+    "build/eco2/src/rtl/mxu_fp32_add.sv",
+    "build/eco2/src/rtl/mxu_lane.sv",
+    "build/eco2/src/rtl/mxu_accumulator_memory.sv",
+    "build/eco2/src/rtl/mxu_partition.sv",
+    "build/eco2/src/rtl/mxu_sync.sv",
+    "build/eco2/src/rtl/mxu_data_sync.sv",
+    "build/eco2/src/rtl/mxu_reset_sync.sv",
+    "build/eco2/src/rtl/mxu_apb_registers.sv",
+    "build/eco2/src/rtl/mxu_bist_controller.sv",
+    "build/eco2/src/rtl/mxu_control.sv",
+    "build/eco2/src/rtl/mxu_uop_port.sv",
+    "build/eco2/src/rtl/mxu_sequencer.sv",
+    "build/eco2/src/rtl/mxu_load_port.sv",
+    "build/eco2/src/rtl/mxu_cofetch_arbiter.sv",
+    "build/eco2/src/rtl/mxu_bank_memory.sv",
+    "build/eco2/src/rtl/mxu_scale_memory.sv",
+    "build/eco2/src/rtl/mxu_broadcast.sv",
+    "build/eco2/src/rtl/mxu_drain_collector.sv",
+    "build/eco2/src/rtl/mxu_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "mxu_tb",
+    "files": [
+      "model/mxu_model_pkg.sv",
+      "build/eco2/src/tb/mxu_stimulus_pkg.sv",
+      "build/eco2/src/tb/mxu_port_checker.sv",
+      "build/eco2/src/tb/mxu_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=special",
+      "+test=ordering",
+      "+test=apb,bist",
+      "+test=bist_fault +memory_fault=u_bank_b1",
+      "+test=bist_fault +memory_fault=u_partition_se.u_accumulator1",
+      "+test=bist_fault +memory_fault=u_",
+      "+test=reset_core,port_reset +seed=3",
+      "+test=reset_apb,port_bist +seed=4",
+      "+test=load_port,drain_port +seed=5"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/mxu_model_pkg.sv",
+  "macros": [
+    "fakeram7_64x256",
+    "fakeram7_256x32",
+    "fakeregfile_128x64",
+    "mxu_partition"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/mxu_top_1ghz.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_pass_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
