@@ -77,7 +77,8 @@ $(PARTITION_1GHZ_LAYOUT)/2_2_power.odb: $(PARTITION_1GHZ_LAYOUT)/2_1_floorplan.o
 	$(call layout_stage,$(partition_1ghz_env),power,$(@D)/power.log)
 
 $(PARTITION_1GHZ_LAYOUT)/3_place.odb: $(PARTITION_1GHZ_LAYOUT)/2_2_power.odb $(call content_stamp,$(PARTITION_1GHZ_LAYOUT)/place.inputs,\
-    $(layout_common) $(partition_1ghz_settings) flow/lib/stage_place.tcl flow/lib/scan_stitch.tcl flow/lib/port_registers.tcl,)
+    $(layout_common) $(partition_1ghz_settings) flow/lib/stage_place.tcl flow/lib/spare_cells.tcl flow/lib/scan_stitch.tcl \
+    flow/lib/port_registers.tcl,)
 	$(call layout_stage,$(partition_1ghz_env),place,$(@D)/place.log)
 
 $(PARTITION_1GHZ_LAYOUT)/4_cts.odb: $(PARTITION_1GHZ_LAYOUT)/3_place.odb $(call content_stamp,$(PARTITION_1GHZ_LAYOUT)/clock.inputs,\
@@ -144,7 +145,8 @@ $(TOP_1GHZ_LAYOUT)/2_2_power.odb: $(TOP_1GHZ_LAYOUT)/2_1_floorplan.odb $(call co
 	$(call layout_stage,$(top_1ghz_env),power,$(@D)/power.log)
 
 $(TOP_1GHZ_LAYOUT)/3_place.odb: $(TOP_1GHZ_LAYOUT)/2_2_power.odb $(call content_stamp,$(TOP_1GHZ_LAYOUT)/place.inputs,\
-    $(layout_common) $(top_1ghz_settings) flow/lib/stage_place.tcl flow/lib/scan_stitch.tcl flow/lib/port_registers.tcl,)
+    $(layout_common) $(top_1ghz_settings) flow/lib/stage_place.tcl flow/lib/spare_cells.tcl flow/lib/scan_stitch.tcl \
+    flow/lib/port_registers.tcl,)
 	$(call layout_stage,$(top_1ghz_env),place,$(@D)/place.log)
 
 $(TOP_1GHZ_LAYOUT)/4_cts.odb: $(TOP_1GHZ_LAYOUT)/3_place.odb $(call content_stamp,$(TOP_1GHZ_LAYOUT)/clock.inputs,\

@@ -127,23 +127,34 @@ proc reorder_read_chains {path} {
 }
 
 # Take a chain's flops as units: a synchronizer's first stage with its second stage behind it, or one flop
+# A pair of spare flops is kept together in the same way.
 set reorder_first_stage {(^|\.)stage1((\\?\[\d+\\?\])*\$)}
+set reorder_spare_first_stage {^(spare_\d+_p?ff_)0$}
+proc reorder_second_stage {name} {
+  global reorder_first_stage reorder_spare_first_stage
+  if {[regsub $reorder_first_stage $name {\1stage2\2} partner] || [regsub $reorder_spare_first_stage $name {\11} partner]} {
+    return $partner
+  }
+  return ""
+}
+
 proc reorder_units {insts} {
-  global reorder_first_stage
   set names {}
   foreach inst $insts {
     dict set names [$inst getName] $inst
   }
   set followers {}
   foreach inst $insts {
-    if {[regsub $reorder_first_stage [$inst getName] {\1stage2\2} partner] && [dict exists $names $partner]} {
+    set partner [reorder_second_stage [$inst getName]]
+    if {$partner ne "" && [dict exists $names $partner]} {
       dict set followers $partner $inst
     }
   }
   set units {}
   foreach inst $insts {
     set name [$inst getName]
-    if {[regsub $reorder_first_stage $name {\1stage2\2} partner] && [dict exists $names $partner]} {
+    set partner [reorder_second_stage $name]
+    if {$partner ne "" && [dict exists $names $partner]} {
       continue
     }
     if {[dict exists $followers $name]} {

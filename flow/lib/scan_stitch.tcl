@@ -66,10 +66,20 @@ proc pin_edge_distance {x y} {
 
 # Pair each synchronizer's first stage with its second
 # The second stage follows the first on the chain, so no chain ends on a first stage and none adds a load to it beyond its own second stage.
-# The synchronizer wrappers name their flops stage1 and stage2.
+# The synchronizer wrappers name their flops stage1 and stage2, and each pair of spare flops is kept in the same order,
+# so that a metal-only change can make a synchronizer of it.
 set first_stage {(^|\.)stage1((\\?\[\d+\\?\])*\$)}
+set spare_first_stage {^(spare_\d+_p?ff_)0$}
+proc second_stage {name} {
+  global first_stage spare_first_stage
+  if {[regsub $first_stage $name {\1stage2\2} partner] || [regsub $spare_first_stage $name {\11} partner]} {
+    return $partner
+  }
+  return ""
+}
+
 proc chain_units {insts} {
-  global block first_stage
+  global block
   set names {}
   foreach inst $insts {
     dict set names [$inst getName] $inst
@@ -77,13 +87,15 @@ proc chain_units {insts} {
   set units {}
   set followers {}
   foreach inst $insts {
-    if {[regsub $first_stage [$inst getName] {\1stage2\2} partner] && [dict exists $names $partner]} {
+    set partner [second_stage [$inst getName]]
+    if {$partner ne "" && [dict exists $names $partner]} {
       dict set followers $partner $inst
     }
   }
   foreach inst $insts {
     set name [$inst getName]
-    if {[regsub $first_stage $name {\1stage2\2} partner] && [dict exists $names $partner]} {
+    set partner [second_stage $name]
+    if {$partner ne "" && [dict exists $names $partner]} {
       continue
     }
     set members [list $inst]

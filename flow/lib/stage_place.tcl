@@ -6,8 +6,18 @@ read_sdc $sdc_file
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Place the spare cells on a lattice, where the level's settings ask for it, ahead of the logic, which then flows around them
+if {[info exists spare_centers] && $spare_centers eq "lattice"} {
+  source $flow_dir/lib/spare_cells.tcl
+}
+
 # Spread the cells once, so that the chains can follow their places
 global_placement -skip_io -density $place_density
+
+# Or place them over the spread logic, ahead of the stitch, which takes their flops onto the chains
+if {[info exists spare_centers] && $spare_centers eq "logic"} {
+  source $flow_dir/lib/spare_cells.tcl
+}
 source $flow_dir/lib/scan_stitch.tcl
 source $flow_dir/lib/port_registers.tcl
 
