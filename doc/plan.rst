@@ -920,3 +920,202 @@ Every synchronizer on ``clk`` has 111 ps less to settle at 1.0 ns. The kit
 gives no resolution time constant for its flops, so the grade's MTBF is not
 computed, and it stands as an open item. A third stage would change the
 crossing latencies and the BIST count, so none is added.
+
+Spare cells and ECO 2
+---------------------
+
+The grade's masks are not made yet, so its base takes spare cells now, and
+a later change of a few gates can then be made in the metal and via layers
+alone. ECO 2 (CONTROL.LOAD_ENABLE and the revision in ID, see the interface
+guide, section Load enable (ECO 2)) is the first such change. It is made on
+the grade's routed top and released as ``mxu_top_1ghz_eco2``.
+
+Spare kinds
+~~~~~~~~~~~
+
+A group holds the cells that the level's own logic uses most, at the
+smallest drive that the synthesis uses for them, in RVT. SLVT would buy a
+spare nothing on the paths an ECO builds and would cost leakage in every
+group.
+
+.. list-table:: One spare group
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - In a group
+     - Use
+   * - Inverter
+     - ``INVx1``
+     - 2
+     - polarity of a flop's QN, a select
+   * - Buffer
+     - ``BUFx2``
+     - 1
+     - a long new wire
+   * - NAND2, NOR2
+     - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - gating, decodes, AND and OR with inverted inputs
+   * - AND-OR
+     - ``AO21x1``
+     - 2
+     - a register's next state with an enable
+   * - Mux
+     - ``AO22x1``
+     - 1
+     - the kit has no MUX2 cell, so a mux is an AO22 with an inverter on its select
+   * - OR-AND
+     - ``OA21x2``
+     - 1
+     - a register's hold term with a reset
+   * - XOR
+     - ``XOR2xp5``
+     - 1
+     - a parity or compare bit
+   * - Flop
+     - ``SDFHx1``
+     - 2
+     - two register bits or a two-flop synchronizer
+   * - Tie
+     - ``TIELOx1``
+     - 1
+     - holds every input of the group
+
+The design resets synchronously and every flop is a mux-scan ``SDFHx1``
+family cell, so a spare flop is the same cell, and a reset is a gate in
+front of its D. The top's APB registers are the only logic on ``pclk``, so
+the two top groups nearest the APB pins hold a pair of ``pclk`` flops as
+well. Each group's tie cell holds the inputs of its gates and the D pins of
+its flops on one net, and the gates' outputs are left open. A metal change
+takes a pin off that net and wires it. The gates, ties and tie nets are
+dont_touch, so that no repair buffers, sizes or removes them. The flops
+stay free, because the tree builder stops at a dont_touch sink. Every spare
+flop is clocked by its tree and sits on a scan chain of its own clock, with
+each pair one behind the other, so that a pair can become a synchronizer
+whose first stage feeds only its second.
+
+Count and reach
+~~~~~~~~~~~~~~~
+
+A change of the size of ECO 2, one register bit with its write enable,
+read-back and a crossing, takes about 14 gates and 3 flops (table below), so
+a group covers half of it and two or three neighbouring groups cover all of
+it. The spares' share of each level is about 1% of its cells.
+
+The reach of a group follows from the wire that a spare can drive in the
+cycle. At the slow corner an ``INVx1`` adds about 6.4 ps a fF, and a signal
+wire carries 0.17 fF and 32 ohm an um. A spare that stands R from the logic
+that it serves drives at most 2R of new wire. At R = 35 um that is 12 fF,
+about 77 ps in the spare and 14 ps in the wire, or with the gate's own
+15 ps about 106 ps. That is a tenth of the 1.0 ns cycle, the share that a
+change may take from a path without a new look at its timing. The plan's
+figure is therefore 35 um from any logic cell to the nearest group on
+either level, below the 40 um that the specification allows.
+
+The partition's logic fills its core evenly, so its groups stand on a
+square lattice, placed before the logic at a pitch that gives 1% of its
+cells (19.1 um, 16 groups). The spine's logic lies in channels between the
+partitions and macros, which a lattice misses, so the top places its groups
+after the logic's first spread, adding a group at the farthest cell until
+every cell, every pin of the level and of its blocks and every row lies
+within 30 um of one. The 5 um left to the plan's figure take the cells that
+repair and the tree add or move later. That takes about 25 groups, 2% of
+the spine's cells, because the channels are long and narrow, and over the
+grade's placed cells, four partitions and the spine, the spares are 1.2%.
+``make spare-report-1ghz`` measures both levels on their routed layouts
+and fails above the figure.
+
+Placed before the second placement, the spares move the logic that the
+timing-driven placement builds, and the grade's partition then has its
+power recovery to set back. Groups placed between the two placements cost
+the partition up to 8 points of SLVT; on the lattice ahead of both the
+partition ends at 29.5%, as before.
+
+ECO 2 in metal
+~~~~~~~~~~~~~~
+
+The change keeps every cell of the base, fill and taps included, in its
+place and size, keeps the clock tree and the scan order, and adds no
+buffer. It takes spares off their ties, wires them, and moves a few base
+pins from one net to another.
+
+.. list-table:: ECO 2 at gate level (``le`` is LOAD_ENABLE in the APB domain, ``QN`` a spare flop's output)
+   :header-rows: 1
+
+   * - Function
+     - Spares
+     - Inputs from the base
+     - Sinks
+   * - LOAD_ENABLE register, set by the APB reset, written with CONTROL
+     - ``pclk`` flop, OA21, INV, AO21
+     - ``apb_pwdata[1]``, the CONTROL write enable, the APB reset
+     - its own D
+   * - CONTROL bit 1 read-back and ID bit 1
+     - INV (``le``), INV (read strobe), AO21, AO21
+     - the CONTROL and ID word decodes, the read strobe
+     - D of ``apb_prdata[1]``, whose old term moves onto the AO21
+   * - ID bit 0 cleared
+     - NOR2 (ID decode), INV, OA21
+     - the address decode terms
+     - D of ``apb_prdata[0]``
+   * - Synchronizer into ``clk``
+     - ``clk`` flop pair, NOR2, NOR2
+     - the crossings' reset
+     - stage 2
+   * - ``load_ready`` gated
+     - INV, NOR2
+     - ``ports_hold`` as the ready register sees it
+     - the ready register's AND input that held ``ports_hold``
+
+The script finds each input by its function, not its name: it simulates the
+routed base netlist with random vectors on its ports and flop outputs, and
+takes the net that matches the wanted function, such as the CONTROL word
+decode, or its complement. Each gate of the change goes onto the free spare
+of its kind nearest the middle of the pins that it joins, and the two
+synchronizer stages onto one flop pair. The script then compares the next
+state of every register and every output of the patched netlist with the
+synthesized netlist of the doubly patched RTL on random vectors, and stops
+on any difference, before sign-off's equivalence check.
+
+The router takes the touched nets alone. Every other wire stays, so the
+masks below the new wires keep their shapes, and sign-off's ``frozen``
+check holds ``base_layers``, ``clock_tree``, the pins, pin order and
+outline to the grade's routed top with no exception.
+
+New paths and hold
+~~~~~~~~~~~~~~~~~~
+
+The APB paths have the 10 ns of ``pclk``. The synchronizer's two stages
+stand in one group, on one leaf of the tree, with a NOR2 between them, so
+their hold rests on a clock-to-output of about 40 ps and a gate of about
+8 ps at the fast corner against the 8 ps uncertainty and a skew of a few ps
+within a leaf. The path from stage 2 to the ready register runs through two
+spares and the base's AND gate within one ``clk`` cycle. The first stage
+takes ``le`` from ``pclk``, which sign-off's crossing check judges with the
+entry that the ECO's configuration adds. No new hold path may need a
+buffer, since none can be added. Sign-off and ``make checks-eco2`` judge
+them on the ECO'd layout, the crosstalk bound included.
+
+Crosstalk bound on the load port
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On GT1 the crosstalk hold bound passed by 1.1 ps, on the path from the
+early-clocked load port register ``offer_data[127]`` into
+``buffer_beat[1]``. The early clock gate brings the 256 port data
+registers about 14 ps before the rest of the load port at the fast corner,
+so every path out of them into a register on the ordinary leaves starts
+that much early. The flow already gives the port registers 14 ps of hold
+uncertainty as captures, and it now gives the load port's other registers,
+which capture from them, the same 14 ps, so that these paths are repaired
+6 ps beyond the level's margin. The bound is reported on the base and on
+the ECO'd top.
+
+Utilization of the partition
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's partition keeps the 900 MHz outline, which the specification
+sized at 52% utilization. Its cells fill 55.2% of it after placement in
+release 1.4, and 58% with the spares, because SLVT and repair at 1.0 ns
+grow the cells. The outline stays, since the top's slot is frozen, and the
+figure stands as an open item.
