@@ -38,6 +38,15 @@ if {$mode eq "flow"} {
   set_clock_uncertainty -hold 16 [get_pins {u_bank_*.u_sram/clk u_scale_*.u_sram/clk}]
 }
 
+# Hold margin of the registers behind the load port's early-clocked data registers, in the layout flow only
+# The data registers' clock gate stands one level up the tree, about 14 ps early at the fast corner, so every path out
+# of them starts early. The crosstalk bound read offer_data[127] into buffer_beat[1] at +1.1 ps on the grade's first
+# sign-off layout. The flow therefore times every register of the load port with the port registers' 14 ps, which
+# adds 6 ps to the paths that they capture from the data registers. Sign-off's modes keep 8 ps.
+if {$mode eq "flow"} {
+  set_clock_uncertainty -hold 14 [get_pins u_load_port.*/CLK]
+}
+
 # Test controls
 if {$mode in {func mbist}} {
   # Hold scan shift off in functional and BIST operation
