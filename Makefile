@@ -106,6 +106,18 @@ early-1ghz: synth-partition-1ghz synth-top-1ghz
 	signoff run signoff/mxu_top_1ghz.toml --early $(SYNTH_TOP_1GHZ_NETLIST) -j $(THREADS) --out $(BUILD)/signoff-early-top-1ghz \
 	  $(if $(missing_partition_1ghz_views),-D partition_views=$(BUILD)/layout/mxu_partition_1ghz/views-incomplete)
 
+# Lock, design, bench, mutant and coverage checks and early sign-off of ECO 2
+# ECO 2's bench is its own patch of the locked bench, so its level runs every source check. Its synthesized netlist
+# is judged early with the grade's partition views once they exist.
+check-eco2: eco2-sources
+	signoff run signoff/mxu_top_1ghz_eco2.toml --only $(CHECK_GROUPS) -j $(THREADS) --out $(BUILD)/signoff-check-top-eco2
+
+early-eco2: synth-eco2
+	@echo "early-eco2: mxu_top_1ghz_eco2 on $(SYNTH_ECO2_NETLIST)"
+	$(if $(missing_partition_1ghz_views),@echo "early-eco2: the grade's partition has no $(notdir $(missing_partition_1ghz_views)) yet and the top is judged without its views")
+	signoff run signoff/mxu_top_1ghz_eco2.toml --early $(SYNTH_ECO2_NETLIST) -j $(THREADS) --out $(BUILD)/signoff-early-top-eco2 \
+	  $(if $(missing_partition_1ghz_views),-D partition_views=$(BUILD)/layout/mxu_partition_1ghz/views-incomplete)
+
 # Configuration check
 validate:
 	signoff validate signoff/mxu_partition.toml
@@ -113,6 +125,7 @@ validate:
 	signoff validate signoff/mxu_top_eco1.toml
 	signoff validate signoff/mxu_partition_1ghz.toml
 	signoff validate signoff/mxu_top_1ghz.toml
+	signoff validate signoff/mxu_top_1ghz_eco2.toml
 
 # Full sign-off
 # Every level is rebuilt to GDS from the sources, ECO 1 on the top included, and sign-off judges the partition, the
@@ -143,13 +156,17 @@ signoff:
 	echo "signoff: mxu_top_1ghz"; \
 	signoff run signoff/mxu_top_1ghz.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/mxu_top_1ghz || failed="$$failed mxu_top_1ghz"; \
 	$(MAKE) --no-print-directory checks-1ghz || failed="$$failed checks-1ghz"; \
+	$(MAKE) --no-print-directory route-eco2 eco2-spares-check || failed="$$failed route-eco2"; \
+	echo "signoff: mxu_top_1ghz_eco2"; \
+	signoff run signoff/mxu_top_1ghz_eco2.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/mxu_top_1ghz_eco2 || failed="$$failed mxu_top_1ghz_eco2"; \
+	$(MAKE) --no-print-directory checks-eco2 spare-report-1ghz spare-report-eco2 || failed="$$failed checks-eco2"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed"; exit 1; fi; \
-	echo "signoff: PASS, the partition, the top, the ECO'd top, the 1 GHz partition and top, and the project's checks"
+	echo "signoff: PASS, the partition, the top, the ECO'd top, the 1 GHz partition and top, the grade's top after ECO 2, and the project's checks"
 
 # Continuous integration
 # Each step runs even when an earlier one failed, so that one run shows every failure.
 CI_STEPS ?= check place-partition equiv-partition abstract-partition place-top early floorplan-check floorplan-check-bad \
-  check-1ghz early-1ghz
+  check-1ghz early-1ghz check-eco2 early-eco2
 
 ci:
 	@passed=0; failed=0; failures=""; \
@@ -176,6 +193,10 @@ help:
 	@echo "  route-partition-1ghz, route-top-1ghz  the 1 GHz speed grade's levels to GDS"
 	@echo "  checks-1ghz      the project's own checks on the 1 GHz top"
 	@echo "  check-1ghz, early-1ghz  lock and design checks and early sign-off of the 1 GHz levels"
+	@echo "  synth-eco2, route-eco2  ECO 2 synthesized, and made on the spares of the grade's routed top"
+	@echo "  check-eco2, early-eco2  source checks and early sign-off of the grade's top after ECO 2"
+	@echo "  checks-eco2      the project's own checks on the grade's top after ECO 2"
+	@echo "  spare-report-1ghz  spare cells of both levels of the grade, their share, area, leakage and reach"
 	@echo "  equiv-partition  prove the partition's last netlist equal to its RTL"
 	@echo "  equiv-top        prove the top's last netlist equal to its RTL, partitions at their pins"
 	@echo "  check            sign-off lock, design and bench checks on every level, the ECO'd top included"
@@ -183,4 +204,4 @@ help:
 	@echo "  validate         read every sign-off configuration"
 	@echo "Tools and their versions are listed in tools/README.rst."
 
-.PHONY: check early validate help ci signoff check-1ghz early-1ghz
+.PHONY: check early validate help ci signoff check-1ghz early-1ghz check-eco2 early-eco2
