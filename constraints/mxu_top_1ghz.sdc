@@ -41,10 +41,17 @@ if {$mode eq "flow"} {
 # Hold margin of the registers behind the load port's early-clocked data registers, in the layout flow only
 # The data registers' clock gate stands one level up the tree, about 14 ps early at the fast corner, so every path out
 # of them starts early. The crosstalk bound read offer_data[127] into buffer_beat[1] at +1.1 ps on the grade's first
-# sign-off layout. The flow therefore times every register of the load port with the port registers' 14 ps, which
-# adds 6 ps to the paths that they capture from the data registers. Sign-off's modes keep 8 ps.
+# sign-off layout. The flow therefore times the registers that the data registers feed, on their data and scan
+# inputs, with the port registers' 14 ps, which adds 6 ps to those paths alone. Sign-off's modes keep 8 ps.
 if {$mode eq "flow"} {
-  set_clock_uncertainty -hold 14 [get_pins u_load_port.*/CLK]
+  set early_fanout {}
+  foreach endpoint [get_fanout -from [get_pins u_load_port.offer_data*/QN] -endpoints_only -flat] {
+    set clock_pin [get_pins -quiet [get_full_name [get_cells -of_objects $endpoint]]/CLK]
+    if {$clock_pin ne ""} {
+      lappend early_fanout $clock_pin
+    }
+  }
+  set_clock_uncertainty -hold 14 $early_fanout
 }
 
 # Test controls
