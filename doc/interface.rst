@@ -187,8 +187,9 @@ one 256-bit element word or eight 32-bit scale words.
 high in every cycle in which the load port can take a beat at the next edge,
 whether a beat is offered or not, so a transfer can take place in the first
 cycle of an offer. It is low while the core domain is in reset, from the
-cycle after a BIST start holds the ports, after ECO 2 while
-``CONTROL.LOAD_ENABLE`` is 0 (see `Load enable (ECO 2)`_), and in the cycles
+cycle after a BIST start holds the ports, after ECO 2 while the core
+domain's copy of ``CONTROL.LOAD_ENABLE`` is 0 (see `Load enable (ECO 2)`_),
+and in the cycles
 that follow a transfer as the table gives. In release 1.2 the port raised ``load_ready``
 only for an offer that it had already registered, for one transfer, and a
 transfer never took place in the first cycle of an offer.
@@ -216,34 +217,53 @@ and via layers alone on spare cells of the grade's base
 read ``CONTROL`` bit 1 as zero and ID as 0x4D580001.
 
 ``CONTROL.LOAD_ENABLE`` (bit 1, reset 1) lets the core stop tile loads, for
-example ahead of a BIST start, which is refused while loads keep arriving.
-While it is 0, ``load_ready`` stays low; nothing else in the unit depends on
-it. It reaches the core domain through its own two-flop ``clk`` synchronizer,
-as ``CONTROL.UOP_ENABLE`` does:
+example ahead of a BIST start, because a start that finds a beat in the unit
+is refused (see `BIST`_). While its copy in the core domain is 0,
+``load_ready`` stays low. Nothing else in the unit depends on it. It reaches
+the core domain through a two-flop ``clk`` synchronizer of its own, as
+``CONTROL.UOP_ENABLE`` does, and both stages reset to 0 on either reset.
 
-- Counting the rising edge of ``pclk`` that completes the APB write as the
-  write, ``load_ready`` is low from the fourth rising edge of ``clk`` after it
-  at the latest, and a write of 1 lets it rise again from the same bound on,
-  as the table of the previous section allows. Until then transfers may go on
-  taking place.
-- A transfer that has taken place completes as it would with LOAD_ENABLE at
-  1: its beat is written, forwarded or flagged as the sections above give.
-  Beats offered while ``load_ready`` is low wait, held by the core, and are
-  not lost. A value that is held for at least one ``pclk`` period, as every
-  write is, always reaches the core domain, so a clear followed at once by a
-  set closes the port for at least one cycle.
-- An APB reset alone returns LOAD_ENABLE to 1 and clears its crossing:
-  ``load_ready`` is low while the APB domain is in reset and until the
-  crossing has passed the 1, within 4 ``clk`` cycles after the APB domain
-  leaves reset, and then follows the table of the previous section.
-- A core reset alone leaves LOAD_ENABLE as it is and clears its crossing.
-  ``load_ready`` stays low through the reset and, with LOAD_ENABLE at 0,
-  afterwards until a write sets it; with LOAD_ENABLE at 1 it rises within 4
-  ``clk`` cycles after the core domain leaves reset.
-- A BIST session leaves LOAD_ENABLE as it is. The session holds the ports
-  whatever its value, and when the session ends or is refused the load port
-  reopens only if LOAD_ENABLE is 1. A start with LOAD_ENABLE at 0 and no beat
-  in the unit is not refused because of loads.
+In the table below a write counts at the rising edge of ``pclk`` that
+completes it, and a reset at the fall or rise of its pin. Edges are the
+rising edges of ``clk`` after that, the first being the first edge after it.
+The first synchronizer stage may take one edge more when the write falls
+close to an edge, so each bound gives the later case.
+
+.. list-table:: ``load_ready`` and LOAD_ENABLE (ECO 2)
+   :header-rows: 1
+
+   * - Event
+     - Transfers
+   * - Write of 0
+     - may still take place at edges 1 to 4, none from edge 5 until a write of 1
+   * - Write of 1
+     - may take place again from edge 5 at the latest, as the table of the previous section allows
+   * - ``presetn`` falls (APB reset alone)
+     - may still take place at edges 1 to 5, none from edge 6 until the pin rises
+   * - ``presetn`` rises
+     - may take place again from edge 7 at the latest, since the reset returns LOAD_ENABLE to 1; this can come before the APB domain leaves reset
+   * - ``rst_n`` rises (core reset alone)
+     - with LOAD_ENABLE at 1, may take place again from edge 7 at the latest; with LOAD_ENABLE at 0, none until a write of 1
+
+A transfer that has taken place completes as it would with LOAD_ENABLE at
+1: its beat is written, forwarded or flagged as the sections above give.
+Beats offered while ``load_ready`` is low wait, held by the core, and are
+not lost. Two APB writes complete at least two ``pclk`` periods apart, so a
+write of 0 followed at once by a write of 1 closes the port for at least 15
+cycles.
+
+A core reset alone leaves LOAD_ENABLE as it is. An APB reset alone returns
+it to 1. Either clears the synchronizer, so ``load_ready`` stays low
+through either reset.
+
+A BIST session leaves LOAD_ENABLE as it is. The session holds the ports from
+the cycle after its request reaches the core domain, whatever LOAD_ENABLE
+is, so a write of 0 after START changes nothing in the session. When the
+session ends or is refused, the load port reopens only while the core
+domain's copy of LOAD_ENABLE is 1. To run a session on a busy unit, write
+LOAD_ENABLE and UOP_ENABLE to 0, let the transfers that the core has made
+complete, and then write START. A start that still finds a beat, micro-op,
+pass or drain in the unit is refused, and you can write START again.
 
 An earlier MMA reads a bank from the edge at which it is accepted until its
 pass has fetched its last word there, whether it still waits in the unit or
@@ -542,7 +562,7 @@ that delay is specified yet.
      - CONTROL
      - RW
      - 0x00000001; 0x00000003 after ECO 2
-     - bit 0 UOP_ENABLE: while 0, ``uop_ready`` stays low. A change reaches the core domain within 4 ``clk`` cycles after two ``clk`` synchronizer stages. bit 1 LOAD_ENABLE (after ECO 2; reads 0 before): while 0, ``load_ready`` stays low, as `Load enable (ECO 2)`_ gives; it crosses in the same way through synchronizer stages of its own.
+     - bit 0 UOP_ENABLE: while 0, ``uop_ready`` stays low. A change crosses two ``clk`` synchronizer stages and reaches the core domain within 4 ``clk`` cycles. bit 1 LOAD_ENABLE (after ECO 2; reads 0 before): while 0, ``load_ready`` stays low, as `Load enable (ECO 2)`_ gives. It crosses in the same way through synchronizer stages of its own.
    * - 0x008
      - STATUS
      - RO
