@@ -53,10 +53,10 @@ synth-eco2: $(SYNTH_ECO2_NETLIST)
 ECO2_LAYOUT ?= $(LAYOUT)/mxu_top_1ghz_eco2
 eco2_lefs = $(kit_lefs)/fakeram7_64x256.lef $(kit_lefs)/fakeram7_256x32.lef $(PARTITION_1GHZ_VIEWS)/mxu_partition.lef
 eco2_patch = $(PYTHON) scripts/eco_spares.py --routed-verilog $(TOP_1GHZ_LAYOUT)/final.v --routed-def $(TOP_1GHZ_LAYOUT)/final.def \
-  --liberty $(eco1_liberty) --lef $(eco2_lefs)
+  --chains $(TOP_1GHZ_LAYOUT)/scan_chains.txt --reach $(SPARE_REACH_TOP_1GHZ) --liberty $(eco1_liberty) --lef $(eco2_lefs)
 
 $(ECO2_LAYOUT)/edits.tcl $(ECO2_LAYOUT)/patch.json $(ECO2_LAYOUT)/spares.toml &: eco/eco2/change.toml $(SYNTH_ECO2_NETLIST) \
-    $(TOP_1GHZ_LAYOUT)/final.def scripts/eco_spares.py scripts/eco_patch.py
+    $(TOP_1GHZ_LAYOUT)/final.def $(TOP_1GHZ_LAYOUT)/scan_chains.txt scripts/eco_spares.py scripts/eco_patch.py
 	@mkdir -p $(@D)
 	@echo "eco2: change onto the spares of the grade's routed top"
 	@$(eco2_patch) --change eco/eco2/change.toml --patched-synth $(SYNTH_ECO2_NETLIST) \
@@ -84,7 +84,12 @@ $(ECO2_LAYOUT)/final.gds: $(ECO2_LAYOUT)/final.def $(PARTITION_1GHZ_VIEWS)/mxu_p
 	  > $(ECO2_LAYOUT)/gds.log 2>&1 || { tail -20 $(ECO2_LAYOUT)/gds.log; exit 1; }
 	@tail -3 $(ECO2_LAYOUT)/gds.log
 
-route-eco2: $(ECO2_LAYOUT)/final.gds
+# Keep the base's scan order, which the change leaves as it is, beside the ECO'd layout for the checks and hand-off
+$(ECO2_LAYOUT)/scan_chains.txt: $(TOP_1GHZ_LAYOUT)/scan_chains.txt
+	@mkdir -p $(@D)
+	cp $< $@
+
+route-eco2: $(ECO2_LAYOUT)/final.gds $(ECO2_LAYOUT)/scan_chains.txt
 	@cat $(ECO2_LAYOUT)/final.rpt
 
 # The patch script must refuse a change that differs from the patched RTL
@@ -106,7 +111,7 @@ eco2-patch-bad: $(SYNTH_ECO2_NETLIST) $(TOP_1GHZ_LAYOUT)/final.def
 # Project checks on the ECO'd grade top
 # The same checks as on the grade's top, on the ECO'd netlist and layout with the base's scan order, which the change
 # keeps, the doubly patched RTL and sign-off's parasitics of the ECO'd top.
-checks_eco2_vars = $(subst $(TOP_1GHZ_LAYOUT)/final,$(ECO2_LAYOUT)/final,$(checks_1ghz_vars)) CHECKS=$(BUILD)/checks-eco2 \
+checks_eco2_vars = $(subst $(TOP_1GHZ_LAYOUT)/,$(ECO2_LAYOUT)/,$(checks_1ghz_vars)) CHECKS=$(BUILD)/checks-eco2 \
   CHECKS_TOP_RTL="$(ECO2_RTL)" CHECKS_SIGNOFF_LIBERTY=$(SIGNOFF_OUT)/mxu_top_1ghz_eco2/liberty \
   CHECKS_TOP_SPEF=$(SIGNOFF_OUT)/mxu_top_1ghz_eco2/parasitics/SS.spef
 

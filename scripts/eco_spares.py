@@ -149,6 +149,8 @@ def main():
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--signoff", help="sign-off entries for the spares that the change uses")
+    parser.add_argument("--chains", required=True, help="scan order of the routed top")
+    parser.add_argument("--reach", type=float, required=True, help="farthest a spare may stand from its pins, um")
     args = parser.parse_args()
 
     with open(args.change, "rb") as handle:
@@ -440,6 +442,28 @@ def main():
         used.add(chosen[name])
     distances = {name: distance_to(chosen[name], centroid(name, estimates) or estimates[name]) for name in chosen}
     log("spares taken: " + ", ".join(f"{name} {chosen[name]} ({distances[name]:.1f} um)" for name in chosen))
+    far = [f"{name} {distances[name]:.1f} um" for name in chosen if distances[name] > args.reach]
+    if far:
+        fail(f"spares farther than {args.reach} um from the pins they join: {', '.join(far)}")
+
+    # Check that each synchronizer's first stage feeds only its second on the chain
+    order = {}
+    with open(args.chains) as handle:
+        previous = None
+        for line in handle:
+            if line.startswith("chain"):
+                previous = None
+            elif line.strip():
+                name = line.strip().replace("\\", "")
+                if previous is not None:
+                    order[previous] = name
+                previous = name
+    for name, flop in flops.items():
+        if flop.get("pair") == "first":
+            second = next(n for n, f in flops.items() if f.get("pair") == "second" and f["clock"] == flop["clock"])
+            if order.get(chosen[name]) != chosen[second]:
+                fail(f"{chosen[second]} does not follow {chosen[name]} on its scan chain")
+            log(f"{chosen[name]} feeds {chosen[second]} on its scan chain")
 
     # Build the patched netlist
     edits = []
