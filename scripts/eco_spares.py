@@ -185,6 +185,19 @@ def main():
         if ("PIN", port) in def_net:
             def_net[port] = def_net[("PIN", port)]
 
+    # Read where each port's pin stands
+    pin_places = {}
+    with open(args.routed_def) as handle:
+        text = handle.read()
+    section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.S | re.M)
+    if section is None:
+        fail("the routed top has no PINS section")
+    for entry in section.group(1).split(";"):
+        name = re.search(r"-\s+(\S+)\s+\+\s+NET", entry)
+        place = re.search(r"\+\s+(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
+        if name and place:
+            pin_places[name.group(1)] = (int(place.group(1)) / units, int(place.group(2)) / units)
+
     def position(inst):
         entry = components.get(def_instance.get(inst, ""))
         if entry is None or entry[1] is None:
@@ -374,19 +387,22 @@ def main():
     used = set()
 
     def references(name):
+        refs = []
         if name in gates:
             gate = gates[name]
-            return [("source",) + source(text) for text in gate["pins"].values()] + \
-                [("sink",) + sink(text) for text in gate.get("drives", [])]
-        refs = []
+            refs += [("source",) + source(text) for text in gate["pins"].values()]
+            refs += [("sink",) + sink(text) for text in gate.get("drives", [])]
         for gate_name, gate in gates.items():
-            if f"{name}.QN" in gate["pins"].values() or f"{name}.D" in gate.get("drives", []):
-                refs.append(("source", "gate", gate_name))
+            if name in gate["pins"].values() or f"{name}.QN" in gate["pins"].values() \
+                    or f"{name}.D" in gate.get("drives", []):
+                refs.append(("user", "gate", gate_name))
         return refs
 
     def place_of(reference, estimates):
         role, kind, value = reference
         if kind == "net":
+            if value in port_nets:
+                return pin_places.get(value)
             driver = routed.driver.get(value, (None,))[0]
             return position(driver) if driver and placed(driver) else None
         if kind == "move":

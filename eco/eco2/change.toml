@@ -70,6 +70,11 @@ cone_of = "u_load_port.ready/D"
 function = "!ports_hold"
 
 # Gates, each a spare of the named kind; flop pins are FLOP.D and FLOP.QN
+# A port's first load must be a buffer, and apb_pwdata[1] had none, since no logic read it before.
+[gates.pwdata1_buffer]
+kind = "buf"
+pins = { A = "pwdata1" }
+
 [gates.load_enable_hold]
 kind = "oa21"
 pins = { A1 = "load_enable.QN", A2 = "write_control", B = "apb_reset_n" }
@@ -80,7 +85,7 @@ pins = { A = "load_enable_hold" }
 
 [gates.load_enable_next]
 kind = "ao21"
-pins = { A1 = "pwdata1", A2 = "write_control", B = "load_enable_set" }
+pins = { A1 = "pwdata1_buffer", A2 = "write_control", B = "load_enable_set" }
 drives = ["load_enable.D"]
 
 [gates.load_enable_value]
