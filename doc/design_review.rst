@@ -250,3 +250,88 @@ and GT1 are the grade's sign-off runs (runs/grade-1ghz.rst).
      - note
      - The kit gives no resolution time constant for its flops, so the MTBF is not computed; it stands as an open item. No third stage is added, since it would change the crossing latencies.
      - Not covered
+
+Spare cells and ECO 2
+---------------------
+
+The plan for the grade's spare cells and for ECO 2 (Implementation plan,
+section Spare cells and ECO 2) and the interface guide's section Load
+enable (ECO 2) were reviewed before the ECO was made, by a reviewer who was
+given only the requirements, the interface guide and that plan. The cases
+worked were LOAD_ENABLE cleared in mid-burst with ``load_valid`` held and
+set again at once, a clear while a BIST start crosses in either order, an
+APB reset alone and a core reset alone with LOAD_ENABLE at 0 at the minimum
+reset length, scan shift through the used spare flops, hold on the new
+paths with no buffer to add, and the spare groups' reach against where the
+change lies. The ECO's bench runs are named by their plusargs, and runs
+GP2, GT2 and EC2 are recorded in the ECO's run record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The APB registers stand in the south of the spine and the load port's ready register about 110 um further north, so one of the change's nets must cross that distance, where the plan allowed a spare at most 70 um of new wire and used no buffer spare.
+     - serious
+     - The synchronizer's flop pair is taken between the two, so the long way is split into the crossing into stage 1 (about 75 um, under the one-period bound that every ``pclk`` to ``clk`` crossing has in the constraints) and a timed ``clk`` path from stage 2 (about 40 um). Sign-off judges both nets' timing and slew; a ``BUFx2`` spare stands in every group if a net needs one.
+     - Run EC2: sign-off's ``slack``, ``electrical`` and ``crossings``; the patch report gives each spare's distance from the pins it joins
+   * - S2
+     - The APB side of the change takes four inverters, three AO21s, two OA21s and three NOR2s besides the flops, which exactly empties two groups, so one more polarity fix needs a third group; the placement rule promised only one group within reach of each cell.
+     - minor
+     - The patch script takes the nearest free spare of each kind from any group and refuses a spare farther than the plan's 35 um from the pins it joins. ECO 2 takes spares from six groups, the farthest 30.4 um from its pins.
+     - ``make route-eco2`` (patch report); ``make spare-report-eco2`` (free spares left by kind)
+   * - S3
+     - An APB reset alone gave two promises that cannot both hold: the core side's copy of the APB reset leaves reset long before the APB domain does, so the port can reopen while the APB domain is still in reset. A stage that reset to 1 would let beats through after a core reset with LOAD_ENABLE at 0.
+     - serious
+     - The interface guide gives the bounds from the pin edges, edge by edge (a transfer may still take place up to the fifth ``clk`` edge after ``presetn`` falls and again from the seventh after it rises, possibly before the APB domain leaves reset), and states that both stages reset to 0.
+     - ``test=control,load_enable,load_enable_bist,load_enable_reset`` with ``pclk`` at 10.37 ns, resets of 40 ns
+   * - S4
+     - "Low from the fourth edge" after a write could be read as no transfer at the fourth edge, and "rise again from the same bound" as an earliest time. A clear followed at once by a set closes the port for far more than one cycle.
+     - minor
+     - The guide gives the window in transfers: after a write of 0 transfers may still take place at edges 1 to 4 and none from edge 5; after a write of 1 they may take place again from edge 5 at the latest; a clear followed at once by a set closes the port for at least 15 cycles.
+     - ``test=load_enable`` (transfers counted against the window after each write, every beat seen once by the model)
+   * - S5
+     - With START written first and the clear soon after, whether the session runs or is refused depended on the start's crossing, which the guide did not bound, and the guide's "refused while loads keep arriving" did not match the BIST steps.
+     - serious
+     - The guide states that the session holds the ports from the cycle after its request reaches the core domain, so a clear after START changes nothing in it; the port reopens only while the core domain's copy of LOAD_ENABLE is 1; a start that finds any beat, micro-op, pass or drain in the unit is refused, and a procedure for a busy unit is given.
+     - ``test=load_enable_bist`` (clear before and after START, at swept phases; a start with loads still arriving is refused)
+   * - S6
+     - The bound after a write needs the path into stage 1 to settle in one ``clk`` period, the crossing entry must name spare instances, and the MTBF at 1 GHz is not known.
+     - minor
+     - The constraints bound every ``pclk`` to ``clk`` crossing to one ``clk`` period, which takes the new path too. The patch script writes sign-off's crossing entry for the spare that it takes, and ``make eco2-spares-check`` refuses a committed entry that names another. The MTBF stays an open item, since the kit gives no resolution time constant.
+     - Run EC2: sign-off's ``crossings`` and ``slack``; ``make eco2-spares-check``; the MTBF is not covered
+   * - S7
+     - Stage 1 to stage 2 is safe only if both flops share a clock leaf, and ``apb_pwdata[1]`` had no load before the change, so it was never repaired for hold.
+     - minor
+     - The pair stands in one group and so on one leaf. The new paths' hold is judged by sign-off at the fast corner and by the crosstalk bound on the ECO'd top; a path that misses would take a spare delay through a spare buffer, since no cell can be added.
+     - Run EC2: sign-off's ``slack`` (hold at FF); ``make checks-eco2`` (``xtalk-check``)
+   * - S8
+     - The plan did not say which flop of a pair is stage 1; if it were the downstream one, stage 1 would also feed the next flop on the chain.
+     - minor
+     - Stage 1 is the pair's first flop, which the chain's stitch puts directly ahead of the second, and the patch script checks on the base's scan order that the second follows the first.
+     - ``make route-eco2`` (patch script); ``make checks-eco2`` (``scan-check`` through all 48 chains)
+   * - S9
+     - The spare registers take other names than the patched RTL's, and a net found by random vectors could carry another function that agrees on every vector, such as a rare address decode.
+     - minor
+     - Half of the vectors give every input bus a small value, so decodes of the register addresses are met. The patch script compares every register's next state and every output of the patched netlist with the synthesized netlist of the doubly patched RTL, and sign-off's equivalence check proves the ECO'd layout against that netlist and the RTL.
+     - ``make eco2-patch-bad`` (a wrong gate refused); run EC2: sign-off's ``equiv`` and ``rtl``
+   * - S10
+     - The extra hold margin for the crosstalk bound took every load port register as a capture, about 40 more input hold buffers, where one path was short.
+     - minor
+     - The margin now takes only the registers that the early-clocked data registers feed, found from their fan-out.
+     - Run GT2: hold buffers counted; ``make checks-1ghz`` (``xtalk-check``)
+   * - S11
+     - The partition's utilization with the spares was not separated from the growth they cause, and the open item had no figure to close against.
+     - minor
+     - The spare report gives the spares' own area (29.2 um2 in the partition, 0.5% of its core), and the README gives the start utilization with and without them against the specification's 52%.
+     - ``make spare-report-1ghz``; README open items
+   * - S12
+     - The register table's sentence on UOP_ENABLE could not be parsed, and the gate table left out LOAD_ENABLE's own loads.
+     - minor
+     - Both are reworded; the change's gate list in ``eco/eco2/change.toml`` gives every pin of every gate.
+     - Review of the guide and the change file

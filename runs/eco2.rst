@@ -1,0 +1,147 @@
+Spare cells and ECO 2
+=====================
+
+The 1 GHz grade's base takes spare cells in both levels, and ECO 2 is made
+on them in metal and via layers alone (Implementation plan, section Spare
+cells and ECO 2). Runs GP2a, GP2b and GP2 are partition runs on the working
+build, GT2a to GT2c and GT2 top runs, EC2a and EC2 runs of the ECO on the
+grade's routed top. Every layout stage takes seconds, a partition sign-off
+run about 9 minutes and a top run about 15.
+
+Partition: where the spares go in
+---------------------------------
+
+The first spares were placed over the logic after the first spread, ahead
+of the scan stitch, so that their flops joined the chains. The partition's
+timing-driven placement then ended with a worst slack of 22 ps in place of
+42 ps, and the power recovery after repair, which in release 1.4 took 4,470
+cells off SLVT, found too little slack to give and changed nothing (run
+GP2a):
+
+.. code-block:: text
+
+   [INFO GPL-0106] Timing-driven: worst slack 2.233252e-11
+   final |  0 |  0 | ... |  25.763 | ...
+   slvt_pct 36.4
+
+The dont_touch on the spares was not the cause: with it lifted around the
+recovery, or kept throughout, the recovery did the same on the same
+placement. Placed after the second spread (run GP2b), the groups stood on
+cells that the legalizer then moved, and repair took 31.8% to 34.3% SLVT
+at placement. On a lattice ahead of both spreads the placement works around
+the groups from the start (run GP2):
+
+.. list-table:: Partition after placement and at the end of the flow
+   :header-rows: 1
+
+   * - Run
+     - Spares placed
+     - SLVT after placement
+     - SLVT at the end
+     - Setup after placement (ps)
+   * - GP1 (release 1.4)
+     - none
+     - 26.0%
+     - 29.5%
+     - +14.6
+   * - GP2a
+     - over the logic after the first spread
+     - 36.4%
+     - not run
+     - +19.3
+   * - GP2b
+     - after the second spread
+     - 31.8% to 34.3%
+     - not run
+     - +22.1 to +27.7
+   * - GP2
+     - on a lattice ahead of placement
+     - 26.1%
+     - 29.5%
+     - +17.5
+
+GP2's 16 groups stand at a pitch of 19.1 um, 240 spares, 1.0% of the
+partition's 23,818 placed cells, with the farthest logic cell 19.8 um from
+a group. Sign-off on the working build gave SIGNOFF PASS with 29 checks,
+setup +30.1 ps and hold +6.4 ps, 26.53 mW, cell area 3,058.2 um2.
+
+Top: covering the channels
+--------------------------
+
+The spine's logic lies in channels around the partitions, banks and the
+monitor. A lattice at the pitch that gives 1% of its cells (35.4 um, run
+GT2a) left holes where its points fell on macros, and the farthest cell
+stood 49.4 um from a group. Covering the spread logic within 30 um,
+adding a group at the farthest cell each time, gave 20 groups but left
+43.0 um (run GT2b): repair later puts buffers on long nets into a column
+0.9 um wide between the east banks and the north-east partition, where no
+group fits. With the level's pins, its blocks' pins and sample points on
+every row in the cover, and each group's cells placed one by one on the
+free sites nearest its center, so that a group can spread over several
+rows, the farthest cell came to 28.1 um with 24 groups (run GT2c).
+
+Crosstalk margin of the load port
+---------------------------------
+
+GT1's crosstalk hold bound passed by 1.1 ps on a path out of the
+early-clocked load port data registers. The flow's first fix gave every
+load port register 14 ps of hold uncertainty: hold buffers went from 272 to
+320, 38 more of them on inputs. The fix that stands gives the 14 ps only to
+the registers that the data registers feed, found from their fan-out in the
+flow's constraints (run GT2). The two layouts differ everywhere, so their
+buffer counts do not compare one for one.
+
+.. list-table:: Grade's top, flow figures at the end of the flow
+   :header-rows: 1
+
+   * - Run
+     - Groups
+     - Spares
+     - Farthest cell (um)
+     - Hold buffers
+     - Inputs
+   * - GT1 (release 1.4)
+     - none
+     - none
+     - n/a
+     - 272
+     - 255
+   * - GT2c
+     - 24
+     - 364
+     - 28.1
+     - 320
+     - 293
+   * - GT2
+     - 25
+     - 379
+     - 33.1
+     - 349
+     - 323
+
+GT2 gave every sign-off check a pass on the working build, setup +46.2 ps
+(``load_valid`` into the micro-op port's ready register), hold +6.3 ps,
+146.75 mW, apart from ``record``, whose figures are still release 1.4's.
+
+ECO 2
+-----
+
+``scripts/eco_spares.py`` found every signal of ``eco/eco2/change.toml``
+on one net of GT2 (``cross_reset`` on two) and put the change on 17
+spares of six groups, the farthest 30.4 um from the pins that it joins.
+Its compare with the synthesized netlist of the doubly patched RTL took
+7,260 endpoints over 16,384 vectors with no difference. The stage touched
+34 nets, 19 of them with old wires, and the router left no violation (run
+EC2a). Sign-off refused one item:
+
+.. code-block:: text
+
+   FAIL  electrical   18 of 19 items passed
+           fail port_buffers: 1 ports meet logic with no buffer or pad between: apb_pwdata[1]
+
+No logic read ``apb_pwdata[1]`` before the change, so the port had no
+buffer. EC2 takes a spare ``BUFx2`` for it, between the pin on the south
+edge and the LOAD_ENABLE register's AO21. Everything else passed on EC2a:
+``frozen`` with 0 cells added, removed, resized or moved and 38 nets
+rerouted, ``equiv`` and ``rtl`` on the renamed registers, ``crossings``
+with the spare synchronizer, and setup and hold equal to GT2's.
