@@ -341,7 +341,17 @@ interface, section BIST).
 
 ``make handoff`` builds the grade's set in ``build/handoff-1ghz`` after the
 900 MHz set, with the same files, checks and manifest; ``HANDOFF_1GHZ=DIR``
-puts it elsewhere. Every group of the views agrees with the routed levels
+puts it elsewhere. On main the set's top is the grade's top after ECO 2
+(``mxu_top_1ghz_eco2``), whose ID reads 0x4D580002 and whose CONTROL bit 1
+is LOAD_ENABLE (Ilorin-MXU interface, section Load enable (ECO 2)). It has
+the cells, pins, pin order and outline of the grade's base and differs
+from it in metal and vias only, so the pins and outline in its LEF stay
+those of the base, while its GDS, netlists, parasitics and timing views
+are new. Both levels of the grade hold spare cells for later changes
+of this kind: groups of gates whose inputs a ``TIELOx1`` holds and whose
+outputs are open, and scan flops on their chains. They count in every
+figure of the set as the other cells do, and the netlists list them by
+their ``spare_`` names. Every group of the views agrees with the routed levels
 within 0.4 ps (partition) and 0.7 ps (top), and every constraints file reads
 back within 1 ps of sign-off.
 
