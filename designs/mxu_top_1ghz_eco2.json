@@ -68,15 +68,15 @@
       "+test=workload",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=special",
-      "+test=ordering",
+      "+test=special,ordering",
       "+test=apb,bist",
       "+test=bist_fault +memory_fault=u_bank_b1",
       "+test=bist_fault +memory_fault=u_partition_se.u_accumulator1",
       "+test=bist_fault +memory_fault=u_",
       "+test=reset_core,port_reset +seed=3",
       "+test=reset_apb,port_bist +seed=4",
-      "+test=load_port,drain_port +seed=5"
+      "+test=load_port,drain_port +seed=5",
+      "+test=control,load_enable,load_enable_bist,load_enable_reset +seed=6 +pclk_half_ns=5.185"
     ]
   },
   "spec": "doc/interface.rst",

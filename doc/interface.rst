@@ -57,9 +57,11 @@ is in flight both tiles keep them.
 
 An APB reset alone returns the APB registers to their reset values and
 clears every crossing between the two domains. Micro-ops, loads and drains in
-the core domain go on, except that ``uop_ready`` stays low while the APB
-domain is in reset and for the few cycles that ``CONTROL.UOP_ENABLE`` takes
-to cross again afterwards. Offered micro-ops wait and are not lost. After
+the core domain go on, except that ``uop_ready`` stays low while the core
+domain's copy of the APB reset holds the crossings, from a few ``clk``
+cycles after ``presetn`` falls to a few after it rises, and for the few
+cycles that ``CONTROL.UOP_ENABLE`` takes to cross again afterwards. It can
+therefore rise again before the APB domain itself leaves reset. Offered micro-ops wait and are not lost. After
 ECO 2, ``load_ready`` does the same for ``CONTROL.LOAD_ENABLE`` (see `Load
 enable (ECO 2)`_): offered beats wait and are not lost. A BIST
 session that is running completes, the core ports reopen, and no result is
