@@ -238,3 +238,57 @@ Gaps of the grade:
   locked and draws no phase, so this is not covered.
 - The synchronizers' MTBF at 1.0 ns is not computed, since the kit gives no
   resolution time constant for its flops.
+
+ECO 2 bench
+-----------
+
+``mxu_top_1ghz_eco2`` runs the locked bench with ECO 1's patch and then ECO
+2's own (``eco/eco2/tb.patch``), on the doubly patched RTL. Its new run,
+``+test=control,load_enable,load_enable_bist,load_enable_reset``, gives
+``pclk`` a period of 10.37 ns (``+pclk_half_ns=5.185``), so that the APB
+writes fall at every phase of ``clk`` (33 timed writes from 0.01 to 0.99 of
+a period after an edge), and drives both resets for 40 ns.
+
+.. list-table:: ECO 2 tests
+   :header-rows: 1
+
+   * - Test
+     - What it checks
+   * - ``control``
+     - CONTROL reads 0x3 after reset and keeps bits 1:0 of every write; ID reads 0x4D580002; unused bits read 0; with LOAD_ENABLE at 0 an MMA and a DRAIN complete while no beat is taken.
+   * - ``load_enable``
+     - Eight bursts of 128 beats with ``load_valid`` held, each cleared and set again at once or later: no transfer from edge 5 after a write of 0, transfers again by edge 5 after a write of 1, the port closed at least 15 cycles, and every beat seen once by the model (1,110 of 1,110). Single beats at each of edges 1 to 4 around the close complete, a beat waiting behind an MMA completes after the close.
+   * - ``load_enable_bist``
+     - A start with scale beats still arriving and LOAD_ENABLE at 1 is refused as before; a start after a clear runs, as does a clear after START, and the port stays closed after the session until a write sets LOAD_ENABLE.
+   * - ``load_enable_reset``
+     - An APB reset alone with LOAD_ENABLE at 0 returns it to 1 and reopens the port by edge 7 after ``presetn`` rises; a core reset alone keeps it at 0 and the port closed until a write.
+
+Two checks of the windows run in every run of the level: no transfer from
+edge 5 after any write of 0, and none from edge 6 after ``presetn`` falls
+until it rises. The existing checks that ECO 2 makes wrong (ID, CONTROL's
+reset value, writes that meant UOP_ENABLE alone, the ``load_ready`` table
+while LOAD_ENABLE holds the port, the port reset limits) are changed and
+listed in ``eco/eco2/tb_changes.rst``, with the 19 bad copies of the RTL
+that the new checks refuse and the ECO 1 RTL, on which four runs fail.
+Sign-off's mutants catch every mutant of the changed units in the default
+draw; coverage stays at 99.6% of lines and 99.3% of branches.
+
+Gaps of ECO 2:
+
+- The simulation has no metastability, so at every phase the port closes
+  and opens at edge 3; the later edge that the guide's bounds allow is never
+  produced.
+- With ``pclk`` at 10 ns and writes at least two ``pclk`` periods apart,
+  LOAD_ENABLE's crossing and a BIST start's cannot overlap, so the tests
+  take both orders instead.
+- The check that ``load_ready`` does not move at edges 1 and 2 after a
+  write follows from the two-flop synchronizer and the registered ready,
+  not from a figure of the guide.
+- A survivor of another mutant draw, ``core_reset_apb_n`` stuck at 1 in
+  ``mxu_control``, only slows STATUS and ERROR after a core reset, for
+  which the guide gives no bound, so no test takes it.
+
+The gate-level change itself is checked by the patch script's compare with
+the synthesized netlist of the doubly patched RTL, by sign-off's
+equivalence and RTL checks and gate-level runs on the ECO'd layout, and by
+the project's checks on its flat netlist (``make checks-eco2``).
