@@ -54,6 +54,34 @@ if {$mode eq "flow"} {
   set_clock_uncertainty -hold 14 $early_fanout
 }
 
+# Setup margin of the broadcast's first stage, in the layout flow only
+# The select paths into u_broadcast.stage1_* run from the broadcast's control registers up the bank channel to the
+# multiplexers beside the banks' outputs and back down, through a chain of repair buffers. With the spares in the
+# grade's base the crosstalk bound (flat setup with coupling at twice its value) read second_valid into
+# stage1_a[84] 49.5 ps short, where sign-off read it with slack. The flow therefore times these registers with 60 ps
+# more setup uncertainty, which keeps the bound 10 ps in hand. Sign-off's modes keep 35 ps.
+if {$mode eq "flow"} {
+  set_clock_uncertainty -setup 95 [get_pins u_broadcast.stage1_*/CLK]
+}
+
+# Hold margin of the scan steps out of the spare flops, in the layout flow only
+# Each spare group stands where the lattice or the cover put it, so the flop that follows a spare pair on its chain
+# can hang on another leaf of the tree: spare_12_ff_1 into u_drain_collector.north_align[39] met a clock 39 ps
+# later, and the crosstalk bound read that step 1.6 ps short at the fast corner. The flow therefore times the
+# registers that the spare flops feed with the port registers' 14 ps, 6 ps beyond the level's margin.
+if {$mode eq "flow"} {
+  set spare_fanout {}
+  foreach endpoint [get_fanout -from [get_pins -quiet spare_*_ff_*/QN] -endpoints_only -flat] {
+    set clock_pin [get_pins -quiet [get_full_name [get_cells -of_objects $endpoint]]/CLK]
+    if {$clock_pin ne ""} {
+      lappend spare_fanout $clock_pin
+    }
+  }
+  if {[llength $spare_fanout] > 0} {
+    set_clock_uncertainty -hold 14 $spare_fanout
+  }
+}
+
 # Test controls
 if {$mode in {func mbist}} {
   # Hold scan shift off in functional and BIST operation

@@ -232,7 +232,10 @@ budget-report-1ghz:
 scan-input-report-1ghz:
 	@$(MAKE) --no-print-directory scan-input-report $(checks_1ghz_vars)
 
-.PHONY: checks-1ghz checks-bad-1ghz budget-report-1ghz scan-input-report-1ghz
+xtalk-check-1ghz:
+	@$(MAKE) --no-print-directory xtalk-check $(checks_1ghz_vars)
+
+.PHONY: checks-1ghz checks-bad-1ghz budget-report-1ghz scan-input-report-1ghz xtalk-check-1ghz
 
 # Floorplan and scan of the grade's placed levels
 # Each level takes its floorplan settings from its 900 MHz level, so the check reads those. The partition keeps the

@@ -124,4 +124,7 @@ checks-bad-eco2: eco2-sources
 budget-report-eco2:
 	@$(MAKE) --no-print-directory budget-report $(checks_eco2_vars)
 
-.PHONY: checks-eco2 checks-bad-eco2 budget-report-eco2
+xtalk-check-eco2:
+	@$(MAKE) --no-print-directory xtalk-check $(checks_eco2_vars)
+
+.PHONY: checks-eco2 checks-bad-eco2 budget-report-eco2 xtalk-check-eco2
