@@ -1097,8 +1097,8 @@ entry that the ECO's configuration adds. No new hold path may need a
 buffer, since none can be added. Sign-off and ``make checks-eco2`` judge
 them on the ECO'd layout, the crosstalk bound included.
 
-Crosstalk bound on the load port
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Crosstalk bound on the grade's base
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 On GT1 the crosstalk hold bound passed by 1.1 ps, on the path from the
 early-clocked load port register ``offer_data[127]`` into
@@ -1106,10 +1106,23 @@ early-clocked load port register ``offer_data[127]`` into
 registers about 14 ps before the rest of the load port at the fast corner,
 so every path out of them into a register on the ordinary leaves starts
 that much early. The flow already gives the port registers 14 ps of hold
-uncertainty as captures, and it now gives the load port's other registers,
-which capture from them, the same 14 ps, so that these paths are repaired
-6 ps beyond the level's margin. The bound is reported on the base and on
-the ECO'd top.
+uncertainty as captures, and it now gives the registers that the data
+registers feed, found from their fan-out, the same 14 ps, so that these
+paths are repaired 6 ps beyond the level's margin.
+
+The spares bring two more classes into the bound. A spare pair stands where
+its group stands, so the flop behind it on the chain can hang on another
+leaf: on the first base with spares a step from ``spare_12_ff_1`` met a
+clock 39 ps later and read 1.6 ps short at the fast corner. The flow gives
+the registers that the spare flops feed the same 14 ps. And the spine's
+placement moves with the groups: the select paths into the broadcast's
+first stage run from its control registers up the bank channel to the
+multiplexers beside the banks and back through a chain of repair buffers,
+and with coupling counted twice the bound read ``second_valid`` into
+``stage1_a[84]`` 49.5 ps short. The flow times ``u_broadcast.stage1_*``
+with 60 ps more setup uncertainty, which keeps the bound 10 ps in hand.
+Sign-off keeps 35 and 8 ps. The bound is reported on the base and on the
+ECO'd top.
 
 Utilization of the partition
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
