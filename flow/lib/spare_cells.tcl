@@ -169,9 +169,8 @@ if {$spare_centers eq "logic"} {
       lappend blocks [$inst getBBox]
     }
   }
-  set row_index 0
   foreach row $rows {
-    if {$row_index % 10 == 0} {
+    if {([[$row getBBox] yMin] / $row_height) % 10 == 0} {
       set box [$row getBBox]
       set row_y [expr {([$box yMin] + [$box yMax]) / 2}]
       for {set x [$box xMin]} {$x < [$box xMax]} {incr x [expr {5 * $dbu}]} {
@@ -187,7 +186,6 @@ if {$spare_centers eq "logic"} {
         }
       }
     }
-    incr row_index
   }
   proc cover_places {places centers reach} {
     set distances {}
