@@ -443,11 +443,15 @@ def main():
         kind = "ff" if flop["clock"] == "clk" else "pff"
         if flop.get("pair") == "first":
             second = next(n for n, f in flops.items() if f.get("pair") == "second" and f["clock"] == flop["clock"])
-            point = ((estimates[name][0] + estimates[second][0]) / 2, (estimates[name][1] + estimates[second][1]) / 2)
             firsts = [s for s in spares[kind] if s.endswith("_0") and s not in used and s[:-1] + "1" in spares[kind]]
             if not firsts:
                 fail(f"no free pair of {kind} spares")
-            chosen[name] = min(firsts, key=lambda s: (distance_to(s, point), s))
+
+            # Take the pair that keeps the farther of its two flops nearest its own pins
+            def pair_cost(spare):
+                return (max(distance_to(spare, estimates[name]), distance_to(spare[:-1] + "1", estimates[second])), spare)
+
+            chosen[name] = min(firsts, key=pair_cost)
             chosen[second] = chosen[name][:-1] + "1"
             used.update([chosen[name], chosen[second]])
         elif flop.get("pair") != "second":
