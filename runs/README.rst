@@ -617,23 +617,23 @@ explain each run that decided something.
    * - GT2
      - top, 1 GHz, spares
      - sign-off, all but ``record`` (working build)
-     - +46.2
+     - +86.1
      - 0
-     - +6.3
+     - +6.1
      - 0
      - 0
-     - 18,868
-     - 3,099
+     - 19,062
+     - 3,106
    * - EC2
      - top, 1 GHz, ECO 2
-     - sign-off of the layout's checks (working build)
-     - +46.2
+     - sign-off, all but ``record`` (working build)
+     - +85.8
      - 0
-     - +6.3
+     - +6.1
      - 0
      - 0
-     - 18,868
-     - 3,099
+     - 19,062
+     - 3,106
 
 Records:
 
@@ -666,9 +666,9 @@ Records:
   1 GHz speed grade's partition and top: the failing stages at 1.0 ns, SLVT
   in repair and the power recovery, the load port's input hold, and the
   grade's checks and hand-off set.
-- ``eco2.rst``: runs GP2a, GP2b, GP2, GT2a to GT2c, GT2, EC2a and EC2, the
-  grade's spare cells, where they go in and how far they reach, the load
-  port's crosstalk margin, and ECO 2 made on the spares in metal alone.
+- ``eco2.rst``: runs GP2a, GP2b, GP2, GT2a to GT2e, GT2, EC2a and EC2, the
+  grade's spare cells, where they go in and how far they reach, the
+  crosstalk bound on the base, and ECO 2 made on the spares in metal alone.
 - ``eco1.rst``: runs E1a to E1e, ECO 1 on the routed top of release 1.2:
   the cones brought in, the placement, clock and scan of the new flops, the
   repair, and the figures before and after.

@@ -4,7 +4,7 @@ Spare cells and ECO 2
 The 1 GHz grade's base takes spare cells in both levels, and ECO 2 is made
 on them in metal and via layers alone (Implementation plan, section Spare
 cells and ECO 2). Runs GP2a, GP2b and GP2 are partition runs on the working
-build, GT2a to GT2c and GT2 top runs, EC2a and EC2 runs of the ECO on the
+build, GT2a to GT2e and GT2 top runs, EC2a and EC2 runs of the ECO on the
 grade's routed top. Every layout stage takes seconds, a partition sign-off
 run about 9 minutes and a top run about 15.
 
@@ -61,9 +61,12 @@ the groups from the start (run GP2):
      - +17.5
 
 GP2's 16 groups stand at a pitch of 19.1 um, 240 spares, 1.0% of the
-partition's 23,818 placed cells, with the farthest logic cell 19.8 um from
-a group. Sign-off on the working build gave SIGNOFF PASS with 29 checks,
-setup +30.1 ps and hold +6.4 ps, 26.53 mW, cell area 3,058.2 um2.
+partition's 23,818 placed cells, 0.95% of its cell area and 0.02% of its
+leakage, with the farthest logic cell 19.8 um from a group. Sign-off on the
+working build gave SIGNOFF PASS with 29 checks, setup +30.1 ps and hold
++6.4 ps, 26.53 mW, cell area 3,058.2 um2. The partition's flow put 104
+hold buffers in, 89 of them on paths to and from its accumulator SRAMs,
+against 14 on GP1; sign-off's hold is +6.4 ps against +6.2 ps.
 
 Top: covering the channels
 --------------------------
@@ -78,56 +81,86 @@ adding a group at the farthest cell each time, gave 20 groups but left
 group fits. With the level's pins, its blocks' pins and sample points on
 every row in the cover, and each group's cells placed one by one on the
 free sites nearest its center, so that a group can spread over several
-rows, the farthest cell came to 28.1 um with 24 groups (run GT2c).
+rows, the farthest cell came to 28.1 um with 24 groups (run GT2c). The
+rows' samples were first taken every tenth row segment, and since rows are
+cut at every partition and macro this missed whole channels: on a later
+base the channel between the east partitions held one group at its west
+end and a cell 36.1 um along it (run GT2e). Sampling every tenth row level
+gives 26 groups and 26.2 um (run GT2).
 
-Crosstalk margin of the load port
----------------------------------
+Crosstalk bound on the base
+---------------------------
 
 GT1's crosstalk hold bound passed by 1.1 ps on a path out of the
 early-clocked load port data registers. The flow's first fix gave every
 load port register 14 ps of hold uncertainty: hold buffers went from 272 to
 320, 38 more of them on inputs. The fix that stands gives the 14 ps only to
 the registers that the data registers feed, found from their fan-out in the
-flow's constraints (run GT2). The two layouts differ everywhere, so their
-buffer counts do not compare one for one.
+flow's constraints. On that base (run GT2d) ``make checks-1ghz`` passed
+every check but the crosstalk bound:
 
-.. list-table:: Grade's top, flow figures at the end of the flow
+.. code-block:: text
+
+   xtalk-check: setup func slow coupling 2 slack -49.5
+   xtalk-check: hold func fast coupling 0 slack -1.6
+
+The setup path ran from ``u_broadcast.second_valid`` into
+``stage1_a[84]``, up the bank channel to the multiplexers beside the banks'
+outputs and back down through five repair buffers. The hold path was a scan
+step from ``spare_12_ff_1`` into ``u_drain_collector.north_align[39]``,
+whose clock came 39 ps later. The flow now gives ``u_broadcast.stage1_*``
+60 ps more setup uncertainty and the registers that the spare flops feed
+14 ps of hold uncertainty (Implementation plan, section Crosstalk bound on
+the grade's base). On GT2 the bound passes at +11.7 ps of setup (a lane
+path inside a partition, as on GT1) and +0.9 ps of hold (a step inside the
+drain collector).
+
+.. list-table:: Grade's top at the end of the flow and at sign-off
    :header-rows: 1
 
    * - Run
      - Groups
      - Spares
      - Farthest cell (um)
-     - Hold buffers
-     - Inputs
+     - Hold buffers (inputs)
+     - Sign-off setup, hold (ps)
    * - GT1 (release 1.4)
      - none
      - none
      - n/a
-     - 272
-     - 255
+     - 272 (255)
+     - +130.7, +6.8
    * - GT2c
      - 24
      - 364
      - 28.1
-     - 320
-     - 293
-   * - GT2
+     - 320 (293)
+     - not run
+   * - GT2d
      - 25
      - 379
      - 33.1
-     - 349
-     - 323
+     - 349 (323)
+     - +46.2, +6.3
+   * - GT2
+     - 26
+     - 394
+     - 26.2
+     - 327 (297)
+     - +86.1, +6.1
 
-GT2 gave every sign-off check a pass on the working build, setup +46.2 ps
-(``load_valid`` into the micro-op port's ready register), hold +6.3 ps,
-146.75 mW, apart from ``record``, whose figures are still release 1.4's.
+The layouts differ everywhere, so their buffer counts do not compare one
+for one; the spares move the whole spine's placement. GT2 passes every
+sign-off check on the working build apart from ``record``, whose figures
+are still release 1.4's, with 146.79 mW, IR drop 1.72% and 1.65%, and the
+spares 2.07% of its 19,062 placed cells, 1.57% of its cell area and 0.69%
+of its leakage.
 
 ECO 2
 -----
 
 ``scripts/eco_spares.py`` found every signal of ``eco/eco2/change.toml``
-on one net of GT2 (``cross_reset`` on two) and put the change on 17
+on one net of GT2d (``cross_reset`` on two) and put the change on 17
 spares of six groups, the farthest 30.4 um from the pins that it joins.
 Its compare with the synthesized netlist of the doubly patched RTL took
 7,260 endpoints over 16,384 vectors with no difference. The stage touched
@@ -144,4 +177,14 @@ buffer. EC2 takes a spare ``BUFx2`` for it, between the pin on the south
 edge and the LOAD_ENABLE register's AO21. Everything else passed on EC2a:
 ``frozen`` with 0 cells added, removed, resized or moved and 38 nets
 rerouted, ``equiv`` and ``rtl`` on the renamed registers, ``crossings``
-with the spare synchronizer, and setup and hold equal to GT2's.
+with the spare synchronizer, and setup and hold equal to its base's.
+
+On GT2 the script took the synchronizer pair nearest the middle of both
+stages' pins at first, which left stage 2 35.3 um from its own pins, over
+the plan's 35 um; it now takes the pair that keeps the farther flop
+nearest (group 18, 16.5 and 25.8 um). EC2 uses 18 spares of seven groups,
+the farthest 29.0 um from the pins it joins, touches 36 nets and leaves no
+router violation. Sign-off with the ECO's bench passed 30 checks: ``record``
+has no row for the level until a recorded run. Setup +85.8 ps, hold
++6.1 ps, ``frozen`` with 0 cells added, removed, resized or moved and 37
+nets rerouted, and bench 16 of 16, mutants, coverage and gate-level runs.
