@@ -278,12 +278,12 @@ GP2, GT2 and EC2 are recorded in the ECO's run record.
    * - S1
      - The APB registers stand in the south of the spine and the load port's ready register about 110 um further north, so one of the change's nets must cross that distance, where the plan allowed a spare at most 70 um of new wire and used no buffer spare.
      - serious
-     - The synchronizer's flop pair is taken between the two, so the long way is split into the crossing into stage 1 (about 75 um, under the one-period bound that every ``pclk`` to ``clk`` crossing has in the constraints) and a timed ``clk`` path from stage 2 (about 40 um). Sign-off judges both nets' timing and slew; a ``BUFx2`` spare stands in every group if a net needs one.
+     - The synchronizer's flop pair is taken between the two, so the long way is split into the crossing into stage 1 (about 83 um of wire on EC2, under the one-period bound that every ``pclk`` to ``clk`` crossing has in the constraints) and a timed ``clk`` path from stage 2 (about 66 um). Sign-off judges both nets' timing and slew; a ``BUFx2`` spare stands in every group if a net needs one.
      - Run EC2: sign-off's ``slack``, ``electrical`` and ``crossings``; the patch report gives each spare's distance from the pins it joins
    * - S2
      - The APB side of the change takes four inverters, three AO21s, two OA21s and three NOR2s besides the flops, which exactly empties two groups, so one more polarity fix needs a third group; the placement rule promised only one group within reach of each cell.
      - minor
-     - The patch script takes the nearest free spare of each kind from any group and refuses a spare farther than the plan's 35 um from the pins it joins. ECO 2 takes spares from six groups, the farthest 30.4 um from its pins.
+     - The patch script takes the nearest free spare of each kind from any group and refuses a spare farther than the plan's 35 um from the pins it joins. ECO 2 takes spares from seven groups, the farthest 29.0 um from its pins.
      - ``make route-eco2`` (patch report); ``make spare-report-eco2`` (free spares left by kind)
    * - S3
      - An APB reset alone gave two promises that cannot both hold: the core side's copy of the APB reset leaves reset long before the APB domain does, so the port can reopen while the APB domain is still in reset. A stage that reset to 1 would let beats through after a core reset with LOAD_ENABLE at 0.
