@@ -999,7 +999,7 @@ Count and reach
 ~~~~~~~~~~~~~~~
 
 A change of the size of ECO 2, one register bit with its write enable,
-read-back and a crossing, takes about 14 gates and 3 flops (table below), so
+read-back and a crossing, takes about 15 gates and 3 flops (table below), so
 a group covers half of it and two or three neighbouring groups cover all of
 it. The spares' share of each level is about 1% of its cells.
 
@@ -1048,7 +1048,7 @@ pins from one net to another.
      - Inputs from the base
      - Sinks
    * - LOAD_ENABLE register, set by the APB reset, written with CONTROL
-     - ``pclk`` flop, OA21, INV, AO21
+     - ``pclk`` flop, OA21, INV, AO21, and a BUF as ``apb_pwdata[1]``'s port buffer, since no logic read that port before
      - ``apb_pwdata[1]``, the CONTROL write enable, the APB reset
      - its own D
    * - CONTROL bit 1 read-back and ID bit 1
