@@ -188,3 +188,33 @@ router violation. Sign-off with the ECO's bench passed 30 checks: ``record``
 has no row for the level until a recorded run. Setup +85.8 ps, hold
 +6.1 ps, ``frozen`` with 0 cells added, removed, resized or moved and 37
 nets rerouted, and bench 16 of 16, mutants, coverage and gate-level runs.
+
+Checks and hand-off on the ECO'd top
+------------------------------------
+
+``make checks-eco2`` ran every project check on EC2's routed flat netlist
+with sign-off's parasitics, in 28 minutes:
+
+.. code-block:: text
+
+   scan_check: PASS, mxu_top, 48 chains, longest 319
+   bist_netlist: session 2650 clk cycles from the START write to bist_done
+   flat_timing: result mode func corner slow setup 30.1 hold 21.1
+   flat_timing: result mode func corner fast setup 258.4 hold 6.1
+   xtalk-check: setup func slow coupling 2 slack 11.7
+   xtalk-check: hold func fast coupling 0 slack 0.9
+   checks: PASS, scan-check reset-check slvt-check timing-check bist-check shift-inert-check clock-check xtalk-check on stage final
+
+The scan shift passed through all 48 chains with the used spare flops, the
+reset left no control unknown, the SLVT share stayed under 35% at both
+levels, and the BIST session took 2,650 cycles with each fault in its own
+bit. ``make -j4 handoff-1ghz`` built the grade's set from EC2 in 10
+minutes, 48 files, every view group within its bound and every constraints
+file read back within 0.007 ps of sign-off, and ``make handoff-bad-1ghz``
+refused every bad case. The 900 MHz levels' DEF files stayed equal byte
+for byte to release 1.4's throughout.
+
+Not run on this build: a recorded sign-off of the three grade levels, the
+partition budget report on EC2, and the project's checks on GT2 after its
+last rebuild (its crosstalk bound was run alone). The release run takes
+them.
