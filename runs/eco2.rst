@@ -214,7 +214,15 @@ file read back within 0.007 ps of sign-off, and ``make handoff-bad-1ghz``
 refused every bad case. The 900 MHz levels' DEF files stayed equal byte
 for byte to release 1.4's throughout.
 
-Not run on this build: a recorded sign-off of the three grade levels, the
-partition budget report on EC2, and the project's checks on GT2 after its
-last rebuild (its crosstalk bound was run alone). The release run takes
-them.
+``make budget-report-eco2`` found one group over its budget at every
+corner: the spine needs ``u_partition_se``'s ``bist_fail[1]`` held 10.2 ps
+at SS and 9.6 ps at FF, against the partition's promise of 8 ps (GT1 needed
+2.8 ps at FF). Sign-off's hold passes, since the spine is repaired against
+the partition's real output timing, which comes later than the promise; the
+need grew because the spine's register for that bit now hangs on a later
+leaf. The flow has no margin that holds the spine to the partitions' output
+promises, and this stays open until the next base.
+
+Not run on this build: a recorded sign-off of the three grade levels and
+the project's checks on GT2 after its last rebuild (its crosstalk bound was
+run alone). The release run takes them.
