@@ -221,7 +221,14 @@ at SS and 9.6 ps at FF, against the partition's promise of 8 ps (GT1 needed
 the partition's real output timing, which comes later than the promise; the
 need grew because the spine's register for that bit now hangs on a later
 leaf. The flow has no margin that holds the spine to the partitions' output
-promises, and this stays open until the next base.
+promises. A first attempt gave the registers that take the fail bits
+(``partition_fail_bits*``) 30 ps more hold uncertainty in the flow: the
+flow added no buffer on those paths, since their hold against the
+partition's real outputs already had more slack than that, and on the
+rebuilt base the need came to 8.3 ps at SS and 8.6 ps at FF, still 0.3 and
+0.6 ps over, from the placement's change alone. The attempt was taken back,
+and the miss stays open for a fix that times these paths against the
+promise itself.
 
 Not run on this build: a recorded sign-off of the three grade levels and
 the project's checks on GT2 after its last rebuild (its crosstalk bound was
