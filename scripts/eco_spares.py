@@ -3,6 +3,7 @@
 
 import argparse
 import collections
+import itertools
 import json
 import math
 import os
@@ -439,28 +440,47 @@ def main():
             fail(f"no free {kind} spare left")
         return min(free, key=lambda s: (distance_to(s, point), s))
 
+    def assign(pair_picks):
+        """Map every flop and gate onto spares, the synchronizer pairs onto the groups that pair_picks names."""
+        chosen.clear()
+        used.clear()
+        for name, flop in flops.items():
+            if flop.get("pair") == "first":
+                second = next(n for n, f in flops.items() if f.get("pair") == "second" and f["clock"] == flop["clock"])
+                chosen[name] = pair_picks[name]
+                chosen[second] = chosen[name][:-1] + "1"
+                used.update([chosen[name], chosen[second]])
+        for name, flop in flops.items():
+            if flop.get("pair") not in ("first", "second"):
+                chosen[name] = nearest("ff" if flop["clock"] == "clk" else "pff", estimates[name])
+                used.add(chosen[name])
+        for name, gate in gates.items():
+            chosen[name] = nearest(gate["kind"], centroid(name, estimates))
+            used.add(chosen[name])
+        return {name: distance_to(chosen[name], centroid(name, estimates) or estimates[name]) for name in chosen}
+
+    # Try every free pair for each synchronizer, and keep the mapping whose farthest spare is nearest its pins
+    # A pair chosen on the estimates alone left stage 2 35.3 um from its pins once the gates around it were mapped.
+    pair_firsts = {}
     for name, flop in flops.items():
-        kind = "ff" if flop["clock"] == "clk" else "pff"
         if flop.get("pair") == "first":
-            second = next(n for n, f in flops.items() if f.get("pair") == "second" and f["clock"] == flop["clock"])
-            firsts = [s for s in spares[kind] if s.endswith("_0") and s not in used and s[:-1] + "1" in spares[kind]]
+            kind = "ff" if flop["clock"] == "clk" else "pff"
+            firsts = [s for s in spares[kind] if s.endswith("_0") and s[:-1] + "1" in spares[kind]]
             if not firsts:
                 fail(f"no free pair of {kind} spares")
-
-            # Take the pair that keeps the farther of its two flops nearest its own pins
-            def pair_cost(spare):
-                return (max(distance_to(spare, estimates[name]), distance_to(spare[:-1] + "1", estimates[second])), spare)
-
-            chosen[name] = min(firsts, key=pair_cost)
-            chosen[second] = chosen[name][:-1] + "1"
-            used.update([chosen[name], chosen[second]])
-        elif flop.get("pair") != "second":
-            chosen[name] = nearest(kind, estimates[name])
-            used.add(chosen[name])
-    for name, gate in gates.items():
-        chosen[name] = nearest(gate["kind"], centroid(name, estimates))
-        used.add(chosen[name])
-    distances = {name: distance_to(chosen[name], centroid(name, estimates) or estimates[name]) for name in chosen}
+            pair_firsts[name] = firsts
+    best = None
+    for picks in itertools.product(*pair_firsts.values()):
+        if len(set(picks)) < len(picks):
+            continue
+        pair_picks = dict(zip(pair_firsts, picks))
+        try_distances = assign(pair_picks)
+        cost = (max(try_distances.values()), sum(try_distances.values()), picks)
+        if best is None or cost < best[0]:
+            best = (cost, pair_picks)
+    if best is None:
+        fail("no mapping of the synchronizer pairs")
+    distances = assign(best[1])
     log("spares taken: " + ", ".join(f"{name} {chosen[name]} ({distances[name]:.1f} um)" for name in chosen))
     far = [f"{name} {distances[name]:.1f} um" for name in chosen if distances[name] > args.reach]
     if far:
