@@ -1124,6 +1124,35 @@ with 60 ps more setup uncertainty, which keeps the bound 10 ps in hand.
 Sign-off keeps 35 and 8 ps. The bound is reported on the base and on the
 ECO'd top.
 
+Partition output promises in the grade top's flow
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition promises its outputs no earlier than 8 ps after its clock,
+and ``drain_data`` no earlier than 40, 60 and 80 ps at the fast, typical
+and slow corner, the clock being the early mean arrival at its registers
+(Partition interface, section Port budgets in the flat design). The top's
+flow reads the partition through its timing views, whose clock-to-output
+arcs are the partition's real ones: for ``bist_fail`` they come 50 ps
+after the promise at the fast corner and 120 ps after it at the slow one.
+Hold repair at the top met those arcs, so a spine path could be shorter
+than the promise allows while sign-off's hold, which also reads the real
+partition, passed. On the first ECO'd grade top the spine's register for
+``u_partition_se``'s ``bist_fail[1]`` hung on a later leaf than before and
+needed the output held 10.2 ps at the slow corner, 2.2 ps beyond the
+promise. A flow margin on the capturing registers does not reach such a
+path, because its hold against the real arc already has more slack than
+any sensible margin: 30 ps added no buffer (runs/eco2.rst).
+
+The grade top's constraints therefore give every partition output's
+clock-to-output arc, in the layout flow and for hold only, the promise
+itself: 95% of the view's mean clock arrival at the partition's registers
+(the early derate, which the flat reference carries) plus the promised
+time, for each corner that the flow has loaded. Hold repair then holds the
+spine's side to the promise with the level's own margin, wherever the
+partition's real output comes. Setup, sign-off's modes and the views keep
+the views' arcs, and the 900 MHz top, whose release is fixed, keeps its
+flow as it was.
+
 Utilization of the partition
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -226,10 +226,46 @@ promises. A first attempt gave the registers that take the fail bits
 flow added no buffer on those paths, since their hold against the
 partition's real outputs already had more slack than that, and on the
 rebuilt base the need came to 8.3 ps at SS and 8.6 ps at FF, still 0.3 and
-0.6 ps over, from the placement's change alone. The attempt was taken back,
-and the miss stays open for a fix that times these paths against the
-promise itself.
+0.6 ps over, from the placement's change alone. The attempt was taken back.
 
-Not run on this build: a recorded sign-off of the three grade levels and
-the project's checks on GT2 after its last rebuild (its crosstalk bound was
-run alone). The release run takes them.
+Output promises in the flow
+---------------------------
+
+The second attempt times these paths against the promise itself (Implementation
+plan, section Partition output promises in the grade top's flow). In the
+layout flow the grade top's constraints give each partition output's
+clock-to-output arc, for hold only, 95% of the view's mean clock arrival
+plus the promised time: 84.5 ps at FF and 136.4 ps at SS for ``bist_fail``
+and ``scan_out``, where the views give ``bist_fail[1]`` 137.0 and 256.6 ps.
+The base rebuilt with it (run GT2f) ends the flow at +104.1 ps setup and
++6.1 ps hold.
+
+On GT2f the ECO script first refused the change:
+
+.. code-block:: text
+
+   eco_spares: FAIL, spares farther than 35.0 um from the pins they join: enable_stage2 35.3 um
+
+It chose the synchronizer pair on the estimated places of its two flops,
+before the gates around them were mapped, and took group 12, whose stage 2
+then stood 35.3 um from the centre of its pins. It now maps the whole change
+for every free pair and keeps the mapping whose farthest spare is nearest
+its pins: group 18 again, stage 2 at 25.8 um, the farthest spare
+(``read_strobe``) 28.7 um, 18 spares and 36 nets touched (run EC2b).
+
+Sign-off's extraction and timing on EC2b (``--only parasitics,slack``, a
+partial run) gave +142.9 ps setup and +7.2 ps hold, and ``make
+budget-report-eco2`` on them found no group over its budget at any corner:
+``u_partition_se``'s ``bist_fail[1]`` now needs the output held no later
+than 9.6 ps before the partition's clock at SS, 17.6 ps inside the promise.
+The least hold margin of any group is ``op_a_elements`` into
+``u_partition_se``, +5.0 ps at FF, and the least output margin
+``drain_data`` of ``u_partition_ne``, +8.6 ps at FF.
+
+.. code-block:: text
+
+   [slow] partition_budgets: hold bist_status u_partition_se output pins 2 time -9.6 budget 8.0 slack 17.6 at bist_fail[1]
+   [fast] partition_budgets: result mode func corner fast, 1284 pins, groups over budget 0 in setup and 0 in hold
+
+The whole sign-off of the three grade levels, the project's checks and the
+hand-off on this state are the release run's (runs/release-1.5.rst).
