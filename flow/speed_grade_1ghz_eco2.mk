@@ -128,3 +128,18 @@ xtalk-check-eco2:
 	@$(MAKE) --no-print-directory xtalk-check $(checks_eco2_vars)
 
 .PHONY: checks-eco2 checks-bad-eco2 budget-report-eco2 xtalk-check-eco2
+
+# Picture of the grade's top after ECO 2: the floorplan with every spare group of both levels framed and the spares
+# that the change took marked. Like the README's picture it reads the routed layouts by absolute path, so drawing it
+# never reruns a stage; PICTURE_LAYOUT can name another build's.
+runs/mxu_top_1ghz_eco2_spares.png: $(PICTURE_LAYOUT)/mxu_top_1ghz_eco2/final.def $(PICTURE_LAYOUT)/mxu_partition_1ghz/final.def \
+    $(PICTURE_LAYOUT)/mxu_top_1ghz_eco2/patch.json flow/lib/floorplan_picture.py
+	$(LAYOUT_PYTHON) flow/lib/floorplan_picture.py --def $(PICTURE_LAYOUT)/mxu_top_1ghz_eco2/final.def \
+	  --partition-def $(PICTURE_LAYOUT)/mxu_partition_1ghz/final.def \
+	  --lef $(platform_lefs) $(kit_lefs)/fakeram7_64x256.lef $(kit_lefs)/fakeram7_256x32.lef \
+	  $(kit_lefs)/fakeregfile_128x64.lef $(PICTURE_LAYOUT)/mxu_partition_1ghz/views/mxu_partition.lef \
+	  --spares --used $(PICTURE_LAYOUT)/mxu_top_1ghz_eco2/patch.json --width 900 --out $@
+
+picture-eco2: runs/mxu_top_1ghz_eco2_spares.png
+
+.PHONY: picture-eco2

@@ -2,6 +2,7 @@
 
 import argparse
 import fnmatch
+import json
 import re
 import sys
 import time
@@ -14,6 +15,8 @@ parser.add_argument("--def", dest="def_file", required=True, help="routed DEF of
 parser.add_argument("--partition-def", required=True, help="routed DEF of the partition")
 parser.add_argument("--lef", nargs="+", required=True, help="cell, macro and partition LEFs")
 parser.add_argument("--width", type=int, default=900)
+parser.add_argument("--spares", action="store_true", help="mark the spare cell groups of both levels")
+parser.add_argument("--used", help="ECO report (JSON) whose spares are marked as used")
 parser.add_argument("--out", required=True)
 options = parser.parse_args()
 started = time.time()
@@ -44,6 +47,8 @@ partition_cell_colour = 0xb8cde3
 macro_colour = 0xf2b45c
 macro_frame = 0x8a5a12
 keep_out_colour = 0xc0262d
+spare_colour = 0x2e8b3a
+used_colour = 0xc0262d
 text_colour = 0x202020
 
 
@@ -159,9 +164,17 @@ spine_macros = []
 spine_cells = []
 partition_macros = []
 partition_cells = []
+spare_group = re.compile(r"^spare_(\d+)_")
+spine_spares = {}
+partition_spares = {}
+spare_places = {}
 for name, master, x, y, orientation in components:
     box = placed_box(master, x, y, orientation)
     kind = macros[master]["class"]
+    group = spare_group.match(name)
+    if group:
+        spine_spares.setdefault(group.group(1), []).append(box)
+        spare_places[name] = box
     if master == "mxu_partition":
         partitions.append((name, box, orientation))
     elif kind.startswith("BLOCK"):
@@ -171,6 +184,9 @@ for name, master, x, y, orientation in components:
 for name, master, x, y, orientation in partition_components:
     box = placed_box(master, x, y, orientation)
     kind = macros[master]["class"]
+    group = spare_group.match(name)
+    if group:
+        partition_spares.setdefault(group.group(1), []).append(box)
     if kind.startswith("BLOCK"):
         partition_macros.append((name, box))
     elif not kind.startswith(physical_only):
@@ -179,6 +195,21 @@ if len(partitions) != 4:
     fail(f"{len(partitions)} partitions in the top, 4 expected")
 print(f"floorplan_picture: {len(spine_macros)} macros and {len(spine_cells)} cells in the spine, "
       f"{len(partition_macros)} macros and {len(partition_cells)} cells in each partition")
+if options.spares:
+    if not spine_spares or not partition_spares:
+        fail(f"spares asked for, but the spine has {len(spine_spares)} groups and the partition {len(partition_spares)}")
+    print(f"floorplan_picture: {len(spine_spares)} spare groups in the spine, {len(partition_spares)} in each partition")
+used_spares = []
+if options.used:
+    with open(options.used) as stream:
+        report = json.load(stream)
+    if not report.get("spares"):
+        fail(f"{options.used} names no spares")
+    for change, entry in sorted(report["spares"].items()):
+        if entry["spare"] not in spare_places:
+            fail(f"{options.used}: {change} takes {entry['spare']}, which is not a spare of the top")
+        used_spares.append((change, spare_places[entry["spare"]]))
+    print(f"floorplan_picture: {len(used_spares)} spares used by the change")
 
 # Build the picture's layout, one layer a kind of object
 layout = db.Layout()
@@ -212,6 +243,8 @@ partition_cell_shapes = layer("partition cells", partition_cell_colour, partitio
 spine_cell_shapes = layer("spine cells", spine_cell_colour, spine_cell_colour)
 macro_shapes = layer("SRAM macros", macro_colour, macro_frame, width=2)
 keep_out_shapes = layer("keep-out", keep_out_colour, keep_out_colour, pattern=5, width=2)
+spare_shapes = layer("spare groups", spare_colour, spare_colour, pattern=1, width=2) if options.spares else None
+used_shapes = layer("used spares", used_colour, used_colour, width=2) if options.used else None
 die_shapes = layer("die", die_colour, die_colour, pattern=1, width=2)
 text_shapes = layer("labels", text_colour, text_colour, pattern=1, width=0)
 
@@ -252,6 +285,21 @@ for name, box in spine_macros:
         narrow[prefix] += box
 for prefix, box in narrow.items():
     label(text_shapes, prefix, box.center().x, box.bottom - 1.0, vertical=db.VAlign.VAlignTop)
+
+# Mark each spare group by a frame around its cells, widened to be seen, and each used spare by a filled square
+if options.spares:
+    grow = 1.0
+    for group, boxes in sorted(spine_spares.items()):
+        frame = merged(boxes).bbox().to_dtype(layout.dbu).enlarged(grow, grow)
+        spare_shapes.insert(frame)
+    for name, outline, orientation in sorted(partitions):
+        moving = placement(outline, orientation)
+        for group, boxes in sorted(partition_spares.items()):
+            frame = merged(boxes).bbox().transformed(moving).to_dtype(layout.dbu).enlarged(grow, grow)
+            spare_shapes.insert(frame)
+for change, box in used_spares:
+    centre = box.center()
+    used_shapes.insert(db.DBox(centre.x - 0.8, centre.y - 0.8, centre.x + 0.8, centre.y + 0.8))
 
 # Draw each port group as a row of ticks beyond its edge
 # The ticks are widened to a pixel, because a pin is far narrower than one.
