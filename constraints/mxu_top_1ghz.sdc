@@ -119,53 +119,6 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_256x32]
 set_timing_derate -early -cell_delay 1.0 [get_lib_cells */mxu_partition]
 set_timing_derate -late -cell_delay 1.0 [get_lib_cells */mxu_partition]
 
-# Hold of the spine against the partitions' output promises, in the layout flow only
-# The partition promises its outputs no earlier than 8 ps after its clock, and drain_data no earlier than 40, 60
-# and 80 ps at the fast, typical and slow corner, the clock counted as the early mean arrival at its registers
-# (Partition interface, section Port budgets in the flat design). The flow timed the spine against the views' own
-# clock-to-output arcs, which for bist_fail come 50 to 120 ps after the promise, so a short spine path could lean
-# on that difference: on the ECO'd grade top the spine needed u_partition_se's bist_fail[1] held 10.2 ps at SS,
-# where sign-off's hold passed (run EC2). The flow therefore gives each output's clock-to-output arc, for hold
-# only, the promise itself: the early mean arrival of the clock at the partition's registers (the view's mean
-# arrival less the 5% early derate) plus the promised time, so that hold repair holds the spine's side to the
-# promise with the level's margin. Setup, sign-off's modes and the views keep the views' arcs.
-if {$mode eq "flow" && ![info exists ::top_views]} {
-  if {![info exists ::corners] || [llength $::corners] == 0} {
-    error "mxu_top_1ghz.sdc: the flow names no corners for the partitions' output promises"
-  }
-  set promise_outputs {bist_fail[*] scan_out[*]}
-  foreach scene $::corners {
-    set view_variable PARTITION_[string toupper $scene]_LIB
-    if {![info exists ::env($view_variable)]} {
-      error "mxu_top_1ghz.sdc: no partition view for the $scene corner ($view_variable)"
-    }
-    set latency_file [file rootname $::env($view_variable)].latency
-    set latency ""
-    if {[file exists $latency_file]} {
-      set channel [open $latency_file r]
-      foreach line [split [read $channel] \n] {
-        if {[regexp {^clk ([0-9.]+)$} [string trim $line] - value]} {
-          set latency $value
-        }
-      }
-      close $channel
-    }
-    if {$latency eq ""} {
-      error "mxu_top_1ghz.sdc: no mean arrival of clk in $latency_file"
-    }
-    set scene_option [expr {[llength $::corners] > 1 ? [list -scene $scene] : {}}]
-    set early_arrival [expr {0.95 * $latency}]
-    set drain_promise [dict get {fast 40.0 typical 60.0 slow 80.0} $scene]
-    foreach partition [get_cells u_partition_*] {
-      set name [get_full_name $partition]
-      set_assigned_delay -cell -min {*}$scene_option -from [get_pins $name/clk] \
-        -to [get_pins [lmap pin $promise_outputs {string cat $name/ $pin}]] [expr {$early_arrival + 8.0}]
-      set_assigned_delay -cell -min {*}$scene_option -from [get_pins $name/clk] \
-        -to [get_pins $name/drain_data[*]] [expr {$early_arrival + $drain_promise}]
-    }
-  }
-}
-
 # Port budgets
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk]
