@@ -166,7 +166,8 @@ $(TOP_1GHZ_LAYOUT)/5_2_route.odb: $(TOP_1GHZ_LAYOUT)/5_1_grt.odb $(call content_
 
 $(TOP_1GHZ_LAYOUT)/5_3_eco.odb: $(TOP_1GHZ_LAYOUT)/5_2_route.odb $(call content_stamp,$(TOP_1GHZ_LAYOUT)/eco.inputs,\
     $(layout_common) $(top_1ghz_settings) $(routed_timing) flow/lib/stage_eco.tcl flow/lib/eco_round.tcl flow/mxu_top/eco.tcl \
-    flow/mxu_top_1ghz/eco.tcl flow/mxu_top/route.tcl flow/mxu_top_1ghz/route.tcl $(TOP_ROUTER_SETTINGS),)
+    flow/mxu_top_1ghz/eco.tcl flow/mxu_top_1ghz/output_promises.tcl flow/mxu_top/route.tcl flow/mxu_top_1ghz/route.tcl \
+    $(TOP_ROUTER_SETTINGS),)
 	$(call layout_stage,$(top_1ghz_env) LAYOUT_CORNER=fast,eco,$(@D)/eco.log)
 
 $(TOP_1GHZ_LAYOUT)/final.odb $(TOP_1GHZ_LAYOUT)/final.def &: $(TOP_1GHZ_LAYOUT)/5_3_eco.odb \
