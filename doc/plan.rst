@@ -1143,15 +1143,22 @@ promise. A flow margin on the capturing registers does not reach such a
 path, because its hold against the real arc already has more slack than
 any sensible margin: 30 ps added no buffer (runs/eco2.rst).
 
-The grade top's constraints therefore give every partition output's
-clock-to-output arc, in the layout flow and for hold only, the promise
-itself: 95% of the view's mean clock arrival at the partition's registers
-(the early derate, which the flat reference carries) plus the promised
-time, for each corner that the flow has loaded. Hold repair then holds the
-spine's side to the promise with the level's own margin, wherever the
-partition's real output comes. Setup, sign-off's modes and the views keep
-the views' arcs, and the 900 MHz top, whose release is fixed, keeps its
-flow as it was.
+The grade top's flow therefore gives every partition output's
+clock-to-output arc, for hold only, the promise itself: 95% of the view's
+mean clock arrival at the partition's registers (the early derate, which
+the flat reference carries) plus the promised time, 84.5 ps at the fast
+corner for ``bist_fail`` and ``scan_out``. It does so in the routed ECO
+stage alone (``flow/mxu_top_1ghz/output_promises.tcl``), whose hold repair
+at the fast corner then holds the spine's side to the promise with the
+level's own margin and adds only the buffers that the promise asks for.
+Given in the constraints' flow mode, for every stage from the clock tree
+on, the same arcs changed the spine's repair from the first hold repair
+on: its input hold buffers fell from 297 to 181 and the budget was met,
+but the whole layout moved, the crosstalk hold bound read a load port path
+into ``u_bank_b1`` 11.3 ps short, and a hold delay cell left a slew of
+0.344 ns against 0.32 (runs/eco2.rst). Setup, sign-off's modes and the
+views keep the views' arcs, and the 900 MHz top, whose release is fixed,
+keeps its flow as it was.
 
 Utilization of the partition
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

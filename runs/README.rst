@@ -666,10 +666,11 @@ Records:
   1 GHz speed grade's partition and top: the failing stages at 1.0 ns, SLVT
   in repair and the power recovery, the load port's input hold, and the
   grade's checks and hand-off set.
-- ``eco2.rst``: runs GP2a, GP2b, GP2, GT2a to GT2f, GT2, EC2a, EC2 and
-  EC2b, the grade's spare cells, where they go in and how far they reach,
+- ``eco2.rst``: runs GP2a, GP2b, GP2, GT2a to GT2g, GT2, EC2a, EC2, EC2b and
+  EC2c, the grade's spare cells, where they go in and how far they reach,
   the crosstalk bound on the base, ECO 2 made on the spares in metal alone,
-  and the partition budget met with the output promises in the flow.
+  and the partition budget met with the output promises in the routed ECO
+  stage.
 - ``eco1.rst``: runs E1a to E1e, ECO 1 on the routed top of release 1.2:
   the cones brought in, the placement, clock and scan of the new flops, the
   repair, and the figures before and after.

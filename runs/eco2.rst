@@ -231,14 +231,14 @@ rebuilt base the need came to 8.3 ps at SS and 8.6 ps at FF, still 0.3 and
 Output promises in the flow
 ---------------------------
 
-The second attempt times these paths against the promise itself (Implementation
-plan, section Partition output promises in the grade top's flow). In the
-layout flow the grade top's constraints give each partition output's
-clock-to-output arc, for hold only, 95% of the view's mean clock arrival
-plus the promised time: 84.5 ps at FF and 136.4 ps at SS for ``bist_fail``
-and ``scan_out``, where the views give ``bist_fail[1]`` 137.0 and 256.6 ps.
-The base rebuilt with it (run GT2f) ends the flow at +104.1 ps setup and
-+6.1 ps hold.
+The second attempt timed these paths against the promise itself
+(Implementation plan, section Partition output promises in the grade top's
+flow). The grade top's constraints, in their flow mode, gave each partition
+output's clock-to-output arc, for hold only, 95% of the view's mean clock
+arrival plus the promised time: 84.5 ps at FF and 136.4 ps at SS for
+``bist_fail`` and ``scan_out``, where the views give ``bist_fail[1]`` 137.0
+and 256.6 ps. The base rebuilt with it (run GT2f) ended the flow at
++104.1 ps setup and +6.1 ps hold.
 
 On GT2f the ECO script first refused the change:
 
@@ -250,22 +250,55 @@ It chose the synchronizer pair on the estimated places of its two flops,
 before the gates around them were mapped, and took group 12, whose stage 2
 then stood 35.3 um from the centre of its pins. It now maps the whole change
 for every free pair and keeps the mapping whose farthest spare is nearest
-its pins: group 18 again, stage 2 at 25.8 um, the farthest spare
-(``read_strobe``) 28.7 um, 18 spares and 36 nets touched (run EC2b).
+its pins: group 18, stage 2 at 25.8 um, the farthest spare
+(``read_strobe``) 28.7 um, 18 spares and 36 nets touched (run EC2b). On the
+base without the second attempt it takes the same 18 spares as EC2.
 
 Sign-off's extraction and timing on EC2b (``--only parasitics,slack``, a
 partial run) gave +142.9 ps setup and +7.2 ps hold, and ``make
-budget-report-eco2`` on them found no group over its budget at any corner:
-``u_partition_se``'s ``bist_fail[1]`` now needs the output held no later
-than 9.6 ps before the partition's clock at SS, 17.6 ps inside the promise.
-The least hold margin of any group is ``op_a_elements`` into
-``u_partition_se``, +5.0 ps at FF, and the least output margin
-``drain_data`` of ``u_partition_ne``, +8.6 ps at FF.
+budget-report-eco2`` on them found no group over its budget at any corner,
+``bist_fail[1]`` of ``u_partition_se`` 17.6 ps inside the promise at SS.
+A release run from a clean checkout of commit 29c455d then judged GT2f in
+whole and refused it, and was stopped during EC2b's sign-off:
 
 .. code-block:: text
 
-   [slow] partition_budgets: hold bist_status u_partition_se output pins 2 time -9.6 budget 8.0 slack 17.6 at bist_fail[1]
-   [fast] partition_budgets: result mode func corner fast, 1284 pins, groups over budget 0 in setup and 0 in hold
+   FAIL  electrical   16 of 19 items passed
+           fail slew/func/SS: 1 pins over; worst rebuffer4813/Y 0.3441 ns (at most 0.32)
+   xtalk-check: hold func fast coupling 0 slack -11.3
 
-The whole sign-off of the three grade levels, the project's checks and the
-hand-off on this state are the release run's (runs/release-1.5.rst).
+The arcs had changed hold repair from the clock tree stage on, so the whole
+spine placed and repaired differently: 237 hold buffers in place of 327
+(181 on the inputs in place of 297), setup +142.9 ps in place of +86.1. In
+that layout the crosstalk bound read ``u_load_port.offer_data[59]`` into the
+write data of ``u_bank_b1`` 11.3 ps short at FF without coupling, and an
+``HB1xp67`` hold delay cell drove a wire to a slew of 0.344 ns at SS. The
+attempt was taken back (commit 3880e9d).
+
+The third attempt gives the same arcs in the top's routed ECO stage alone
+(``flow/mxu_top_1ghz/output_promises.tcl``), whose hold repair at the fast
+corner runs on the routed layout of the stages before it, which stay as
+they were. The repair found 283 endpoints short in place of 281 and added
+246 buffers in place of 244 (run GT2g):
+
+.. code-block:: text
+
+   output promises: fast corner, clock-to-output for hold 84.5 ps (drain_data 116.5 ps)
+   eco: routed fast-corner setup 268.2 ps, hold -11.4 ps
+   [INFO RSZ-0046] Found 283 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 246 hold buffers.
+
+On GT2g sign-off's parasitics, slack and electrical checks passed (a
+partial run: +85.6 ps setup, +6.1 ps hold), ``make xtalk-check-1ghz`` gave
++11.7 ps setup and +0.9 ps hold as on GT2, the hold buffers counted 329 (297
+on the inputs), the ECO took the same 18 spares (run EC2c), and ``make
+budget-report-1ghz`` found no group over its budget at any corner:
+
+.. code-block:: text
+
+   [fast] partition_budgets: hold bist_status u_partition_se output pins 2 time -2.5 budget 8.0 slack 10.5 at bist_fail[1]
+   [slow] partition_budgets: hold bist_status u_partition_se output pins 2 time -16.2 budget 8.0 slack 24.2 at bist_fail[1]
+   budget-report: wrote build/checks-1ghz/budgets/budgets.txt, setup at the slow corner and hold at every corner, 0 findings over budget
+
+The whole sign-off of the three grade levels, the project's checks on EC2c
+and the hand-off are the release run's (runs/release-1.5.rst).
