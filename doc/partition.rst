@@ -561,3 +561,16 @@ against +14.5 ps on E1) and of ``drain_data`` at ``u_partition_nw``, whose
 drain collector flops need the data held 32.3 ps at the fast corner
 (27.8 ps on E1). Both come from the grade's spine, whose tree and repair
 differ from the ECO'd top's.
+
+On the grade's top after ECO 2 (release 1.5, ``make budget-report-eco2``
+on the release run's layouts) every group meets its budget at every
+corner. The least hold margins at the fast corner are those of
+``scan_in`` (+8.5 ps at ``u_partition_sw``), ``bist_fail`` (+10.5 ps at
+``u_partition_se``), ``drain_data`` (+13.9 ps at ``u_partition_nw``, whose
+data is needed 26.1 ps against the promised 40) and ``op_*`` (+15.4 ps at
+``u_partition_se``); the least setup margin is that of ``rst_n``, +109.4 ps
+at the slow corner. Before the grade top's routed ECO stage held the spine
+to the output promises, its register for ``u_partition_se``'s
+``bist_fail[1]`` needed the output held 9.6 ps at the fast corner and
+10.2 ps at the slow one, beyond the 8 ps promised (Implementation plan,
+section Partition output promises in the grade top's flow).
