@@ -606,7 +606,7 @@ explain each run that decided something.
      - 3,066
    * - GP2
      - partition, 1 GHz, spares
-     - SIGNOFF PASS (working build)
+     - SIGNOFF PASS (release run)
      - +30.1
      - 0
      - +6.4
@@ -614,25 +614,45 @@ explain each run that decided something.
      - 0
      - 23,818
      - 3,058
-   * - GT2
-     - top, 1 GHz, spares
-     - sign-off, all but ``record`` (working build)
-     - +86.1
+   * - GT2f
+     - top, 1 GHz, spares, output promises in every flow stage
+     - sign-off FAIL: electrical (1 slew); crosstalk bound -11.3 ps hold
+     - +142.9
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - n/a
+     - 3,120
+   * - GT2g
+     - top, 1 GHz, spares, output promises in the routed ECO stage
+     - sign-off slack and electrical (working build)
+     - +85.6
      - 0
      - +6.1
      - 0
      - 0
-     - 19,062
+     - 19,064
+     - 3,106
+   * - GT2
+     - top, 1 GHz, spares (GT2g's files)
+     - SIGNOFF PASS (release run)
+     - +85.6
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 19,064
      - 3,106
    * - EC2
      - top, 1 GHz, ECO 2
-     - sign-off, all but ``record`` (working build)
-     - +85.8
+     - SIGNOFF PASS (release run)
+     - +85.6
      - 0
      - +6.1
      - 0
      - 0
-     - 19,062
+     - 19,064
      - 3,106
 
 Records:
@@ -659,6 +679,9 @@ Records:
   both levels.
 - ``release-1.3.rst``: runs R6, T14 and E1, the release run of release 1.3
   from a clean checkout, with the hand-off set built from the ECO'd top.
+- ``release-1.5.rst``: runs R6, T14, E1, GP2, GT2 and EC2, the release run
+  of release 1.5 from a clean checkout, with both grades' hand-off sets
+  (the grade's from EC2), budgets, spare reports and bad cases.
 - ``release-1.4.rst``: runs R6, T14, E1, GP1 and GT1, the release run of
   release 1.4 from a clean checkout, with both grades' hand-off sets,
   budgets and bad cases.

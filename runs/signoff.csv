@@ -15,18 +15,18 @@ mxu_partition,timed_endpoints,11604
 mxu_partition,wire_length_um,105861
 mxu_partition_1ghz,bench_bist_cycles,2650
 mxu_partition_1ghz,bench_pass_cycles,1024
-mxu_partition_1ghz,cell_area_um2,3011.02
+mxu_partition_1ghz,cell_area_um2,3058.2
 mxu_partition_1ghz,core_area_um2,6290.34
 mxu_partition_1ghz,die_area_um2,6638.39
 mxu_partition_1ghz,excepted_endpoints,0
 mxu_partition_1ghz,exceptions,4
-mxu_partition_1ghz,hold_slack_ns,0.006199
+mxu_partition_1ghz,hold_slack_ns,0.006445
 mxu_partition_1ghz,period_ns,1
-mxu_partition_1ghz,power_mw,26.3461
-mxu_partition_1ghz,setup_slack_ns,0.032022
+mxu_partition_1ghz,power_mw,26.5335
+mxu_partition_1ghz,setup_slack_ns,0.030146
 mxu_partition_1ghz,synth_cells,22461
-mxu_partition_1ghz,timed_endpoints,11604
-mxu_partition_1ghz,wire_length_um,109653
+mxu_partition_1ghz,timed_endpoints,11700
+mxu_partition_1ghz,wire_length_um,111776
 mxu_top,bench_bist_cycles,2646
 mxu_top,bench_pass_cycles,1024
 mxu_top,cell_area_um2,2555.87
@@ -47,19 +47,37 @@ mxu_top_1ghz,bench_drain_tile_cycles,128
 mxu_top_1ghz,bench_load_element_cycles,128
 mxu_top_1ghz,bench_load_pass_cycles,136
 mxu_top_1ghz,bench_pass_cycles,1024
-mxu_top_1ghz,cell_area_um2,3065.63
+mxu_top_1ghz,cell_area_um2,3105.71
 mxu_top_1ghz,core_area_um2,49857
 mxu_top_1ghz,die_area_um2,50844.3
 mxu_top_1ghz,excepted_endpoints,808
 mxu_top_1ghz,exceptions,12
-mxu_top_1ghz,hold_slack_ns,0.006785
+mxu_top_1ghz,hold_slack_ns,0.006071
 mxu_top_1ghz,max_delays_ns,11
 mxu_top_1ghz,period_ns,1
-mxu_top_1ghz,power_mw,145.979
-mxu_top_1ghz,setup_slack_ns,0.130675
-mxu_top_1ghz,synth_cells,11849
-mxu_top_1ghz,timed_endpoints,36281
-mxu_top_1ghz,wire_length_um,360394
+mxu_top_1ghz,power_mw,146.788
+mxu_top_1ghz,setup_slack_ns,0.085554
+mxu_top_1ghz,synth_cells,11856
+mxu_top_1ghz,timed_endpoints,36449
+mxu_top_1ghz,wire_length_um,355820
+mxu_top_1ghz_eco2,bench_bist_cycles,2650
+mxu_top_1ghz_eco2,bench_drain_tile_cycles,128
+mxu_top_1ghz_eco2,bench_load_element_cycles,128
+mxu_top_1ghz_eco2,bench_load_pass_cycles,136
+mxu_top_1ghz_eco2,bench_pass_cycles,1024
+mxu_top_1ghz_eco2,cell_area_um2,3105.71
+mxu_top_1ghz_eco2,core_area_um2,49857
+mxu_top_1ghz_eco2,die_area_um2,50844.3
+mxu_top_1ghz_eco2,excepted_endpoints,824
+mxu_top_1ghz_eco2,exceptions,12
+mxu_top_1ghz_eco2,hold_slack_ns,0.006094
+mxu_top_1ghz_eco2,max_delays_ns,11
+mxu_top_1ghz_eco2,period_ns,1
+mxu_top_1ghz_eco2,power_mw,146.789
+mxu_top_1ghz_eco2,setup_slack_ns,0.085588
+mxu_top_1ghz_eco2,synth_cells,11853
+mxu_top_1ghz_eco2,timed_endpoints,36458
+mxu_top_1ghz_eco2,wire_length_um,356501
 mxu_top_eco1,bench_bist_cycles,2646
 mxu_top_eco1,bench_drain_tile_cycles,128
 mxu_top_eco1,bench_load_element_cycles,128
