@@ -114,6 +114,30 @@ release 1.4's figures. ``make spare-report-1ghz`` gave 240 spares in 16
 groups in the partition (1.01% of its cells, farthest logic cell 19.8 um
 from a group) and 394 in 26 groups at the top (2.07%, 26.2 um), and
 ``make spare-report-eco2`` 376 still spare and 18 used, none untied.
+The spares that ECO 2 took, with the nets on their pins (``eco2_*`` nets
+are the change's own, the rest the base's):
+
+.. code-block:: text
+
+   spare_00_ao21_0      AO21x1_ASAP7_75t_R     A1=eco2_read_strobe A2=eco2_bit1_terms B=_07744_ Y=eco2_bit1_next
+   spare_00_ao21_1      AO21x1_ASAP7_75t_R     A1=_12625_ A2=eco2_load_enable_value B=eco2_word_id Y=eco2_bit1_terms
+   spare_00_inv_0       INVx1_ASAP7_75t_R      A=spare_00_pff_1_scan Y=eco2_load_enable_value
+   spare_00_inv_1       INVx1_ASAP7_75t_R      A=eco2_load_enable_hold Y=eco2_load_enable_set
+   spare_00_nor2_0      NOR2x1_ASAP7_75t_R     A=_07721_ B=_07734_ Y=eco2_word_id
+   spare_00_oa21_0      OA21x2_ASAP7_75t_R     A1=spare_00_pff_1_scan A2=_12626_ B=_06153_ Y=eco2_load_enable_hold
+   spare_00_pff_1       SDFHx1_ASAP7_75t_R     CLK=clknet_leaf_3_pclk D=eco2_load_enable_next QN=spare_00_pff_1_scan SE=net4913 SI=spare_00_pff_0_scan
+   spare_09_nor2_0      NOR2x1_ASAP7_75t_R     A=eco2_ports_hold_value B=spare_18_ff_1_scan Y=eco2_ready_hold
+   spare_13_inv_1       INVx1_ASAP7_75t_R      A=net8943 Y=eco2_ports_hold_value
+   spare_14_buf_0       BUFx2_ASAP7_75t_R      A=apb_pwdata[1] Y=eco2_pwdata1_buffer
+   spare_18_ff_0        SDFHx1_ASAP7_75t_R     CLK=clknet_leaf_41_clk D=eco2_stage1_next QN=spare_18_ff_0_scan SE=net5080 SI=_04234_
+   spare_18_ff_1        SDFHx1_ASAP7_75t_R     CLK=clknet_leaf_41_clk D=eco2_stage2_next QN=spare_18_ff_1_scan SE=net5080 SI=spare_18_ff_0_scan
+   spare_18_nor2_1      NOR2x1_ASAP7_75t_R     A=spare_18_ff_0_scan B=net4231 Y=eco2_stage2_next
+   spare_20_nor2_1      NOR2x1_ASAP7_75t_R     A=spare_00_pff_1_scan B=net4231 Y=eco2_stage1_next
+   spare_21_ao21_0      AO21x1_ASAP7_75t_R     A1=eco2_pwdata1_buffer A2=_12626_ B=eco2_load_enable_set Y=eco2_load_enable_next
+   spare_21_inv_0       INVx1_ASAP7_75t_R      A=_07719_ Y=eco2_read_strobe
+   spare_21_inv_1       INVx1_ASAP7_75t_R      A=eco2_word_id Y=eco2_word_id_n
+   spare_21_oa21_0      OA21x2_ASAP7_75t_R     A1=_07719_ A2=eco2_word_id_n B=_07739_ Y=eco2_bit0_next
+
 
 Hold buffers (``scripts/hold_buffers.py`` on the routed netlists): 329 in
 the grade's top, 297 of them on its inputs, and 104 in its partition.
