@@ -181,8 +181,8 @@ UTC, 2 hours 51 minutes 51 seconds after it started.
 
 CI (``.ci/run`` with an empty HOME) passed at commit 737af07, the documents
 after 914498b, in 14 minutes 41 seconds, 12 steps, while this run loaded
-the machine; CI builds no level of the grade, and the commits after 737af07
-change documents only.
+the machine, and again at commit 6f6028a, which holds this record, in 14
+minutes 12 seconds, 12 steps.
 
 Figures against the README
 --------------------------
