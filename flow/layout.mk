@@ -259,14 +259,15 @@ runs/mxu_partition_final.png: $(PARTITION_LAYOUT)/final.odb flow/lib/picture.tcl
 	  $(LAYOUT_VIEWER) -no_init -no_splash -exit flow/lib/picture.tcl > $(PARTITION_LAYOUT)/picture_final.log 2>&1 \
 	  || { tail $(PARTITION_LAYOUT)/picture_final.log; exit 1; }
 
-# The small one is the top's floorplan, drawn without wiring at the README's width. It reads the routed layouts by
-# absolute path, where no layout rule applies, so drawing it never reruns a stage. PICTURE_LAYOUT can name another build's.
+# The small one is the delivered top's floorplan (the ECO'd top), drawn without wiring at the README's width. It
+# reads the routed layouts by absolute path, where no layout rule applies, so drawing it never reruns a stage.
+# PICTURE_LAYOUT can name another build's.
 PICTURE_LAYOUT ?= $(abspath $(LAYOUT))
 floorplan_picture_lefs = $(platform_lefs) $(kit_lefs)/fakeram7_64x256.lef $(kit_lefs)/fakeram7_256x32.lef \
   $(kit_lefs)/fakeregfile_128x64.lef $(PICTURE_LAYOUT)/mxu_partition/views/mxu_partition.lef
 
-runs/mxu_top_small.png: $(PICTURE_LAYOUT)/mxu_top/final.def $(PICTURE_LAYOUT)/mxu_partition/final.def flow/lib/floorplan_picture.py
-	$(LAYOUT_PYTHON) flow/lib/floorplan_picture.py --def $(PICTURE_LAYOUT)/mxu_top/final.def \
+runs/mxu_top_small.png: $(PICTURE_LAYOUT)/mxu_top_eco1/final.def $(PICTURE_LAYOUT)/mxu_partition/final.def flow/lib/floorplan_picture.py
+	$(LAYOUT_PYTHON) flow/lib/floorplan_picture.py --def $(PICTURE_LAYOUT)/mxu_top_eco1/final.def \
 	  --partition-def $(PICTURE_LAYOUT)/mxu_partition/final.def --lef $(floorplan_picture_lefs) --width 900 --out $@
 
 pictures: runs/mxu_partition_place.png runs/mxu_top_place.png runs/mxu_partition_final.png runs/mxu_top_small.png

@@ -708,6 +708,7 @@ Records:
   1.1 from a clean checkout and its first attempt, the views written on
   sign-off's extraction and compared in a wrapper against the routed
   levels, and the hand-off set with its checks and bad cases.
+- ``history.rst``: each release's commit, changes, figures and run names.
 
 Runs R6a to R6g and T14a to T14k are layout runs on the working build: WNS
 and hold are the flow's own figures after its last stage (both corners
