@@ -177,6 +177,71 @@ Modes
      - 1, 1
      - ``clk`` and ``pclk`` 10 ns
 
+Clock gating and memory enables in the partition
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A phase-1 beat taken at the partition's pins (``op_valid`` and ``op_phase``
+high at an edge of ``clk`` while the partition is out of reset) starts one
+sub-block. The sub-block is in stage n in the n-th cycle after that edge,
+as long as no reset falls in between. Each gated register group must be
+clocked in exactly the cycles listed below and in every cycle of the
+partition's reset, and in no other cycle. A gate that is opened at any other
+edge does not change a result, so only the RTL assertions can see it.
+
+.. list-table:: Gated register groups
+   :header-rows: 1
+
+   * - Gate
+     - Registers
+     - Clocked outside reset
+   * - ``u_phase0_gate`` (each lane)
+     - phase-0 products, tops, signs and special flags
+     - the cycle of a phase-0 beat (``phase0_load``)
+   * - ``u_phase1_gate`` (each lane)
+     - phase-1 products, alignment shifts, scale sum and special flags
+     - the cycle of a phase-1 beat (``phase1_load``)
+   * - ``u_sum_gate`` (each lane)
+     - the lane's sum as sign, magnitude and exponent
+     - stage 2
+   * - ``u_convert_gate``
+     - old word and converted contributions
+     - stages 3 and 4
+   * - ``u_add_gate``
+     - first stage of both FP32 adders
+     - stages 4 and 5
+   * - ``u_write_gate``
+     - accumulator write data
+     - stages 5 and 6
+   * - ``u_drain_gate``
+     - ``drain_data``
+     - the second cycle after ``drain_read`` is taken at the pins
+
+"In every cycle of the reset" means every cycle that follows an edge at which
+``rst_n`` was sampled low, so a partition reset register that fails to follow
+``rst_n`` is seen as well.
+
+The accumulator macros follow the same rule. A macro's read enable is high
+only for a read at its wrapper's pins (a pass read, or a drain read of its
+tile) or for a BIST read below address 128, and its write enable only for a
+write or an in-range BIST write. Neither is high while ``scan_en`` is high. A
+pass reads the old word 0 of a sub-block in stage 2 and word 1 in stage 3,
+and a pass from zero (``op_zero``) reads neither.
+
+The spine must hold ``bist_enable``, ``bist_write`` and ``bist_read`` low at
+the partition's pins in every cycle that follows an edge at which the
+partition's ``rst_n`` was sampled low. The spine clears these registers from
+the core reset one edge before the partition's reset register falls, so this
+holds by construction. The partition's own BIST input registers are reset
+as well, so a fault in their reset can only show where the spine breaks this
+rule.
+
+You can find the checks in the RTL as assertions of ``mxu_partition`` (the
+stage and drain gates, the pass reads, the open gates in reset and the BIST
+controls in reset), ``mxu_lane`` (the lane gates) and
+``mxu_accumulator_memory`` (the macro enables). Synthesis drops them, so the
+netlist is the same as without them. ``scripts/mutant_replay.py`` runs them
+in the simulator against a named mutant.
+
 Floorplan
 ---------
 

@@ -57,6 +57,12 @@ module mxu_accumulator_memory (
     .wmask_in({64{1'b1}})
   );
 
+  // Check that the macro is enabled only for a read or write asked at the pins, and never in shift
+  assert property (@(posedge clk)
+    !$isunknown({scan_en, bist_enable, bist_read, bist_write, bist_addr[7], read, write, u_sram.ren_in, u_sram.wen_in})
+    |-> u_sram.ren_in == (!scan_en && (bist_enable ? bist_read && !bist_addr[7] : read))
+    && u_sram.wen_in == (!scan_en && (bist_enable ? bist_write && !bist_addr[7] : write)));
+
   // Compare the read data one cycle after a BIST read
   logic bist_check;
   logic bist_expected;

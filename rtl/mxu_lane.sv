@@ -126,6 +126,13 @@ module mxu_lane
     .gated_clk(sum_clk)
   );
 
+  // Check that each gate opens for its own load and in reset, and at no other edge
+  assert property (@(posedge clk)
+    !$isunknown({reset_n, phase0_load, phase1_load, sum_load})
+    |-> u_phase0_gate.enable == (phase0_load || !reset_n)
+    && u_phase1_gate.enable == (phase1_load || !reset_n)
+    && u_sum_gate.enable == (sum_load || !reset_n));
+
   // Hold the phase-0 products
   logic [15:0]              phase0_product [LANE_ELEMENTS];
   logic signed [6:0]        phase0_top [LANE_ELEMENTS];

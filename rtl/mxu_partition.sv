@@ -403,4 +403,35 @@ module mxu_partition
   assert property (@(posedge clk) disable iff (checks_armed !== 1'b1)
     !(pass_read && in_drain_read && pass_read_tile == in_drain_tile));
 
+  // Check the stage clock gates against the beats and drain reads at the pins
+  // A stage is busy in the cycles that follow a phase-1 beat by its own number, with no reset in between.
+  // The reset half is checked from rst_n below, so that a held reset_n cannot hide it.
+  assert property (@(posedge clk) disable iff (checks_armed !== 1'b1)
+    reset_n |-> u_convert_gate.enable == (($past(beat_accepted, 3) && (&reset_history[2:0]))
+                                          || ($past(beat_accepted, 4) && (&reset_history[3:0]))));
+
+  assert property (@(posedge clk) disable iff (checks_armed !== 1'b1)
+    reset_n |-> u_add_gate.enable == (($past(beat_accepted, 4) && (&reset_history[3:0]))
+                                      || ($past(beat_accepted, 5) && (&reset_history[4:0]))));
+
+  assert property (@(posedge clk) disable iff (checks_armed !== 1'b1)
+    reset_n |-> u_write_gate.enable == (($past(beat_accepted, 5) && (&reset_history[4:0]))
+                                        || ($past(beat_accepted, 6) && (&reset_history[5:0]))));
+
+  assert property (@(posedge clk) disable iff (checks_armed !== 1'b1)
+    reset_n |-> u_drain_gate.enable == ($past(drain_read && reset_n, 2) && (&reset_history[1:0])));
+
+  // Check that an old word is read for each accumulating sub-block and for no other
+  assert property (@(posedge clk) disable iff (checks_armed !== 1'b1)
+    pass_read == (($past(beat_accepted && !op_zero, 2) && reset_history[0])
+                  || ($past(beat_accepted && !op_zero, 3) && (&reset_history[1:0]))));
+
+  // Check that the BIST controls are low in every cycle of the partition's reset
+  assert property (@(posedge clk)
+    !rst_n |=> !bist_enable && !bist_write && !bist_read);
+
+  // Check that every gate is open in the cycle after rst_n is sampled low
+  assert property (@(posedge clk)
+    !rst_n |=> u_convert_gate.enable && u_add_gate.enable && u_write_gate.enable && u_drain_gate.enable);
+
 endmodule
