@@ -522,9 +522,9 @@ back to back. In release 1.2 the port took one transfer in three cycles, and a
 pass's beats took about 400 cycles.
 
 A DRAIN (ECO 1) starts reading its tile 14 cycles after the last fetch of
-the last pass on that tile, or soon after its transfer when no pass on the
-tile is in flight (its first beat then leaves 23 cycles after the transfer
-in the bench, with no other DRAIN waiting or sending), sends its first beat
+the last pass on that tile, or 2 cycles after its transfer when no pass on
+the tile is in flight and no other DRAIN waits or sends (its first beat then
+leaves 11 cycles after the transfer), sends its first beat
 9 cycles after it starts reading, and then one beat in every cycle while ``drain_ready`` stays high:
 128 beats in 128 cycles, alongside a pass on the other tile. When
 ``drain_ready`` falls, at most nine beats are held or in flight, eight in
@@ -543,9 +543,23 @@ APB domain is in reset. Addresses are byte addresses of 32-bit registers;
 ``apb_paddr[1:0]`` is ignored. An access to an unmapped address returns zero
 with ``apb_pslverr`` high and writes nothing. A write to a read-only
 register is ignored without an error, and unused register bits read zero.
-After an APB reset alone, STATUS and ERROR show the core domain's state
-again once the next transfer of the status crossing completes. No bound on
-that delay is specified yet.
+
+STATUS.IDLE and ERROR reach the APB side through a sampled crossing, so they
+follow the core domain with a delay. Around a reset the delay is bounded as
+below. Edges are rising edges of ``pclk`` counted after the reset pin
+changes, and a read counts at the edge that ends its setup phase.
+
+- From the sixth edge after ``rst_n`` falls until it rises, STATUS reads
+  0x00000001 (CORE_RESET set, IDLE clear) and ERROR reads 0.
+- From the twelfth edge after ``rst_n`` rises, STATUS and ERROR show the
+  core domain's state. A unit that has taken no transfer since the reset
+  reads 0x00000002 in STATUS and 0 in ERROR.
+- From the eighth edge after ``presetn`` rises at the end of an APB reset
+  alone, STATUS and ERROR show the core domain's state again. An error flag
+  set before the APB reset still reads 1.
+
+Before these edges a read can return a value that matches neither the reset
+nor the core domain's state.
 
 .. list-table::
    :header-rows: 1

@@ -6,7 +6,7 @@ ECO1 := $(BUILD)/eco1
 ECO1_SOURCES := $(ECO1)/src
 ECO1_PATCHES := $(wildcard eco/eco1/*.patch)
 ECO1_RTL := $(call design_files,designs/mxu_top_eco1.json)
-ECO1_BASE_FILES := $(wildcard rtl/*.sv tb/*.sv)
+ECO1_BASE_FILES := $(wildcard rtl/*.sv tb/*.sv tb/*.svh)
 
 # Copy the sources and apply the patches
 # The copy is made again whenever a source or a patch changes in content, and a patch that does not apply

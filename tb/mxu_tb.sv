@@ -6,6 +6,7 @@ module mxu_tb;
 
   // Clocks and resets
   real  clk_period_ns;
+  real  pclk_half_ns;
   logic clk;
   logic pclk;
   logic rst_n;
@@ -194,10 +195,14 @@ module mxu_tb;
   end
 
   // Start pclk off the clk grid, so the two drift through every phase
+  // +pclk_half_ns= sets the half period (5.0 ns by default), so that a pclk period that is no whole multiple of
+  // clk's sweeps the phase between the clocks
   initial begin
+    pclk_half_ns = 5.0;
+    void'($value$plusargs("pclk_half_ns=%f", pclk_half_ns));
     pclk = 1'b0;
     #2.3;
-    forever #5.0 pclk = ~pclk;
+    forever #(pclk_half_ns) pclk = ~pclk;
   end
 
   always @(clk)
@@ -443,7 +448,7 @@ module mxu_tb;
 
     // Sample just ahead of each rising edge of pclk
     forever begin
-      #4.0;
+      #(pclk_half_ns - 1.0);
       if (apb_pready === 1'b1) begin
         rdata = apb_prdata;
         slverr = apb_pslverr;
@@ -619,7 +624,7 @@ module mxu_tb;
   task automatic clear_of_edges();
     for (int step = 0; step < 10; step++) begin
       if ($realtime - last_clk_edge >= 0.03 && $realtime - last_clk_edge <= clk_period_ns / 2.0 - 0.04
-          && $realtime - last_pclk_edge >= 0.03 && $realtime - last_pclk_edge <= 4.96)
+          && $realtime - last_pclk_edge >= 0.03 && $realtime - last_pclk_edge <= pclk_half_ns - 0.04)
         break;
       #0.05;
     end
@@ -1384,9 +1389,9 @@ module mxu_tb;
       fork
         bist_start(start);
         begin
-          // The write's access edge comes 15 ns after this falling edge of pclk
+          // The write's access edge comes three half periods after this falling edge of pclk
           @(negedge pclk);
-          #(15.0 + (1.5 * variant - 6.0) * clk_period_ns);
+          #(3.0 * pclk_half_ns + (1.5 * variant - 6.0) * clk_period_ns);
           uop_queue.push_back(mma(0, 1, 0, 0, 4, 4, FORMAT_E4M3, FORMAT_E4M3));
         end
       join
@@ -1521,9 +1526,9 @@ module mxu_tb;
       fork
         apb_access(1'b1, REG_BIST_CONTROL, 32'h1, ignored, slverr);
         begin
-          // The write's access edge is 15 ns after this falling edge of pclk
+          // The write's access edge is three half periods after this falling edge of pclk
           @(negedge pclk);
-          #(15.0 + offset_ns);
+          #(3.0 * pclk_half_ns + offset_ns);
           core_reset_pulse(variant % 2 == 0 ? 40.0 : 90.0);
         end
       join
@@ -1697,7 +1702,7 @@ module mxu_tb;
         apb_access(1'b1, REG_BIST_CONTROL, 32'h1, ignored, slverr);
         begin
           @(negedge pclk);
-          #(15.0 + offset_ns);
+          #(3.0 * pclk_half_ns + offset_ns);
           apb_reset_pulse(variant % 2 == 0 ? 40.0 : 75.0);
         end
       join
@@ -1847,6 +1852,66 @@ module mxu_tb;
     $display("apb: core reset cleared ERROR and kept CONTROL");
   endtask
 
+  // Tests of the clock crossings, the resets and the clock gates
+  `include "mxu_tb_phases.svh"
+  `include "mxu_tb_reset_sweep.svh"
+  `include "mxu_tb_mutants.svh"
+  `include "mxu_tb_spine.svh"
+
+  // Test selection
+  task automatic run_test(input string name);
+    case (name)
+      "model": ;
+      "workload": test_workload();
+      "random": test_random();
+      "special": test_special();
+      "ordering": test_ordering();
+      "bist": test_bist();
+      "bist_fault": test_bist_fault();
+      "reset_core": test_reset_core();
+      "reset_apb": test_reset_apb();
+      "apb": test_apb();
+      "phases": test_phases();
+      "reset_sweep": test_reset_sweep();
+      "gates": test_gates();
+      "spine": test_spine();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+  // Reset both domains between tests
+  task automatic restart_unit();
+    wait_idle();
+    uop_gap_percent = 0;
+    load_gap_percent = 0;
+    drain_stall_percent = 0;
+    drain_hold = 0;
+    mma_waits_for_loads = 1;
+    set_apb_reset(1'b0);
+    set_core_reset(1'b0);
+    #60.0;
+    set_apb_reset(1'b1);
+    set_core_reset(1'b1);
+    wait_core_open();
+    repeat (4) @(posedge pclk);
+  endtask
+
+  // Split a comma-separated list
+  task automatic run_list(input string list);
+    int first;
+    first = 0;
+    for (int index = 0; index <= list.len(); index++)
+      if (index == list.len() || list[index] == ",") begin
+        if (first > 0) begin
+          wait_idle();
+          restart_unit();
+        end
+        $display("running test %s", list.substr(first, index - 1));
+        run_test(list.substr(first, index - 1));
+        first = index + 1;
+      end
+  endtask
+
   // Watchdog
   initial begin
     longint limit_ns;
@@ -1918,7 +1983,8 @@ module mxu_tb;
     test_mode = 1'b0;
     scan_in = '0;
 
-    $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, clk_period_ns);
+    $display("test %s, seed %0d, clk period %0.3f ns, pclk period %0.3f ns", test_name, seed, clk_period_ns,
+             2.0 * pclk_half_ns);
     #60.0;
     set_apb_reset(1'b1);
     set_core_reset(1'b1);
@@ -1928,19 +1994,8 @@ module mxu_tb;
     // Check the model itself before every test
     test_model();
 
-    case (test_name)
-      "model": ;
-      "workload": test_workload();
-      "random": test_random();
-      "special": test_special();
-      "ordering": test_ordering();
-      "bist": test_bist();
-      "bist_fault": test_bist_fault();
-      "reset_core": test_reset_core();
-      "reset_apb": test_reset_apb();
-      "apb": test_apb();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    // Run the listed tests
+    run_list(test_name);
 
     wait_idle();
     repeat (10) @(posedge clk);
@@ -1948,6 +2003,7 @@ module mxu_tb;
              drain_count, beats_checked, cycle);
     $display("values checked: %0d finite, %0d zero, %0d infinite, %0d NaN", finite_values,
              zero_values, inf_values, nan_values);
+    report_phases();
     if (failures == 0 && checker_failures == 0)
       $display("BENCH PASS");
     else

@@ -1,6 +1,6 @@
 --- a/tb/mxu_tb.sv
 +++ b/tb/mxu_tb.sv
-@@ -115,6 +115,14 @@
+@@ -116,6 +116,14 @@
    localparam int BIST_MIN_CYCLES = 2560;
    localparam int BIST_LIMIT_CYCLES = 20000;
  
@@ -15,13 +15,12 @@
    // Bench state
    mxu_unit_model model;
    string test_name;
-@@ -199,6 +207,120 @@
+@@ -200,6 +208,119 @@
      $error("%s", message);
    endfunction
  
 +  // CONTROL.LOAD_ENABLE (ECO 2)
 +  // Cycles are counted as the bench counts them: a pclk edge at cycle W is followed by clk edges W+1, W+2, ...
-+  real    pclk_half_ns;
 +  realtime last_clk_rise;
 +  bit     load_enable_value;
 +  longint load_enable_cleared_cycle;
@@ -136,23 +135,7 @@
    // Clocks
  
    // Split the period into halves on the 1 ps grid, so it stays exact
-@@ -215,10 +337,14 @@
-   end
- 
-   // Start pclk off the clk grid, so the two drift through every phase
-+  // +pclk_half_ns= sets the half period (5.0 ns by default), so that a pclk period that is no whole multiple of
-+  // clk's sweeps the phase between the clocks
-   initial begin
-+    pclk_half_ns = 5.0;
-+    void'($value$plusargs("pclk_half_ns=%f", pclk_half_ns));
-     pclk = 1'b0;
-     #2.3;
--    forever #5.0 pclk = ~pclk;
-+    forever #(pclk_half_ns) pclk = ~pclk;
-   end
- 
-   always @(clk)
-@@ -308,7 +434,7 @@
+@@ -313,7 +434,7 @@
      target = load_target(address);
      last_load_cycle = cycle;
      last_load_may_wait = target != TARGET_NONE && read_by_pass(address, 1100);
@@ -161,7 +144,7 @@
        return;
      ready_checks++;
      if (target == TARGET_NONE && load_ready !== 1'b1)
-@@ -326,7 +452,7 @@
+@@ -331,7 +452,7 @@
  
    // An idle load port is ready, with a beat offered or not
    function automatic void check_ready_when_idle();
@@ -170,16 +153,7 @@
        return;
      if (cycle - last_load_cycle <= (last_load_may_wait ? 1200 : 40))
        return;
-@@ -741,7 +867,7 @@
-   task automatic clear_of_edges();
-     for (int step = 0; step < 10; step++) begin
-       if ($realtime - last_clk_edge >= 0.03 && $realtime - last_clk_edge <= clk_period_ns / 2.0 - 0.04
--          && $realtime - last_pclk_edge >= 0.03 && $realtime - last_pclk_edge <= 4.96)
-+          && $realtime - last_pclk_edge >= 0.03 && $realtime - last_pclk_edge <= pclk_half_ns - 0.04)
-         break;
-       #0.05;
-     end
-@@ -1754,7 +1880,7 @@
+@@ -1759,7 +1880,7 @@
      // presetn alone in mid-traffic, with an APB read in flight
      for (int variant = 0; variant < 2; variant++) begin
        drain_stall_percent = 30;
@@ -188,7 +162,7 @@
        mid_traffic(variant);
        wait_cycles($urandom_range(900, 100));
        // Start the read once the APB domain is in reset, so it waits for the port
-@@ -1763,7 +1889,7 @@
+@@ -1768,7 +1889,7 @@
          begin
            #(25.0 + 3.0 * variant);
            apb_read(REG_ID, data);
@@ -197,7 +171,7 @@
              fail($sformatf("ID read across an APB reset gives %h", data));
          end
        join
-@@ -1841,9 +1967,9 @@
+@@ -1846,9 +1967,9 @@
      #50.0;
      set_apb_reset(1'b1);
      apb_write(REG_CONTROL, 32'h0);
@@ -210,7 +184,7 @@
      recovery_pass(0);
      $display("reset: APB write in the first cycle after presetn rose was taken");
    endtask
-@@ -1862,8 +1988,8 @@
+@@ -1867,8 +1988,8 @@
      mma_waits_for_loads = 1;
  
      // Reset values
@@ -221,7 +195,7 @@
      apb_expect(REG_STATUS, 32'h2, 32'h3);
      apb_expect(REG_ERROR, 32'h0, 32'h3);
      apb_expect(REG_BIST_CONTROL, 32'h0);
-@@ -1874,12 +2000,12 @@
+@@ -1879,12 +2000,12 @@
  
      // Address bits 1:0 are ignored
      for (int low = 1; low < 4; low++)
@@ -236,7 +210,7 @@
      apb_expect(REG_STATUS, 32'h2, 32'h3);
      apb_expect(REG_ERROR, 32'h0, 32'h3);
      apb_expect(REG_BIST_STATUS, 32'h0);
-@@ -1897,11 +2023,11 @@
+@@ -1902,11 +2023,11 @@
          fail($sformatf("unmapped address %h reads %h", unmapped[index], data));
        apb_write(unmapped[index], 32'h0, 1'b1);
      end
@@ -250,7 +224,7 @@
      wait_cycles(10);
      queue_operands(0, 0, 0, 0);
      wait_loads_sent();
-@@ -1910,7 +2036,7 @@
+@@ -1915,7 +2036,7 @@
      wait_cycles(300);
      if (mma_count != mmas_before || !uop_valid)
        fail("an MMA was taken while CONTROL.UOP_ENABLE was 0");
@@ -259,7 +233,7 @@
      enable_cycle = apb_access_cycle;
      wait_mma_accepted(mmas_before);
      $display("apb: MMA taken %0d cycles after UOP_ENABLE was written back to 1",
-@@ -1963,8 +2089,8 @@
+@@ -1968,8 +2089,8 @@
      wait_core_open();
      repeat (6) @(posedge pclk);
      apb_expect(REG_ERROR, 32'h0, 32'h3);
@@ -270,7 +244,7 @@
      recovery_pass(0);
      $display("apb: core reset cleared ERROR and kept CONTROL");
    endtask
-@@ -2443,6 +2569,8 @@
+@@ -2448,6 +2569,8 @@
      end
  
      // Reset APB in a load burst
@@ -279,7 +253,7 @@
      wait_idle();
      queue_operands(0, 0, 0, 0);
      wait_loads_sent();
-@@ -2455,8 +2583,9 @@
+@@ -2460,8 +2583,9 @@
          apb_reset_pulse(40.0);
        end
      join
@@ -291,7 +265,7 @@
        fail($sformatf("128 element beats across presetn took %0d cycles", span));
      uop_queue.push_back(mma(1, 1, 1, 1, 0, 0, FORMAT_E4M3, FORMAT_E4M3));
      drain_tiles(0, 1);
-@@ -2480,15 +2609,18 @@
+@@ -2485,15 +2609,18 @@
        fail($sformatf("128 drain beats across presetn took %0d cycles", span));
  
      // Offer traffic right after presetn
@@ -313,7 +287,7 @@
      wait_drains_done();
      uop_queue.push_back(mma(1, 1, 1, 1, 0, 0, FORMAT_E5M2, FORMAT_E5M2));
      drain_tiles(1);
-@@ -2614,6 +2746,524 @@
+@@ -2619,6 +2746,524 @@
      $display("bist: START during a DRAIN with drain_ready toggling refused");
    endtask
  
@@ -835,13 +809,13 @@
 +    $display("control: MMA and DRAIN taken while LOAD_ENABLE was 0, the beat after it was set");
 +  endtask
 +
-   // Test selection
-   task automatic run_test(input string name);
-     case (name)
-@@ -2631,6 +3281,10 @@
-       "drain_port": test_drain_port();
-       "port_reset": test_port_reset();
-       "port_bist": test_port_bist();
+   // Tests of the clock crossings, the resets and the clock gates
+   `include "mxu_tb_phases.svh"
+   `include "mxu_tb_reset_sweep.svh"
+@@ -2652,6 +3297,10 @@
+       "drain_start": test_drain_start();
+       "bist_stream": test_bist_stream();
+       "port_reset_sweep": test_port_reset_sweep();
 +      "control": test_control();
 +      "load_enable": test_load_enable();
 +      "load_enable_bist": test_load_enable_bist();
@@ -849,7 +823,7 @@
        default: fail($sformatf("unknown test %s", name));
      endcase
    endtask
-@@ -2731,6 +3385,19 @@
+@@ -2752,6 +3401,19 @@
      last_load_may_wait = 0;
      load_checks_quiet_until = 0;
      ready_checks = 0;
@@ -869,13 +843,3 @@
  
      rst_n = 1'b0;
      presetn = 1'b0;
-@@ -2749,7 +3416,8 @@
-     test_mode = 1'b0;
-     scan_in = '0;
- 
--    $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, clk_period_ns);
-+    $display("test %s, seed %0d, clk period %0.3f ns, pclk period %0.3f ns", test_name, seed, clk_period_ns,
-+             2.0 * pclk_half_ns);
-     #60.0;
-     set_apb_reset(1'b1);
-     set_core_reset(1'b1);
