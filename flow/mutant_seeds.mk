@@ -29,3 +29,25 @@ mutant-seeds-bad:
 	  || { echo "mutant-seeds-bad: FAIL, a missing report passed"; exit 1; }
 
 .PHONY: mutant-seeds mutant-seeds-bad
+
+# Proofs of spine survivors
+# Each job proves one surviving mutant of a spine unit equal to the RTL at its unit's ports, under the interface
+# guide's reset rules. Only a PASS of every job passes.
+MUTANT_PROOF_JOBS := $(sort $(wildcard tests/proofs/spine/*.sby))
+MUTANT_PROOF_OUT := $(BUILD)/mutant-proofs
+
+mutant-proofs:
+	@mkdir -p $(MUTANT_PROOF_OUT); failed=0; \
+	for job in $(MUTANT_PROOF_JOBS); do \
+	  name=$$(basename $$job .sby); \
+	  echo "mutant-proofs: $$name"; \
+	  (cd $$(dirname $$job) && timeout 600 sby -f -d $(abspath $(MUTANT_PROOF_OUT))/$$name $$name.sby \
+	    > $(abspath $(MUTANT_PROOF_OUT))/$$name.log 2>&1); \
+	  if grep -q "DONE (PASS" $(MUTANT_PROOF_OUT)/$$name.log; then echo "mutant-proofs: $$name PASS"; \
+	  else failed=$$((failed + 1)); echo "mutant-proofs: $$name FAIL, see $(MUTANT_PROOF_OUT)/$$name.log"; fi; \
+	done; \
+	test -n "$(MUTANT_PROOF_JOBS)" || { echo "mutant-proofs: FAIL, no jobs found"; exit 1; }; \
+	if [ $$failed != 0 ]; then echo "mutant-proofs: FAIL, $$failed jobs"; exit 1; fi; \
+	echo "mutant-proofs: PASS, $(words $(MUTANT_PROOF_JOBS)) jobs"
+
+.PHONY: mutant-proofs
