@@ -335,3 +335,74 @@ GP2, GT2 and EC2 are recorded in the ECO's run record.
      - minor
      - Both are reworded; the change's gate list in ``eco/eco2/change.toml`` gives every pin of every gate.
      - Review of the guide and the change file
+
+Testbench of release 1.6
+------------------------
+
+Before the bench of release 1.6 was frozen, it was worked through against
+the requirements' reset and crossing rules, the survivors of sign-off's
+mutant draws and ECO 1's hazards without a test (Verification, sections
+Known gaps and ECO 1 bench of release 1.5). The cases below are those, and
+those that the new tests found in the design and the documents. Bench runs
+are named by their tests; the run record Testbench of release 1.6 holds
+the runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - With ``pclk`` at exactly ten ``clk`` periods at 1 GHz, and drifting about 1 ps a cycle at 900 MHz, every crossing, BIST start and reset test meets one or a few phases of the two clocks, so a crossing that fails at another phase is never seen.
+     - serious
+     - Runs with crossing tests take ``pclk`` at 10.424 ns (900 MHz) and 10.382 ns (1 GHz), whose ratio to ``clk`` steps the phase by about 0.38 a cycle. Every run prints the phases that each crossing met, in bins of 0.05.
+     - ``test=phases`` at every level (every crossing in 20 of 20 bins, the session length within its bounds in each)
+   * - V2
+     - Resets were placed at a few phases of the BIST crossing only, so a reset in another cycle of a transfer between the clocks could leave a register or a port in a state that the guide does not allow.
+     - serious
+     - Each reset alone and both together, at 40 ns, from a random state, fall in every ``clk`` and ``pclk`` cycle of the UOP_ENABLE and LOAD_ENABLE transfers, the BIST handshake and the status toggle, and the result is checked against the guide with an access in the first cycle after the reset.
+     - ``test=reset_sweep`` (``bist``, ``control`` and ``status`` parts) at every level
+   * - V3
+     - Seven survivors of the default draw were argued from the RTL and none was proved; five of them only open a clock gate or enable a macro, which no port shows.
+     - minor
+     - The plan states which cycles each gated register group and macro enable may be active in (Implementation plan, section Clock gating and memory enables in the partition), and RTL assertions check it in every run; the mutant replay shows each of these mutants failing them.
+     - ``scripts/mutant_replay.py`` for each named mutant; partition 100 stays argued (Verification, section Survivors in the partition's units)
+   * - V4
+     - Draws with seeds 2 to 4 left survivors at the four levels whose RTL differs, which nobody had argued or tested.
+     - minor
+     - Each survivor is caught by a test at the ports (``gates``, ``spine``), by an RTL assertion, proved at its unit's ports by an SBY job, or listed with its argument and the attempts made.
+     - ``make mutant-seeds``; ``make mutant-proofs``; tests ``gates`` and ``spine``
+   * - V5
+     - Six hazards of ECO 1 had no test: the cycle at which ``load_ready`` rises again, a K-block 0 scale beat's release, the drain buffer's bound and timing, the micro-op port's use of the load pins, a BIST start with a beat in the port register, and resets at one beat and phase only.
+     - minor
+     - Tests check the guide's figures where a port shows them, and four hazards stay listed with the reason.
+     - ``test=ready_rise``, ``drain_flow``, ``drain_start``, ``bist_stream``, ``port_reset_sweep`` (ECO 1 bench)
+   * - V6
+     - The reset sweep shows that a core reset falling after a BIST session or refusal has reopened the ports, but before DONE is set, aborts it with a zero result, where the guide's BIST section says that the result is reported (24 of 74 ``rst_n`` cases at 900 MHz, 31 of 83 at 1 GHz).
+     - serious
+     - Not fixed in release 1.6, whose RTL stays as it is. The case is listed in ``tb/pending`` and in the README's open items, and the sign-off runs count it with ``+bist_late_abort=listed`` so that the rest of the bench still judges.
+     - ``make bench-misses`` (fails while the case is seen)
+   * - V7
+     - The guide gave no bound on how soon STATUS and ERROR follow the core domain after a reset, so two mutants of the status crossing's resets, which only slow or hide these reads, could not be tested.
+     - minor
+     - The guide's section APB registers gives the bounds in ``pclk`` edges after each reset pin changes.
+     - ``test=spine`` (mutants seed 2 number 19 and seed 3 number 21 caught)
+   * - V8
+     - The guide gave 23 cycles to the first beat of a DRAIN of a tile with no pass in flight, which contradicts its own 9 cycles from the start of reading; the RTL gives 11.
+     - minor
+     - The guide gives 2 cycles to the start of reading and 11 to the first beat.
+     - ``test=drain_start`` (ECO 1 bench)
+   * - V9
+     - The bench's pin changes of the resets are meant to keep 30 ps clear of both clocks, but the edge times that they read stay at their first value in the simulator, so the rule is not applied.
+     - minor
+     - Listed; the reset sweep places its falls by its own edge times in the low phase of ``clk``.
+     - Verification, section Known gaps
+   * - V10
+     - Three timed starts and the APB read sample assumed a 10 ns ``pclk``, so at another period they fell elsewhere in the cycle than meant.
+     - minor
+     - They count half periods of ``pclk``; at 10 ns nothing changes.
+     - ``test=reset_core`` and ``reset_apb`` at the longer period, ``bist`` at 10 ns

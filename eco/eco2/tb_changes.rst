@@ -3,12 +3,16 @@ ECO 2 testbench change
 
 ECO 2 adds ``CONTROL.LOAD_ENABLE`` (bit 1, reset 1) and ID 0x4D580002 to the 1 GHz grade's top
 (Ilorin-MXU interface, sections Clocks and resets, Load port, Load enable (ECO 2), Registers and BIST). The
-checks follow the edge-by-edge table of section Load enable (ECO 2). The bench stays locked in ``tb/``. Its ECO 2 change is
+checks follow the edge-by-edge table of section Load enable (ECO 2). The ECO leaves the bench in ``tb/`` as it is. Its ECO 2 change is
 ``eco/eco2/tb.patch``, applied after ``eco/eco1/tb.patch``.
 It touches only ``tb/mxu_tb.sv``. The runs are in the "bench" section of ``designs/mxu_top_1ghz_eco2.json``.
 
 Bench additions used by the new tests
 -------------------------------------
+
+In release 1.6 the ``+pclk_half_ns=`` plusarg, with its margin in ``clear_of_edges`` and the printed period,
+moved into the bench in ``tb/``, and the patch was made again on that bench. Its other content is unchanged,
+and it applies after ECO 1's patch as before.
 
 - ``+pclk_half_ns=`` sets pclk's half period. The default of 5.0 ns leaves every existing run as it was. The
   new run uses 5.185, so pclk is 10.37 ns. That is no whole multiple of clk's 1.0 ns, so the pclk edges fall at
