@@ -655,6 +655,33 @@ explain each run that decided something.
      - 19,064
      - 3,106
 
+The bench of release 1.6 was judged in runs of their own, which change no
+layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Levels
+     - Checks
+     - Result
+   * - B1
+     - all six
+     - design, bench
+     - 12 of 12 runs pass at each level, 8.8 to 14.6 s simulated; every crossing meets 20 of 20 phase bins
+   * - M1
+     - all six
+     - mutants, coverage (default draw)
+     - 29 of 30 and 16 or 19 of 20 caught, coverage as in release 1.5
+   * - G1
+     - all six
+     - gatesim
+     - 24 of 24 at each level
+   * - M2
+     - ``mxu_partition``, ``mxu_top``, ``mxu_top_eco1``, ``mxu_top_1ghz_eco2``
+     - mutants, seeds 2 to 4 (``make mutant-seeds``)
+     - every draw meets the bars; 51 survivors: 32 caught by an assertion, 9 proved, 10 listed (release run)
+
 Records:
 
 - ``synthesis-first.rst``: runs S1 to S3, the first synthesis of each level,
@@ -679,6 +706,10 @@ Records:
   both levels.
 - ``release-1.3.rst``: runs R6, T14 and E1, the release run of release 1.3
   from a clean checkout, with the hand-off set built from the ECO'd top.
+- ``release-1.6.rst``: runs R6, T14, E1, GP2, GT2 and EC2, the release run
+  of release 1.6: sign-off of all six levels on the revised bench, DEF
+  files and netlists against release 1.5, the mutant draws with seeds 2 to
+  4, the proofs and the listed miss, and both hand-off sets.
 - ``release-1.5.rst``: runs R6, T14, E1, GP2, GT2 and EC2, the release run
   of release 1.5 from a clean checkout, with both grades' hand-off sets
   (the grade's from EC2), budgets, spare reports and bad cases.
@@ -709,6 +740,8 @@ Records:
   sign-off's extraction and compared in a wrapper against the routed
   levels, and the hand-off set with its checks and bad cases.
 - ``history.rst``: each release's commit, changes, figures and run names.
+- ``bench-1.6.rst``: runs B1, M1, G1 and M2, the testbench of release 1.6:
+  clock phases, the reset sweep and its listed miss, and the mutant draws.
 
 Runs R6a to R6g and T14a to T14k are layout runs on the working build: WNS
 and hold are the flow's own figures after its last stage (both corners
@@ -756,4 +789,3 @@ change to the RTL goes in as an ECO patch.
      - 49,857
 
 The partition starts at 51.7% utilization and ends at 56.3% after routing.
-
