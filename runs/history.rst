@@ -14,6 +14,10 @@ names.
      - Commit
      - Runs
      - Release run record
+   * - 1.6
+     - aac969b
+     - R6, T14, E1, GP2, GT2, EC2
+     - Release run of release 1.6
    * - 1.5
      - 914498b
      - R6, T14, E1, GP2, GT2, EC2
@@ -38,6 +42,41 @@ names.
      - 7debe33
      - R3, T10
      - Release run
+
+Release 1.6 (testbench)
+-----------------------
+
+Release 1.6 is release 1.5's design and layouts with a revised bench. Its
+release run rebuilt all six levels with DEF files and synthesized netlists
+equal byte for byte to a build of release 1.5, and every recorded figure
+equal to release 1.5's (run record Release run of release 1.6). The RTL
+gains assertions only, which synthesis leaves out. The bench now meets
+every crossing at every phase of ``clk`` to 0.05 of a period at both
+grades, steps each reset through every cycle of each transfer between the
+clocks, tests ECO 1's hazards, and answers each survivor of sign-off's
+mutant draws with seeds 1 to 4 (Verification; design review, section
+Testbench of release 1.6; run record Testbench of release 1.6). The reset
+sweep found one fault in the design, a late BIST abort, which stays listed
+in ``tb/pending``. The README was cut to one page; the per-release
+sections, tables and the spare picture moved here unchanged.
+
+.. list-table:: Release 1.6's targets against measured results (release run)
+   :header-rows: 1
+
+   * - Target
+     - Measured
+   * - SIGNOFF PASS of all six levels in whole runs with ``--record``, on the new bench; DEF files equal to release 1.5's
+     - SIGNOFF PASS of all six (28, 29, 30, 28, 30 and 30 checks); DEF files and synthesized netlists equal byte for byte to a build of release 1.5's commit; every recorded figure equal to release 1.5's
+   * - Bench within sign-off's limits (12 runs, 40 s)
+     - 12 of 12 runs pass at every level, 10.7 to 21.9 s simulated; 24 of 24 gate-level runs
+   * - Crossings at every ``clk`` phase to 0.05 of a period at both grades
+     - every crossing (APB write, BIST start and acknowledge, status, ``UOP_ENABLE``, and ``LOAD_ENABLE`` after ECO 2) meets 20 of 20 phase bins at every level, with ``pclk`` at 10.424 ns (900 MHz), 10.382 ns (1 GHz) and 10.370 ns (ECO 2); BIST sessions 2,645 to 2,655 cycles over the phases
+   * - Every reset in each cycle of each crossing, from a random state, at its minimum length
+     - reset sweep of 228 to 252 BIST, 24 or 48 control and 222 to 240 status cases a level, all passing; the late BIST abort that it found listed (27 to 33 cases a level)
+   * - Mutant survivors of seeds 1 to 4 caught, proved or listed; coverage at least release 1.5's
+     - 69 survivors in the 18 draws of seeds 1 to 4 (six default draws, twelve with seeds 2 to 4): 48 caught by an assertion, 9 proved by SBY jobs (three mutants at three levels), 12 listed with their argument (five mutants); the survivors of release 1.5's bench that ``gates`` and ``spine`` catch no longer survive; coverage equal to release 1.5's at every level
+   * - README of about 8,000 characters, one picture, targets first
+     - 7,670 characters, one picture, the targets table first
 
 Release 1.5 (spares and ECO 2)
 ------------------------------
