@@ -76,7 +76,7 @@ sections, tables and the spare picture moved here unchanged.
    * - Mutant survivors of seeds 1 to 4 caught, proved or listed; coverage at least release 1.5's
      - 69 survivors in the 18 draws of seeds 1 to 4 (six default draws, twelve with seeds 2 to 4): 48 caught by an assertion, 9 proved by SBY jobs (three mutants at three levels), 12 listed with their argument (five mutants); the survivors of release 1.5's bench that ``gates`` and ``spine`` catch no longer survive; coverage equal to release 1.5's at every level
    * - README of about 8,000 characters, one picture, targets first
-     - 7,670 characters, one picture, the targets table first
+     - 7,844 characters, one picture, the targets table first
 
 Release 1.5 (spares and ECO 2)
 ------------------------------

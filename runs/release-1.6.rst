@@ -270,7 +270,12 @@ against another outline.``make checks-bad-eco1``, ``checks-bad-1ghz`` and
 
 CI (``.ci/run`` with an empty HOME) passed at commit aac969b, from a clean
 checkout, in 28 minutes 21 seconds, 12 steps, while this run's sign-off
-loaded the machine.
+loaded the machine, and at commit ed8ca2e, which holds this record, in 20
+minutes 21 seconds, 12 steps, with nothing else running. The sign-off
+checks of the sources (lock, design, bench, coverage and mutants) of the
+four levels that CI checks take about 14 minutes of it, run one level
+after another. Release 1.5's CI took 14 to 15 minutes on another machine
+with the bench of release 1.5.
 
 Figures against the README
 --------------------------
