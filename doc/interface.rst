@@ -30,6 +30,9 @@ Clocks and resets
      - in
      - APB-domain reset, active low.
 
+Either clock may stop while its own ports are idle. The other domain works
+on, and what crosses between them waits until the clock runs again.
+
 Both resets must stay low for at least 40 ns. Each reset is synchronized in
 its own domain. The logic behind it enters reset at the third rising edge of
 its own clock after the pin falls and leaves reset at the third rising edge
@@ -132,7 +135,8 @@ never takes place in the first cycle of an offer.
 
 Element formats are 0 for E4M3, 1 for E5M2 and 2 for MXINT8. A micro-op
 with any other opcode, or an MMA with format 3 in either field, is accepted,
-does nothing, and sets ``ERROR.BAD_UOP``.
+does nothing, and sets ``ERROR.BAD_UOP``. It is taken without the rules for
+MMAs and DRAINs in `Acceptance rules`_.
 
 An MMA adds the product of the A tile in the named A bank and the B tile in
 the named B bank, scaled as described in `Arithmetic`_, into the named
@@ -147,16 +151,21 @@ Acceptance rules
 The unit raises ``uop_ready`` for an offered MMA only when the MMA can make
 its first accumulator write within 16 cycles of the transfer. Counting the
 transfer's clock edge as edge 0, the first accumulator value of every MMA is
-written by edge 16. In steady state an MMA is accepted in a window of a few
-cycles at the end of the pass that runs before it, and consecutive passes
-then follow without a gap, 1,024 cycles apart.
+written by edge 16, and its last by edge 1,038. In steady state an MMA is
+accepted in a window of a few cycles at the end of the pass that runs before
+it, and consecutive passes then follow without a gap, 1,024 cycles apart.
 
 A DRAIN is accepted whenever no earlier DRAIN of the same tile is still
 waiting or sending. An MMA on a tile is not accepted while a DRAIN of that
-tile is waiting or has not read the whole tile out.
+tile is waiting or has not read the whole tile into its buffer. Once it has,
+the MMA is accepted even while ``drain_ready`` holds the last beats. A
+micro-op that these rules allow is taken by the third ``clk`` edge after the
+offer appears, if it is a DRAIN or no pass runs.
 
 ``uop_ready`` stays low while ``CONTROL.UOP_ENABLE`` is 0, during a BIST
-session, and while the core domain is in reset.
+session, and while the core domain is in reset. Micro-op transfers stop and
+resume at the edges that the table of `Load enable (ECO 2)`_ gives for
+loads, with UOP_ENABLE in place of LOAD_ENABLE, at every level.
 
 Load port
 ---------
@@ -523,10 +532,11 @@ pass's beats took about 400 cycles.
 
 A DRAIN (ECO 1) starts reading its tile 14 cycles after the last fetch of
 the last pass on that tile, or 2 cycles after its transfer when no pass on
-the tile is in flight and no other DRAIN waits or sends (its first beat then
-leaves 11 cycles after the transfer), sends its first beat
-9 cycles after it starts reading, and then one beat in every cycle while ``drain_ready`` stays high:
-128 beats in 128 cycles, alongside a pass on the other tile. When
+the tile is in flight and no other DRAIN waits or sends. In that case its
+first beat is taken at the eleventh ``clk`` edge after the transfer when
+``drain_ready`` is high. A DRAIN sends its first beat 9 cycles after it
+starts reading, and then one beat in every cycle while ``drain_ready`` stays
+high: 128 beats in 128 cycles, alongside a pass on the other tile. When
 ``drain_ready`` falls, at most nine beats are held or in flight, eight in
 the buffer or on their way to it and one on the port, and reading resumes
 as the buffer empties. In release 1.2 a DRAIN sent its 128
@@ -545,7 +555,9 @@ with ``apb_pslverr`` high and writes nothing. A write to a read-only
 register is ignored without an error, and unused register bits read zero.
 
 STATUS.IDLE and ERROR reach the APB side through a sampled crossing, so they
-follow the core domain with a delay. Around a reset the delay is bounded as
+follow the core domain with a delay. Outside the reset windows below, a read
+shows the core domain's state of some cycle in the 8 ``pclk`` periods before
+the edge that ends its setup phase. Around a reset the delay is bounded as
 below. Edges are rising edges of ``pclk`` counted after the reset pin
 changes, and a read counts at the edge that ends its setup phase.
 
@@ -583,7 +595,7 @@ nor the core domain's state.
      - STATUS
      - RO
      - see fields
-     - bit 0 CORE_RESET: the core domain is in reset (synchronized). bit 1 IDLE: no micro-op, pass, drain or load is in the unit (synchronized).
+     - bit 0 CORE_RESET: the core domain is in reset (synchronized). bit 1 IDLE: no micro-op, pass, drain or load is in the unit (synchronized). An offer that has not been transferred is not in the unit.
    * - 0x00C
      - ERROR
      - RO
@@ -617,9 +629,12 @@ Writing START = 1 while ``CONTROL`` and the core domain are out of reset:
 
 1. BIST_STATUS and BIST_RESULT are cleared, BUSY is set, and the request
    crosses to the core domain.
-2. The core domain lowers ``uop_ready`` and ``load_ready``. Once no further
-   transfer can arrive, it checks that the port registers, the micro-op
-   queue, the pass pipeline, the drain and the scale write buffer are empty.
+2. The core domain lowers ``uop_ready`` and ``load_ready``. Transfers may
+   still take place at ``clk`` edges 1 to 5 after the START write completes,
+   and none from edge 6 until the ports reopen. Once no further transfer can
+   arrive, it checks that the port registers, the micro-op queue, the pass
+   pipeline, the drain and the scale write buffer are empty. An offer that
+   has not been transferred is not in the unit.
 3. If they are not, the start is refused: the ports reopen, and BUSY falls
    with REFUSED and DONE set. Nothing else changes.
 4. Otherwise the session runs with both ports closed. BUSY falls,
@@ -627,22 +642,33 @@ Writing START = 1 while ``CONTROL`` and the core domain are out of reset:
    and the ports reopen. Every word of every memory then reads zero, so the
    element banks, scale slots and both accumulator tiles hold zeros.
 
-A START written while the core domain is in reset (STATUS.CORE_RESET = 1)
-gets ``apb_pslverr`` and changes nothing. A START written while BUSY is set
-is ignored. A core reset during a session aborts it: BUSY falls with DONE
-and ABORTED set, and BIST_RESULT is zero. A core reset that arrives after the
-session has ended in the core domain, but before DONE is set, does not abort
-it, and the result is reported.
+A START is refused with ``apb_pslverr`` while the core domain is in reset.
+Around a change of ``rst_n``, ``pclk`` edges are counted as for the STATUS
+bounds in `APB registers`_, and a START counts at the edge that completes
+its access. A START that completes at edges 1 to 4 after ``rst_n`` falls
+either gets ``apb_pslverr`` or is taken and aborted. From edge 5 until the
+pin rises it gets ``apb_pslverr``. At edges 1 to 4 after the rise it either
+gets ``apb_pslverr`` or is taken, and from edge 5 it is taken. A START that
+gets ``apb_pslverr`` changes nothing, and one written while BUSY is set is
+ignored.
+
+A core reset during a session aborts it: BUSY falls with DONE and ABORTED
+set, and BIST_RESULT is zero. A session or a refusal has ended in the core
+domain once the ports have reopened. A core reset that enters the core
+domain after that, but before DONE is set, does not abort it, and the
+result is reported.
 
 The length of a session is counted in ``clk`` cycles, from the APB write
 that starts it to ``bist_done`` rising. The write counts at the rising edge
 of ``pclk`` that completes its access phase, with ``apb_psel``,
 ``apb_penable``, ``apb_pwrite`` and ``apb_pready`` all high. A session must
-not last more than 20,000 cycles. On an idle unit it lasts 2,646 cycles in
-the testbench run ``+test=bist`` at 900 MHz, and 2,650 cycles at 1 GHz. Of these, 2,583 pass in the core domain
-between the request reaching it and the ports reopening: one to raise the
-port hold, four to settle and check, one to clear the fail bits, 2,560 March
-operations and 17 to drain the compare pipelines. The rest are the two
+not last more than 20,000 cycles. With ``pclk`` at 10 ns, a session on an
+idle unit lasts 2,645.2 to 2,646.3 cycles at 900 MHz and 2,648.9 to 2,650.0
+cycles at 1 GHz over all phases between the clocks. The testbench counts
+it in whole ``clk`` edges (run ``+test=bist``). Of the session's cycles, 2,583 pass in the core
+domain between the request reaching it and the ports reopening: one to raise
+the port hold, four to settle and check, one to clear the fail bits, 2,560
+March operations and 17 to drain the compare pipelines. The rest are the two
 crossings and the registered status on ``pclk``, and depend on the phase
 between the two clocks and on the ``clk`` period, because they take a fixed
 number of ``pclk`` periods.
