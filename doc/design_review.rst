@@ -384,8 +384,8 @@ the runs.
    * - V6
      - The reset sweep shows that a core reset falling after a BIST session or refusal has reopened the ports, but before DONE is set, aborts it with a zero result, where the guide's BIST section says that the result is reported (24 of 74 ``rst_n`` cases at 900 MHz, 31 of 83 at 1 GHz).
      - serious
-     - Not fixed in release 1.6, whose RTL stays as it is. The case is listed in ``tb/pending`` and in the README's open items, and the sign-off runs count it with ``+bist_late_abort=listed`` so that the rest of the bench still judges.
-     - ``make bench-misses`` (fails while the case is seen)
+     - Only the APB reset clears the BIST handshake, so an acknowledge that the core domain raised survives a core reset. The acknowledge rises at the edge at which the port registers reopen, and not when a core reset holds them closed. The APB side waits three ``pclk`` cycles after it sees the core reset before it declares an abort, and the BIST controller leaves reset waiting for the request to fall (Implementation plan, section Test).
+     - ``test=reset_sweep`` with ``+sweep_part=bist`` (refused starts, and sessions on an idle unit cut at every edge from 5 before the reopening until DONE), at every level
    * - V7
      - The guide gave no bound on how soon STATUS and ERROR follow the core domain after a reset, so two mutants of the status crossing's resets, which only slow or hide these reads, could not be tested.
      - minor

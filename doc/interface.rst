@@ -665,10 +665,11 @@ of ``pclk`` that completes its access phase, with ``apb_psel``,
 not last more than 20,000 cycles. With ``pclk`` at 10 ns, a session on an
 idle unit lasts 2,645.2 to 2,646.3 cycles at 900 MHz and 2,648.9 to 2,650.0
 cycles at 1 GHz over all phases between the clocks. The testbench counts
-it in whole ``clk`` edges (run ``+test=bist``). Of the session's cycles, 2,583 pass in the core
-domain between the request reaching it and the ports reopening: one to raise
-the port hold, four to settle and check, one to clear the fail bits, 2,560
-March operations and 17 to drain the compare pipelines. The rest are the two
+it in whole ``clk`` edges (run ``+test=bist``). Of the session's cycles,
+2,582 pass in the core domain between the request reaching it and the ports
+reopening: one to raise the port hold, four to settle and check, one to
+clear the fail bits, 2,560 March operations and 16 to drain the compare
+pipelines. The rest are the two
 crossings and the registered status on ``pclk``, and depend on the phase
 between the two clocks and on the ``clk`` period, because they take a fixed
 number of ``pclk`` periods.

@@ -148,8 +148,9 @@ separate macro tree, to keep them within the skew of their flops.
 
 Each reset is synchronized in its own domain on plain flops, and every flop
 resets synchronously, so that every flop can be a scan flop. Each reset is
-also synchronized into the other domain, and either one clears both ends of
-every crossing. The minimum reset length of 40 ns is four ``pclk`` periods:
+also synchronized into the other domain. Either one clears both ends of the
+enable and status crossings, and only the APB reset clears the BIST
+handshake (see below). The minimum reset length of 40 ns is four ``pclk`` periods:
 two for the synchronizer, one for the synchronous reset to act, and one for
 the other domain's synchronizer to see the reset of a 10 ns domain from a
 1.111 ns one.
@@ -466,6 +467,18 @@ One BIST session, started from APB, runs March C- on all 14 macros at once at
 900 MHz. The 256-word scale banks set its length: 10 x 256 = 2,560
 operations, plus the start, settle and drain cycles, far within the limit of
 20,000 core cycles.
+
+The start request and its acknowledge form a four-phase handshake whose
+flops, the result and refusal held for the APB side, and both synchronizers
+are cleared by the APB reset alone. A core reset therefore cannot take back
+an acknowledge that the core domain raised when the ports reopened. The
+core domain enters reset within three ``clk`` cycles of the pin, two
+``pclk`` cycles before the APB side sees it, so by then the acknowledge of
+a session that had ended is already on its way. The APB side keeps the
+request up, waits three more ``pclk`` cycles for that acknowledge, and
+declares the abort only if none arrives. The BIST controller leaves reset
+waiting for the request to fall, so that a request whose session the reset
+cut short is not taken again.
 
 Throughput
 ----------
@@ -931,7 +944,7 @@ holds as it is. It budgets 13 cycles from acceptance to the first
 accumulator write for the northern pair and 14 for the southern, and the
 first write comes by the 15th edge at worst, against the scoreboard's 16.
 ``bench_pass_cycles`` stays 1,024 (1.024 us at 1 GHz), and ECO 1's load and
-drain figures stay 128, 136 and 128 cycles. The BIST session's 2,583
+drain figures stay 128, 136 and 128 cycles. The BIST session's 2,582
 core-domain cycles stay, but its crossings take about seven ``pclk``
 periods, 63 cycles at 900 MHz and about 70 at 1 GHz, so the session should
 read about 2,653 cycles (estimate), far within 20,000; runs GP1 and GT1

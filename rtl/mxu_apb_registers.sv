@@ -38,8 +38,14 @@ module mxu_apb_registers (
   typedef enum logic [1:0] {
     BIST_IDLE,
     BIST_REQUEST,
+    BIST_CHECK,
     BIST_RELEASE
   } bist_state_t;
+
+  // A session that the core domain had ended before its reset entered has raised the acknowledge by then, because
+  // the core domain enters reset within three clk cycles of the pin and this side sees it two pclk cycles later.
+  // Waiting three more pclk cycles lets that acknowledge through the synchronizer before an abort is declared.
+  localparam logic [1:0] CHECK_CYCLES = 2'd2;
 
   logic [9:0] word_address;
   logic mapped;
@@ -50,6 +56,7 @@ module mxu_apb_registers (
   logic write_done;
   logic start_accepted;
   bist_state_t bist_state;
+  logic [1:0] check_count;
   logic status_busy;
   logic status_done;
   logic status_fail;
@@ -114,9 +121,13 @@ module mxu_apb_registers (
   end
 
   // Run the BIST handshake and keep its status
+  // A core reset does not end the handshake. The request stays up until the acknowledge of a session that the core
+  // domain had ended is taken, or until the check finds none and declares the abort.
   always_ff @(posedge pclk) begin
     if (!reset_n) begin
       bist_state <= BIST_IDLE;
+      bist_request <= 1'b0;
+      check_count <= '0;
       status_done <= 1'b0;
       status_fail <= 1'b0;
       status_refused <= 1'b0;
@@ -124,34 +135,47 @@ module mxu_apb_registers (
       result <= '0;
       captured_result <= '0;
       captured_refused <= 1'b0;
-    end else if (!core_reset_n) begin
-      if (bist_state != BIST_IDLE || start_accepted) begin
-        status_done <= 1'b1;
-        status_fail <= 1'b0;
-        status_refused <= 1'b0;
-        status_aborted <= 1'b1;
-        result <= '0;
-      end
-      bist_state <= BIST_IDLE;
     end else begin
       case (bist_state)
         BIST_IDLE: begin
-          if (start_accepted) begin
+          if (start_accepted && !core_reset_n) begin
+            status_done <= 1'b1;
+            status_fail <= 1'b0;
+            status_refused <= 1'b0;
+            status_aborted <= 1'b1;
+            result <= '0;
+          end else if (start_accepted) begin
             status_done <= 1'b0;
             status_fail <= 1'b0;
             status_refused <= 1'b0;
             status_aborted <= 1'b0;
             result <= '0;
+            bist_request <= 1'b1;
             bist_state <= BIST_REQUEST;
           end
         end
-        BIST_REQUEST: begin
+
+        BIST_REQUEST, BIST_CHECK: begin
           if (bist_acknowledge) begin
             captured_result <= bist_result;
             captured_refused <= bist_refused;
+            bist_request <= 1'b0;
             bist_state <= BIST_RELEASE;
+          end else if (bist_state == BIST_REQUEST) begin
+            if (!core_reset_n) begin
+              check_count <= CHECK_CYCLES;
+              bist_state <= BIST_CHECK;
+            end
+          end else if (check_count != '0) begin
+            check_count <= check_count - 1'b1;
+          end else begin
+            status_done <= 1'b1;
+            status_aborted <= 1'b1;
+            bist_request <= 1'b0;
+            bist_state <= BIST_IDLE;
           end
         end
+
         BIST_RELEASE: begin
           if (!bist_acknowledge) begin
             status_done <= 1'b1;
@@ -161,6 +185,7 @@ module mxu_apb_registers (
             bist_state <= BIST_IDLE;
           end
         end
+
         default: begin
           bist_state <= BIST_IDLE;
         end
@@ -169,17 +194,6 @@ module mxu_apb_registers (
   end
 
   assign status_busy = bist_state != BIST_IDLE;
-
-  // Drive the request to the core domain, cleared by either reset
-  always_ff @(posedge pclk) begin
-    if (!reset_n || !core_reset_n) begin
-      bist_request <= 1'b0;
-    end else if (start_accepted) begin
-      bist_request <= 1'b1;
-    end else if (bist_state == BIST_REQUEST && bist_acknowledge) begin
-      bist_request <= 1'b0;
-    end
-  end
 
   // Copy DONE and FAIL to the status pins
   always_ff @(posedge pclk) begin

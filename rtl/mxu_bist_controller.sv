@@ -68,9 +68,11 @@ module mxu_bist_controller
   assign collect = state == STATE_DRAIN && wait_count == '0;
 
   // Sequence the session
+  // A reset leaves the sequencer waiting for the request to fall, so that a request whose session the reset cut short
+  // is not taken again.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      state <= STATE_IDLE;
+      state <= STATE_RELEASE;
       wait_count <= '0;
       element <= 3'd0;
       step <= 1'b0;
@@ -104,6 +106,7 @@ module mxu_bist_controller
             address <= '0;
             state <= STATE_MARCH;
           end else begin
+            ports_hold <= 1'b0;
             state <= STATE_FINISH;
           end
         end
@@ -138,12 +141,12 @@ module mxu_bist_controller
           if (wait_count != '0) begin
             wait_count <= wait_count - 1'b1;
           end else begin
+            ports_hold <= 1'b0;
             state <= STATE_FINISH;
           end
         end
 
         STATE_FINISH: begin
-          ports_hold <= 1'b0;
           bist_enable <= 1'b0;
           state <= report ? STATE_RELEASE : STATE_IDLE;
         end
@@ -161,8 +164,9 @@ module mxu_bist_controller
     end
   end
 
-  // Hold the result and acknowledge for the APB side.
-  // An APB reset drops the report, so that a session it interrupts ends without an acknowledge.
+  // Hold the result and acknowledge for the APB side
+  // Only the APB reset clears them, so that the outcome of a session that has ended outlives a core reset until the
+  // APB side takes it. An APB reset drops the report, so that a session it interrupts ends without an acknowledge.
   always_ff @(posedge clk) begin
     if (!cross_reset_n) begin
       report <= 1'b0;
@@ -181,7 +185,8 @@ module mxu_bist_controller
         result <= bist_fail_bits;
         refused <= 1'b0;
       end
-      if (state == STATE_FINISH && report) begin
+      // Acknowledge at the edge at which the port registers reopen, and not when a core reset keeps them closed
+      if (state == STATE_FINISH && report && reset_n) begin
         acknowledge <= 1'b1;
       end
       if (state == STATE_RELEASE && !start_request) begin

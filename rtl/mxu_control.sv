@@ -73,11 +73,12 @@ module mxu_control (
     .reset_n(apb_reset_core_n)
   );
 
-  // Clear both ends of every crossing on either reset.
+  // Clear both ends of the enable and status crossings on either reset, and of the BIST handshake on the APB reset.
   // A 40 ns reset is enough because the pclk end enters reset by the third pclk edge, about
   // 30 ns after the pin falls, while the clk end leaves reset at least two clk edges after the
   // pin rises. Both ends are then in reset together for more than 10 ns, and neither sees a
-  // stale level from the other afterwards.
+  // stale level from the other afterwards. The handshake outlives a core reset so that a
+  // session that the core domain has ended is still reported.
   assign core_cross_reset_n = core_rst_n && apb_reset_core_n;
   assign apb_cross_reset_n = apb_reset_n && core_reset_apb_n;
 
@@ -128,14 +129,14 @@ module mxu_control (
   // BIST request and acknowledge
   mxu_sync u_bist_request_sync (
     .clk(clk),
-    .rst_n(core_cross_reset_n),
+    .rst_n(apb_reset_core_n),
     .async_in(bist_request),
     .sync_out(bist_request_core)
   );
 
   mxu_sync u_bist_acknowledge_sync (
     .clk(pclk),
-    .rst_n(apb_cross_reset_n),
+    .rst_n(apb_reset_n),
     .async_in(bist_acknowledge),
     .sync_out(bist_acknowledge_apb)
   );
@@ -144,7 +145,7 @@ module mxu_control (
   mxu_bist_controller u_bist_controller (
     .clk(clk),
     .reset_n(core_rst_n),
-    .cross_reset_n(core_cross_reset_n),
+    .cross_reset_n(apb_reset_core_n),
     .start_request(bist_request_core),
     .acknowledge(bist_acknowledge),
     .result(bist_result),
