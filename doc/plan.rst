@@ -1077,9 +1077,9 @@ Count and reach
 ~~~~~~~~~~~~~~~
 
 A change of the size of ECO 2, one register bit with its write enable,
-read-back and a crossing, takes about 15 gates and 3 flops (table below), so
-a group covers half of it and two or three neighbouring groups cover all of
-it. The spares' share of each level is about 1% of its cells.
+read-back and a crossing, takes about 20 gates and 3 flops (table below), so
+a group covers a third of it and three or four neighbouring groups cover all
+of it. The spares' share of each level is about 1% of its cells.
 
 The reach of a group follows from the wire that a spare can drive in the
 cycle. At the slow corner an ``INVx1`` adds about 6.4 ps a fF, and a signal
@@ -1129,9 +1129,13 @@ pins from one net to another.
      - ``pclk`` flop, OA21, INV, AO21, and a BUF as ``apb_pwdata[1]``'s port buffer, since no logic read that port before
      - ``apb_pwdata[1]``, the CONTROL write enable, the APB reset
      - its own D
+   * - CONTROL word decode
+     - NOR2, NOR2, NAND2, INV, NOR2
+     - ``apb_paddr[2]``, ``[3]``, ``[10]`` and ``[11]`` behind their input buffers, the OR of ``apb_paddr[9:4]``
+     - the read-back below
    * - CONTROL bit 1 read-back and ID bit 1
      - INV (``le``), INV (read strobe), AO21, AO21
-     - the CONTROL and ID word decodes, the read strobe
+     - the ID word decode terms, the read strobe
      - D of ``apb_prdata[1]``, whose old term moves onto the AO21
    * - ID bit 0 cleared
      - NOR2 (ID decode), INV, OA21
@@ -1148,8 +1152,10 @@ pins from one net to another.
 
 The script finds each input by its function, not its name: it simulates the
 routed base netlist with random vectors on its ports and flop outputs, and
-takes the net that matches the wanted function, such as the CONTROL word
-decode, or its complement. Each gate of the change goes onto the free spare
+takes the net that matches the wanted function, such as the CONTROL write
+enable, or its complement. A port is read behind its input buffer. The
+CONTROL word decode is built on spares, because a base synthesized after a
+change elsewhere in the spine need not carry it on a net of its own. Each gate of the change goes onto the free spare
 of its kind nearest the middle of the pins that it joins, and the two
 synchronizer stages onto one flop pair. The script then compares the next
 state of every register and every output of the patched netlist with the

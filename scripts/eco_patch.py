@@ -503,10 +503,12 @@ def main():
     placement_links = collections.defaultdict(set)
 
     # Read each input port behind its input buffer, as the rest of the logic does
+    # Repair can stand a buffer of its own (rebuffer*) in the input buffer's place.
     def port_leaf(port):
         net = port_net[port]
         loads = net_loads[net]
-        if len(loads) == 1 and components[loads[0][0]][0].startswith("BUF") and loads[0][0].startswith("input"):
+        if len(loads) == 1 and components[loads[0][0]][0].startswith("BUF") and \
+                loads[0][0].startswith(("input", "rebuffer")):
             return instance_pins[loads[0][0]]["Y"]
         raise SystemExit(f"eco_patch: FAIL, input port {port} has no single input buffer")
 

@@ -300,6 +300,15 @@ def main():
         text = change["signals"][name]
         if text in change["leaves"] and change["leaves"][text].startswith("port "):
             port = change["leaves"][text].split(None, 1)[1]
+
+            # Read a port behind its input buffer where it has one, so that the buffer stays its only load
+            loads = routed.loads.get(port, [])
+            if len(loads) == 1 and routed.base(instances[loads[0][0]][0]).startswith("BUF"):
+                buffer = loads[0][0]
+                output = next(iter(routed.outputs_of(instances[buffer][0])))
+                signal_nets[name] = instances[buffer][1][output]
+                log(f"signal {name} on net {signal_nets[name]}, behind the input buffer {buffer}")
+                continue
             signal_nets[name] = port
             port_nets[port] = port
             continue

@@ -2,5 +2,5 @@
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["spare_00_pff_1"]
+from = ["spare_00_pff_0"]
 reason = "CONTROL.LOAD_ENABLE (ECO 2) is a level that changes only on an APB write, taken into clk by a two-flop synchronizer of its own on a spare pair, as UOP_ENABLE is"

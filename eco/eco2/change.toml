@@ -33,10 +33,13 @@ ports_hold = "register u_control.u_bist_controller.ports_hold"
 [signals]
 pwdata1 = "pwdata1"
 apb_reset_n = "test_mode & presetn | !test_mode & apb_sync"
-word_control = "a2 & !a3 & !a4 & !a5 & !a6 & !a7 & !a8 & !a9 & !a10 & !a11"
+a2 = "a2"
+a3 = "a3"
+a10 = "a10"
+a11 = "a11"
 upper_any = "a4 | a5 | a6 | a7 | a8 | a9"
 lower_any = "a2 | a3 | a10 | a11"
-write_control = "psel & penable & pwrite & pready & !pslverr & word_control"
+write_control = "psel & penable & pwrite & pready & !pslverr & a2 & !a3 & !upper_any & !a10 & !a11"
 read_strobe_n = "!(psel & !pwrite & (test_mode & presetn | !test_mode & apb_sync))"
 cross_reset = "!((test_mode & rst_n | !test_mode & core_sync) & (test_mode & presetn | !test_mode & apb_core_sync))"
 
@@ -103,6 +106,27 @@ pins = { A = "upper_any", B = "lower_any" }
 [gates.word_id_n]
 kind = "inv"
 pins = { A = "word_id" }
+
+# The CONTROL word decode, which the base need not carry on a net of its own
+[gates.word_low]
+kind = "nor2"
+pins = { A = "a3", B = "a10" }
+
+[gates.word_high]
+kind = "nor2"
+pins = { A = "a11", B = "upper_any" }
+
+[gates.word_other]
+kind = "nand2"
+pins = { A = "word_low", B = "word_high" }
+
+[gates.a2_n]
+kind = "inv"
+pins = { A = "a2" }
+
+[gates.word_control]
+kind = "nor2"
+pins = { A = "a2_n", B = "word_other" }
 
 [gates.bit1_terms]
 kind = "ao21"
