@@ -185,7 +185,7 @@ help:
 	@echo "  signoff          every level to GDS with ECO 1 and the 1 GHz grade, sign-off of every level and the project's checks"
 	@echo "  checks           the project's own checks; checks-bad shows each failing on a bad input"
 	@echo "  mutant-seeds     mutant draws with seeds 2 to 4 on four levels, tabulated (outside CI and signoff)"
-	@echo "  mutant-proofs    proofs of the spine's surviving mutants; bench-misses runs the listed misses of tb/pending"
+	@echo "  mutant-proofs    proofs of the spine's surviving mutants"
 	@echo "  handoff          GDS, LEF, Liberty, netlists, SPEF, SDC and pin order of both levels of both grades"
 	@echo "  synth-partition  synthesize mxu_partition alone"
 	@echo "  synth-top        synthesize mxu_top with the partition as a hardened block"

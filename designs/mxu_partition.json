@@ -63,7 +63,7 @@
       "+test=bist_fault +memory_fault=u_bank_b1",
       "+test=bist_fault +memory_fault=u_partition_se.u_accumulator1",
       "+test=bist_fault +memory_fault=u_",
-      "+test=reset_core,reset_sweep +seed=3 +sweep_part=bist +bist_late_abort=listed +pclk_half_ns=5.212 +timeout_ns=1000000",
+      "+test=reset_core,reset_sweep +seed=3 +sweep_part=bist +pclk_half_ns=5.212 +timeout_ns=1000000",
       "+test=reset_apb,reset_sweep +seed=4 +sweep_part=control +pclk_half_ns=5.212 +timeout_ns=1000000",
       "+test=apb,spine,phases,reset_sweep +sweep_part=status +pclk_half_ns=5.212 +timeout_ns=1000000"
     ]

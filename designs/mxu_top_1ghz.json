@@ -73,7 +73,7 @@
       "+test=bist_fault +memory_fault=u_bank_b1",
       "+test=bist_fault +memory_fault=u_partition_se.u_accumulator1",
       "+test=bist_fault +memory_fault=u_",
-      "+test=reset_core,port_reset,port_reset_sweep,reset_sweep +seed=3 +sweep_part=bist +bist_late_abort=listed +pclk_half_ns=5.191 +timeout_ns=1000000",
+      "+test=reset_core,port_reset,port_reset_sweep,reset_sweep +seed=3 +sweep_part=bist +pclk_half_ns=5.191 +timeout_ns=1000000",
       "+test=reset_apb,port_bist,bist_stream,reset_sweep +seed=4 +sweep_part=control +pclk_half_ns=5.191 +timeout_ns=1000000",
       "+test=load_port,drain_port,ready_rise,drain_flow,drain_start +seed=5 +timeout_ns=1000000",
       "+test=phases,reset_sweep +sweep_part=status +pclk_half_ns=5.191 +timeout_ns=1000000"

@@ -157,8 +157,12 @@ waiting with ``drain_ready`` held low, a BIST session running, and random
      - 24 (48 after ECO 2)
    * - BIST request and acknowledge
      - ``pclk`` edge of a START that is refused (a DRAIN is held)
-     - every ``clk`` cycle from START to one past ``bist_done`` (0 to 64 at 900 MHz, 0 to 74 at 1 GHz), ``pclk`` cycles 0 to 8
-     - 222 to 243
+     - every ``clk`` cycle from START to one past ``bist_done`` (0 to 67 at 900 MHz, 0 to 74 at 1 GHz), ``pclk`` cycles 0 to 8
+     - 231 to 252
+   * - BIST session end (``+sweep_part=bist``)
+     - ``pclk`` edge of a START on an idle unit, in each third of the ``clk`` period
+     - every ``clk`` edge at which ``rst_n`` enters the core domain, from 5 before the ports reopen to the last before DONE is set (5 before to 51 or 52 after)
+     - 173 to 174
    * - Status snapshot toggle
      - ``clk`` edge of a transfer that sets ``ERROR.BAD_LOAD``
      - ``clk`` cycles over two round trips of the toggle (0 to 62 at 900 MHz, 0 to 70 at 1 GHz), ``pclk`` cycles 0 to 8
@@ -181,28 +185,30 @@ cycle is repeated at another phase, and the test fails if a cycle of a span
 is left without a fall. Each run prints the cases run and passed for every
 crossing and reset.
 
-The sweep finds one departure from the interface guide, which is listed in
-``tb/pending`` and stays open in release 1.6. When ``rst_n`` falls after a
-session or a refusal has reopened the ports, but before DONE is set,
-BIST_STATUS reads DONE and ABORTED with a zero result, where the guide says
-that the result is reported. With ``pclk`` at 10 ns this is seen for falls 0
-to 24 ``clk`` cycles after the ports reopen at 900 MHz (24 of 74 ``rst_n``
-cases at ``mxu_top``) and 0 to 29 cycles at 1 GHz (31 of 83 at
-``mxu_top_1ghz_eco2``). The APB side aborts every session that is not yet
-idle when its copy of the core reset arrives, about three ``pclk`` edges
-after the fall, so the window is set by the two crossings of the
-acknowledge. The check fails on these cases unless ``+bist_late_abort=listed``
-is given, which the sign-off runs give so that the rest of the sweep, the
-gate-level runs and the mutants still judge. There the run counts the cases
-and prints them as a listed miss. ``make bench-misses`` runs the sweep's
-BIST part without the plusarg at ``mxu_top`` and ``mxu_top_1ghz_eco2``, and
-fails while the miss is seen.
+The session-end part runs, in each third of the ``clk`` period, one session
+without a reset to find the edge at which the ports reopen at the pins
+(2,585 ``clk`` edges after START at every level) and the edge at which DONE
+is set. It then runs one session a case, with a load held on the port so
+that the reopening shows at the pins at every level. The pin falls in the
+low phase after edge *c*, and the core domain enters reset at edge *c* + 3.
+A reset that enters at or before the reopening edge must end the session
+with DONE and ABORTED and a zero result. One that enters later must end it
+with DONE alone and the session's result, read five ``pclk`` edges after the
+pin rises, and ``bist_done`` must follow DONE. A case whose fall or START
+slips out of its cycle or phase is repeated, and the part fails if any edge
+of its span is left without a case.
+
+The session-end part was seen to fail on the RTL of release 1.6 (DONE and
+ABORTED for entries 1 to 34 edges after the reopening at 900 MHz, 1 to 32
+or 33 at 1 GHz), and on a repair whose acknowledge rose one edge before the port
+registers reopened (DONE reported for entries one edge before and at the
+reopening).
 
 Each check was seen to fail on a copy of the RTL with one fault: the
 UOP_ENABLE synchronizer resetting to 1 and ``CONTROL.UOP_ENABLE`` returned
 to 1 by ``rst_n`` (micro-op taken while UOP_ENABLE was 0), ``CONTROL``
-resetting to 0 (first access after ``presetn``), the BIST request kept
-through ``rst_n`` (load not taken within 400 cycles), ABORTED not cleared by
+resetting to 0 (first access after ``presetn``), the BIST controller
+taking its request again after ``rst_n`` (load not taken within 400 cycles), ABORTED not cleared by
 ``presetn``, BAD_LOAD not cleared by ``rst_n``, and reset synchronizers one
 stage short (the port checker). Not seen to fail on a fault: the STATUS
 idle check, the 2,000-cycle limit on ERROR after ``presetn`` (at most 94
@@ -846,7 +852,7 @@ every run, the gate-level simulations and the figures run at 1 GHz. The
 runs with crossing tests take ``+pclk_half_ns=5.191`` (see Clock phases).
 ``pass_cycles`` stays 1,024 and ECO 1's three figures 128, 136 and 128
 cycles. A BIST session takes 2,650 cycles at 10 ns, four more than at
-900 MHz: its 2,583 core-domain cycles stay, and its crossings and the
+900 MHz: its 2,582 core-domain cycles stay, and its crossings and the
 registered status take the same number of ``pclk`` periods, which hold more
 ``clk`` cycles at 1.0 ns. The RTL is that of release 1.3, so sign-off's
 mutants and coverage give the same figures as on the 900 MHz levels.
@@ -944,9 +950,6 @@ Known gaps
 These were found by reasoning, by mutants or during bench development, and
 stay open.
 
-- A core reset that falls after a BIST session or refusal has reopened the
-  ports, but before DONE is set, aborts it, against the interface guide's
-  BIST section (see Reset sweep, and ``tb/pending``).
 - Scan shift is never exercised by the bench, since ``scan_en`` and
   ``test_mode`` are held low. The scan shift simulation covers the chains
   instead.
@@ -977,10 +980,14 @@ stay open.
   retires the beat taken at the edge just before the fall, so a fall in
   the high phase of ``clk`` during a drain would give a false failure. The
   reset sweep keeps its falls in the low phase.
-- Not covered by the reset sweep: the acknowledge of a session that ran
-  (the sweep uses refused starts, which take the same handshake), and how
-  long ``uop_ready`` stays low after ``presetn`` (the guide says only a few
-  cycles). The resets in ``spine`` last about 100 ns, not 40.
+- Not covered by the reset sweep: how long ``uop_ready`` stays low after
+  ``presetn`` (the guide says only a few cycles). The resets in ``spine``
+  last about 100 ns, not 40.
+- The sessions of the reset sweep's session-end part find no fault, so a
+  design that reported DONE but lost BIST_RESULT would pass it. The bench
+  injects a memory fault only through ``+memory_fault``, which that run
+  does not give. Its START is placed in thirds of the ``clk`` period, and
+  finer phases against ``pclk`` come only from the one-edge steps.
 - The release 1.2 bench never offered a load and an MMA that reads its
   target in the same cycle. The ECO 1 bench does (``test=load_port``).
 - In the 30 ns between one end of a crossing entering reset and the other,

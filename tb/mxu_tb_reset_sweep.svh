@@ -13,6 +13,10 @@
   localparam real SWEEP_RESET_NS = 40.0;
   localparam int SWEEP_OFFER_LIMIT = 400;
 
+  // Session end: thirds of clk's period for the START edge, and clk edges swept ahead of the reopening
+  localparam int SESSION_PHASES = 3;
+  localparam int SESSION_LEAD = 5;
+
   // Sweep state
   bit sweep_eco2;
   logic [31:0] sweep_control;
@@ -34,16 +38,37 @@
   int sweep_error_latency_max;
   int sweep_aborted;
   int sweep_reported;
-  int sweep_late_aborts;
-  bit sweep_late_abort_listed;
   bit sweep_marker_pushed;
+  int sweep_session_cases;
+  int sweep_session_passed;
+  int sweep_session_hits [SESSION_PHASES][128];
+  real sweep_session_phase;
 
   realtime sweep_pclk_rise;
+  longint sweep_pclk_cycle [2];
 
   always @(posedge pclk) begin
     sweep_pclk_edges = sweep_pclk_edges + 1;
     sweep_pclk_rise = $realtime;
+    sweep_pclk_cycle[1] = sweep_pclk_cycle[0];
+    sweep_pclk_cycle[0] = cycle;
   end
+
+  // bist_done is a pclk copy of DONE, so DONE was set at the pclk edge before the one that raises it
+  longint sweep_done_set_cycle;
+
+  always @(posedge bist_done)
+    sweep_done_set_cycle = sweep_pclk_cycle[1];
+
+  // First clk edge after which uop_ready or load_ready is high at the pins, once armed
+  bit sweep_open_armed;
+  longint sweep_open_edge;
+
+  always @(negedge clk)
+    if (sweep_open_armed && (uop_ready === 1'b1 || load_ready === 1'b1)) begin
+      sweep_open_edge = cycle;
+      sweep_open_armed = 0;
+    end
 
   // Edge times of both clocks, for placing the reset pins
   realtime sweep_clk_edge;
@@ -496,16 +521,9 @@
           fail($sformatf("%s: BIST_STATUS %h BIST_RESULT %h after presetn, expected zero", name, status, data));
       end else if (status === (BIST_DONE | BIST_ABORTED) && data === 32'h0) begin
         sweep_aborted++;
-        // The design aborts a session whose ports reopened before the reset, against the BIST section's rule.
-        // +bist_late_abort=listed counts these cases instead of failing, for the runs that must pass while the
-        // miss stays listed in tb/pending.
-        if (crossing == SWEEP_BIST && marker_edge >= 0 && marker_edge <= sweep_fall_cycle) begin
-          if (sweep_late_abort_listed)
-            sweep_late_aborts++;
-          else
-            fail($sformatf("%s: session aborted although the ports reopened at clk edge %0d after START, %0d cycles before rst_n fell",
-                           name, marker_edge - sweep_launch_cycle, sweep_fall_cycle - marker_edge));
-        end
+        if (crossing == SWEEP_BIST && marker_edge >= 0 && marker_edge <= sweep_fall_cycle)
+          fail($sformatf("%s: session aborted although the ports reopened at clk edge %0d after START, %0d cycles before rst_n fell",
+                         name, marker_edge - sweep_launch_cycle, sweep_fall_cycle - marker_edge));
       end else if (crossing == SWEEP_BIST && status === (BIST_DONE | BIST_REFUSED) && data === 32'h0) begin
         sweep_reported++;
         if (offset_seen <= 1 && !on_pclk)
@@ -626,21 +644,22 @@
     sweep_error_latency_max = 0;
     sweep_aborted = 0;
     sweep_reported = 0;
-    sweep_late_aborts = 0;
-    sweep_late_abort_listed = 0;
-    if ($test$plusargs("bist_late_abort=listed"))
-      sweep_late_abort_listed = 1;
     foreach (sweep_cases[crossing, kind]) begin
       sweep_cases[crossing][kind] = 0;
       sweep_passed[crossing][kind] = 0;
     end
+    sweep_open_armed = 0;
+    sweep_session_cases = 0;
+    sweep_session_passed = 0;
+    foreach (sweep_session_hits[phase_index, entry])
+      sweep_session_hits[phase_index][entry] = 0;
   endtask
 
   task automatic sweep_summary(input string name);
     int cases;
     int passed;
-    cases = 0;
-    passed = 0;
+    cases = sweep_session_cases;
+    passed = sweep_session_passed;
     foreach (sweep_cases[crossing, kind]) begin
       cases += sweep_cases[crossing][kind];
       passed += sweep_passed[crossing][kind];
@@ -648,9 +667,6 @@
     $display("%s: %0d cases, %0d passed; sessions aborted %0d, reported %0d; offers taken by clk edge %0d (load) and %0d (micro-op) after the rise, ERROR settled within %0d cycles",
              name, cases, passed, sweep_aborted, sweep_reported, sweep_load_latency_max, sweep_uop_latency_max,
              sweep_error_latency_max);
-    if (sweep_late_abort_listed)
-      $display("%s: listed miss, %0d sessions aborted although the ports reopened before rst_n fell", name,
-               sweep_late_aborts);
   endtask
 
   // CONTROL.UOP_ENABLE and, after ECO 2, CONTROL.LOAD_ENABLE
@@ -671,6 +687,184 @@
     $display("reset_sweep: refused handshake lasts %0d clk cycles from the START edge to bist_done", handshake_cycles);
     for (int kind = 0; kind < 3; kind++)
       sweep_crossing(SWEEP_BIST, kind, clk_span, int'(clk_span * clk_period_ns / (2.0 * pclk_half_ns)) + 1);
+    sweep_session_end();
+  endtask
+
+  // Wait for the pclk falling edge after which a START completes within 0.1 of the middle of a third of clk's
+  // period. This keeps the START edge at least 60 ps from every rising edge of clk, so the request always crosses
+  // at the same edge and the count from START to the reopening stays that of the calibration session.
+  task automatic sweep_session_align(input int phase_index);
+    real offset;
+    for (int step = 0; step < 100; step++) begin
+      @(negedge pclk);
+      offset = phase_at($realtime + 5.0 * pclk_half_ns) - (phase_index + 0.5) / SESSION_PHASES;
+      offset = offset - $floor(offset + 0.5);
+      if (offset > -0.1 && offset < 0.1)
+        return;
+    end
+    fail($sformatf("reset_sweep: no START edge near phase %0.2f of clk in 100 pclk cycles",
+                   (phase_index + 0.5) / SESSION_PHASES));
+  endtask
+
+  // Write START on an idle unit and hold a load on the port once the ports are closed.
+  // Before ECO 1 the load port raises load_ready only for an offer that it holds, so the held load makes the
+  // reopening show at the pins at every level.
+  task automatic sweep_session_start(input int phase_index);
+    logic [31:0] ignored;
+    logic slverr;
+    sweep_session_align(phase_index);
+    done_rise_cycle = -1;
+    sweep_open_armed = 0;
+    sweep_open_edge = -1;
+    fork
+      apb_access(1'b1, REG_BIST_CONTROL, 32'h1, ignored, slverr);
+      begin
+        sweep_wait_launch();
+        sweep_session_phase = phase_at(sweep_pclk_rise);
+        while (cycle < sweep_launch_cycle + 8) begin
+          @(posedge clk);
+          #0.01;
+        end
+        sweep_open_armed = 1;
+        load_queue.push_back(beat_of(a_bank_address(1, $urandom_range(63)), random_word(0)));
+      end
+    join
+    if (slverr !== 1'b0)
+      fail($sformatf("reset_sweep: START at phase %0.2f of clk got pslverr on an idle unit", sweep_session_phase));
+  endtask
+
+  task automatic sweep_session_wait_done(input string name);
+    while (done_rise_cycle < 0 && cycle - sweep_launch_cycle <= BIST_LIMIT_CYCLES)
+      @(posedge clk);
+    if (done_rise_cycle < 0)
+      fail($sformatf("%s: bist_done still low %0d cycles after START", name, cycle - sweep_launch_cycle));
+  endtask
+
+  // Run a session without a reset, and measure the reopening and DONE from the pins
+  task automatic sweep_session_calibrate(input int phase_index, output int open_offset, output int last_entry);
+    logic [31:0] status;
+    string name;
+    sweep_session_start(phase_index);
+    model.clear_all();
+    name = $sformatf("reset_sweep: session at phase %0.2f of clk without a reset", sweep_session_phase);
+    sweep_session_wait_done(name);
+    open_offset = int'(sweep_open_edge - sweep_launch_cycle);
+    last_entry = int'(sweep_done_set_cycle - sweep_open_edge);
+    if (sweep_open_edge < 0 || open_offset < BIST_MIN_CYCLES)
+      fail($sformatf("%s: ports reopened at clk edge %0d after START, before a March could end", name,
+                     open_offset));
+    if (last_entry < 0 || last_entry > 120) begin
+      fail($sformatf("%s: DONE set %0d clk edges after the ports reopened", name, last_entry));
+      last_entry = last_entry < 0 ? 0 : 120;
+    end
+    apb_read(REG_BIST_STATUS, status);
+    check_session_result(status, BIST_DONE, 14'd0, name);
+    wait_loads_sent();
+  endtask
+
+  // One session with rst_n entering the core domain at a clk edge counted from the reopening.
+  // The pin falls in the low phase of clk after edge c. The core domain's two-flop reset synchronizer takes it at
+  // edges c + 1 and c + 2, and the logic enters reset at edge c + 3. The ports reopen at the edge after which
+  // uop_ready or load_ready is first high at the pins, and there the session has ended in the core domain.
+  // A reset that enters at that same edge keeps the ports closed, so it counts as entering before the reopening.
+  task automatic sweep_session_case(input int phase_index, input int open_offset, input int entry, output bit passed);
+    int failures_before;
+    int entry_seen;
+    int phase_seen;
+    longint open_edge;
+    longint entry_edge;
+    longint rise_pclk;
+    bit reopened;
+    logic [31:0] status;
+    string name;
+
+    failures_before = failures + checker_failures;
+    sweep_session_start(phase_index);
+    open_edge = sweep_launch_cycle + open_offset;
+
+    // Drop rst_n so that the core domain enters reset at the wanted edge
+    repeat (int'(sweep_launch_cycle + open_offset + entry - 8 - cycle))
+      @(posedge clk);
+    sweep_wait_offset(0, open_offset + entry - 3);
+    sweep_reset_fall(SWEEP_CORE);
+    entry_edge = sweep_fall_cycle + 3;
+    entry_seen = int'(entry_edge - open_edge);
+    phase_seen = int'($floor(sweep_session_phase * SESSION_PHASES));
+    if (phase_seen >= SESSION_PHASES)
+      phase_seen = SESSION_PHASES - 1;
+    if (entry_seen + SESSION_LEAD >= 0 && entry_seen + SESSION_LEAD < 128)
+      sweep_session_hits[phase_seen][entry_seen + SESSION_LEAD]++;
+    name = $sformatf("reset_sweep: session end at phase %0.2f of clk, rst_n entering at clk edge %0d from the reopening",
+                     sweep_session_phase, entry_seen);
+    if ($test$plusargs("sweep_verbose"))
+      $display("%s", name);
+    #(SWEEP_RESET_NS);
+    sweep_reset_rise(SWEEP_CORE);
+    rise_pclk = sweep_pclk_edges;
+
+    // Judge by the pins, and hold the pins to the calibration session's count
+    sweep_session_wait_done(name);
+    reopened = sweep_open_edge >= 0 && sweep_open_edge < entry_edge;
+    if (reopened && sweep_open_edge != open_edge)
+      fail($sformatf("%s: ports reopened at clk edge %0d after START, at %0d without a reset", name,
+                     sweep_open_edge - sweep_launch_cycle, open_offset));
+    if (!reopened && entry_seen > 0)
+      fail($sformatf("%s: ports still closed at clk edge %0d after START, reopened at %0d without a reset", name,
+                     entry_edge - sweep_launch_cycle, open_offset));
+
+    // Read the status once the APB domain's copy of the reset has passed, so a late abort shows too
+    while (sweep_pclk_edges < rise_pclk + 5)
+      @(posedge pclk);
+    apb_read(REG_BIST_STATUS, status);
+    if (reopened) begin
+      sweep_reported++;
+      check_session_result(status, BIST_DONE, 14'd0, name);
+    end else begin
+      sweep_aborted++;
+      check_session_result(status, BIST_DONE | BIST_ABORTED, 14'd0, name);
+    end
+    wait_core_open();
+    wait_loads_sent();
+    passed = failures + checker_failures == failures_before;
+  endtask
+
+  // Sessions on an idle unit, cut by rst_n from a few edges before the reopening until DONE is set
+  task automatic sweep_session_end();
+    int open_offset;
+    int last_entry;
+    int cases;
+    int passed_cases;
+    bit passed;
+    string missed;
+    for (int phase_index = 0; phase_index < SESSION_PHASES; phase_index++) begin
+      sweep_session_calibrate(phase_index, open_offset, last_entry);
+      $display("reset_sweep: session at phase %0.2f of clk reopens the ports at clk edge %0d after START, DONE set after edge %0d from the reopening",
+               sweep_session_phase, open_offset, last_entry);
+      if (open_offset < BIST_MIN_CYCLES)
+        continue;
+      cases = sweep_session_cases;
+      passed_cases = sweep_session_passed;
+
+      // Repeat an edge whose fall slipped into the next cycle, or whose START missed its phase
+      for (int entry = -SESSION_LEAD; entry <= last_entry; entry++)
+        for (int attempt = 0; attempt < 3 && sweep_session_hits[phase_index][entry + SESSION_LEAD] == 0; attempt++) begin
+          sweep_session_case(phase_index, open_offset, entry, passed);
+          sweep_session_cases++;
+          if (passed)
+            sweep_session_passed++;
+        end
+
+      missed = "";
+      for (int entry = -SESSION_LEAD; entry <= last_entry; entry++)
+        if (sweep_session_hits[phase_index][entry + SESSION_LEAD] == 0)
+          missed = {missed, $sformatf(" %0d", entry)};
+      if (missed != "")
+        fail($sformatf("reset_sweep: session end, START at phases %0.2f to %0.2f of clk: rst_n entered at no clk edge%s",
+                       1.0 * phase_index / SESSION_PHASES, (phase_index + 1.0) / SESSION_PHASES, missed));
+      $display("reset_sweep: session end, START at phases %0.2f to %0.2f of clk: rst_n entering at clk edges %0d to %0d from the reopening, %0d cases, %0d passed",
+               1.0 * phase_index / SESSION_PHASES, (phase_index + 1.0) / SESSION_PHASES, -SESSION_LEAD, last_entry,
+               sweep_session_cases - cases, sweep_session_passed - passed_cases);
+    end
   endtask
 
   // Status snapshot, over two round trips of its toggle
