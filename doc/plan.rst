@@ -147,7 +147,11 @@ timing views. The SRAM clock pins hang on the register tree rather than on a
 separate macro tree, to keep them within the skew of their flops.
 
 Each reset is synchronized in its own domain on plain flops, and every flop
-resets synchronously, so that every flop can be a scan flop. Each reset is
+resets synchronously, so that every flop can be a scan flop. In scan test
+the synchronizer passes its pin straight through. The pin's term and the
+second stage's term of that choice are kept as separate nets, so that
+synthesis cannot add their redundant product, which holding ``test_mode``
+at 0 would not cut off the pin. Each reset is
 also synchronized into the other domain. Either one clears both ends of the
 enable and status crossings, and only the APB reset clears the BIST
 handshake (see below). The minimum reset length of 40 ns is four ``pclk`` periods:
@@ -230,9 +234,10 @@ and a pass from zero (``op_zero``) reads neither.
 
 The spine must hold ``bist_enable``, ``bist_write`` and ``bist_read`` low at
 the partition's pins in every cycle that follows an edge at which the
-partition's ``rst_n`` was sampled low. The spine clears these registers from
-the core reset one edge before the partition's reset register falls, so this
-holds by construction. The partition's own BIST input registers are reset
+partition's ``rst_n`` was sampled low. The spine clears these registers while
+either the core reset or the partition's reset register is low, so this
+holds by construction, also from a random start state ahead of the first
+reset. The partition's own BIST input registers are reset
 as well, so a fault in their reset can only show where the spine breaks this
 rule.
 

@@ -16,6 +16,13 @@ module mxu_reset_sync (
   end
 
   // Pass the pin straight through in scan test
-  assign reset_n = test_mode ? reset_pin_n : stage2;
+  // The two terms are kept apart so that synthesis cannot add the redundant term of the pin and stage 2, which
+  // holding test_mode at 0 would not cut off the pin.
+  (* keep *) logic pin_term;
+  (* keep *) logic stage_term;
+
+  assign pin_term = test_mode && reset_pin_n;
+  assign stage_term = !test_mode && stage2;
+  assign reset_n = pin_term || stage_term;
 
 endmodule

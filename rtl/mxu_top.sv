@@ -493,8 +493,10 @@ module mxu_top (
     partition_rst_n <= core_rst_n;
   end
 
+  // Clear the BIST controls while either copy of the reset is low, so that they are low in every cycle of the
+  // partition's reset from any start state
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
+    if (!core_rst_n || !partition_rst_n) begin
       partition_bist_enable <= 1'b0;
       partition_bist_clear <= 1'b0;
       partition_bist_write <= 1'b0;
