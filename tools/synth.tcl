@@ -49,9 +49,10 @@ foreach module $::env(SYNTH_BLACKBOXES) {
 }
 
 # Build the named modules on their own
-# A reset synchronizer built apart keeps its test bypass a plain choice, so that holding test_mode at 0
-# cuts the reset pin off everything but the first stage. Merged into its loads, the bypass gained
-# a redundant term that no case analysis can cut.
+# A reset synchronizer is built apart, so that its test bypass stays a choice of its own. Merged into
+# its loads, the bypass gained a redundant term that no case analysis can cut. Built apart, the
+# choice still became an OA222 with that term once the spine changed, so the RTL keeps its two terms
+# as nets too.
 foreach module $::env(SYNTH_KEEP_MODULES) {
   set_keep_hierarchy -ports $module
 }
