@@ -177,6 +177,11 @@ MUTANTS = {
                      "  assign write_load = stage_valid[5] || stage_valid[6];",
                      "  assign write_load = 1'b1;")],
         "scope": r"u_partition_sw"},
+    "core_reset_early_release": {
+        "changes": [("mxu_reset_sync.sv",
+                     "  assign pin_term = test_mode && reset_pin_n;",
+                     "  assign pin_term = reset_pin_n;")],
+        "scope": r"u_control"},
     "spine_bist_enable_high": {
         "changes": [("mxu_top.sv",
                      "      partition_bist_enable <= 1'b0;",

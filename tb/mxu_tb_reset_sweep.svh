@@ -331,14 +331,21 @@
   // Wait until an offer is taken, with the port open after the reset
   task automatic sweep_wait_taken(input bit load, input bit record, input string name);
     longint from;
+    longint first;
     from = cycle;
     while ((load ? (load_queue.size() != 0 || load_valid) : (uop_queue.size() != 0 || uop_valid))
            && cycle - from < SWEEP_OFFER_LIMIT)
       @(posedge clk);
+    first = load ? sweep_first_load_edge : sweep_first_uop_edge;
     if (load ? (load_queue.size() != 0 || load_valid) : (uop_queue.size() != 0 || uop_valid))
       fail($sformatf("%s: %s offered after the reset not taken %0d cycles on (offer %h, ready %b)", name,
                      sweep_port_name(load), SWEEP_OFFER_LIMIT, load ? 64'(load_addr) : uop_data,
                      load ? load_ready : uop_ready));
+
+    // The core domain leaves reset at the third clk edge after rst_n rises, so no port takes a transfer before edge 4
+    else if (first >= 0 && first - sweep_rise_cycle < 4)
+      fail($sformatf("%s: %s taken at clk edge %0d after rst_n rose, while the core domain was in reset", name,
+                     sweep_port_name(load), first - sweep_rise_cycle));
     else if (record && load && int'(sweep_first_load_edge - sweep_rise_cycle) > sweep_load_latency_max)
       sweep_load_latency_max = int'(sweep_first_load_edge - sweep_rise_cycle);
     else if (record && !load && int'(sweep_first_uop_edge - sweep_rise_cycle) > sweep_uop_latency_max)
