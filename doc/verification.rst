@@ -179,7 +179,8 @@ empty. A session cut by ``rst_n`` ends with DONE and ABORTED, or with its
 result if it had ended in the core domain, and one cut by ``presetn`` ends
 without a result. After ``rst_n`` a load and a micro-op are offered in the
 first cycle, and must wait while their enable is 0 and be taken once it is
-1. In about one case in eight a tile with known values is drained after
+1, and neither may be taken before the fourth ``clk`` edge after the pin
+rises, since the core domain leaves reset at the third. In about one case in eight a tile with known values is drained after
 ``rst_n`` and checked against the model. A fall that lands outside its
 cycle is repeated at another phase, and the test fails if a cycle of a span
 is left without a fall. Each run prints the cases run and passed for every
@@ -268,11 +269,11 @@ The table gives, for each level and draw, the mutants drawn, those caught
 by sign-off's runs, those that sign-off proved equivalent or set aside by
 its rules (and redrew), and the survivors. Each survivor is then caught by
 an assertion (replay), proved by a job of the project, or listed with its
-argument, as the tables after it say. The figures come from release 1.6's
-release run (run record Release run of release 1.6): the default draws from
-its sign-off runs, the others from its ``make mutant-seeds``.
+argument, as the tables after it say. The default draws come from the
+sign-off runs of run record BIST handshake repair, and the others from
+``make mutant-seeds`` on the same sources.
 
-.. list-table:: Mutant draws of release 1.6's release run
+.. list-table:: Mutant draws of the BIST handshake repair's sign-off
    :header-rows: 1
 
    * - Level
@@ -331,30 +332,30 @@ its sign-off runs, the others from its ``make mutant-seeds``.
      - pass/pass
    * - ``mxu_top``
      - 2
-     - 29 of 30, 18 of 20
+     - 27 of 30, 18 of 20
      - 4
-     - 16, 97, 109
-     - 16, 97, 109
+     - 0, 10, 18, 96, 109
+     - 18, 96, 109
      - -
-     - -
+     - 0, 10
      - pass/pass
    * - ``mxu_top``
      - 3
-     - 29 of 30, 18 of 20
+     - 29 of 30, 19 of 20
      - 0
-     - 7, 90, 91
+     - 8, 90
      - 90
-     - 7
-     - 91
+     - 8
+     - -
      - pass/pass
    * - ``mxu_top``
      - 4
-     - 27 of 30, 16 of 20
-     - 1
-     - 13, 25, 26, 93, 99, 105, 107
+     - 26 of 30, 16 of 20
+     - 0
+     - 3, 12, 25, 26, 93, 99, 105, 107
      - 25, 99, 105
      - 26, 107
-     - 13, 93
+     - 3, 12, 93
      - pass/pass
    * - ``mxu_top_eco1``
      - 1 (default)
@@ -367,30 +368,30 @@ its sign-off runs, the others from its ``make mutant-seeds``.
      - pass/pass
    * - ``mxu_top_eco1``
      - 2
-     - 29 of 30, 19 of 20
+     - 27 of 30, 19 of 20
      - 4
-     - 16, 97
-     - 16, 97
+     - 0, 9, 18, 96
+     - 18, 96
      - -
-     - -
+     - 0, 9
      - pass/pass
    * - ``mxu_top_eco1``
      - 3
-     - 29 of 30, 18 of 20
+     - 28 of 30, 19 of 20
      - 0
-     - 7, 90, 91
+     - 3, 8, 90
      - 90
-     - 7
-     - 91
+     - 8
+     - 3
      - pass/pass
    * - ``mxu_top_eco1``
      - 4
-     - 27 of 30, 16 of 20
-     - 1
-     - 13, 25, 26, 94, 100, 106, 108
+     - 26 of 30, 16 of 20
+     - 0
+     - 3, 12, 25, 26, 94, 100, 106, 108
      - 25, 100, 106
      - 26, 108
-     - 13, 94
+     - 3, 12, 94
      - pass/pass
    * - ``mxu_partition_1ghz``
      - 1 (default)
@@ -421,32 +422,448 @@ its sign-off runs, the others from its ``make mutant-seeds``.
      - pass/pass
    * - ``mxu_top_1ghz_eco2``
      - 2
-     - 29 of 30, 19 of 20
+     - 27 of 30, 19 of 20
      - 4
-     - 16, 97
-     - 16, 97
+     - 0, 9, 18, 96
+     - 18, 96
      - -
-     - -
+     - 0, 9
      - pass/pass
    * - ``mxu_top_1ghz_eco2``
      - 3
-     - 29 of 30, 18 of 20
+     - 28 of 30, 19 of 20
      - 0
-     - 7, 90, 91
+     - 3, 8, 90
      - 90
-     - 7
-     - 91
+     - 8
+     - 3
      - pass/pass
    * - ``mxu_top_1ghz_eco2``
      - 4
-     - 27 of 30, 16 of 20
-     - 1
-     - 13, 25, 26, 94, 100, 106, 108
+     - 25 of 30, 16 of 20
+     - 0
+     - 3, 12, 14, 25, 26, 94, 100, 106, 108
      - 25, 100, 106
      - 26, 108
-     - 13, 94
-     - pass/pass
+     - 3, 12, 14, 94
+     - fail/pass
+Over the 18 draws, 78 mutants survive sign-off's runs: 48 are caught by an
+assertion, 9 are proved by a job of ``make mutant-proofs`` (three mutants,
+each at three levels), and 21 are listed (nine mutants: partition 100,
+partition seed 4 number 95, and seven in the spine, given in Survivors in
+the spine's units). The draw with seed 4 at ``mxu_top_1ghz_eco2`` catches 25
+of 30 mutants, below sign-off's bar of 85%, because of the survivors 3 and
+14 that the BIST handshake repair's new terms bring. Every other draw, and
+every default draw that sign-off judges, meets the bars.
 
+Survivors in the partition's units).
+   * - ``+test=ordering``
+     - Scale loads followed at once by an MMA on that slot, in both beat orders; a reload of a slot that a running pass uses; the deadlock sequence of review finding R8; DRAIN then MMA on one tile; DRAIN of a busy tile then of an idle one; back-to-back passes on one tile and on alternating tiles; two loads to one address.
+   * - ``+test=bist``
+     - A session on an idle unit, closed ports, zeros afterwards, traffic after DONE; refusal during a pass and during a stalled drain; a START next to a micro-op handshake. Prints ``FIGURE bist_cycles N``, the session length as the interface guide defines it, and fails above 20,000. It keeps ``pclk`` at 10 ns, so that the figure compares with the guide's.
+   * - ``+test=bist_fault`` with ``+memory_fault=u_bank_b1``, ``=u_partition_se.u_accumulator1`` and ``=u_``
+     - An injected fault fails exactly the named memory's bit, or all 14.
+   * - ``+test=reset_core,reset_sweep +seed=3 +sweep_part=bist``
+     - ``reset_core``: ``rst_n`` alone in mid-traffic and mid-session, at the minimum length and longer, at several phases of the BIST crossing, with offers in the first cycle after the reset; ``rst_n`` early, midway and during the last writes of a pass on one tile, after which the other tile must drain with the values that it held. Then the reset sweep over the BIST handshake (see Reset sweep).
+   * - ``+test=reset_apb,reset_sweep +seed=4 +sweep_part=control``
+     - ``reset_apb``: ``presetn`` alone and both resets together, mid-session and mid-traffic, with an APB access in the first cycle after the reset. Then the reset sweep over the CONTROL enables.
+   * - ``+test=apb,spine,phases,reset_sweep +sweep_part=status``
+     - ``apb``: register reset values, read-only fields, unmapped addresses, ``CONTROL.UOP_ENABLE``, ``ERROR.BAD_UOP`` and ``BAD_LOAD``. ``spine``: STATUS and ERROR at the edges that the interface guide gives around each reset, and a DRAIN's held last beat with the next DRAIN of its tile offered. ``phases``: every crossing at every phase of ``clk`` (see Clock phases). Then the reset sweep over the status crossing.
+
+The runs with a crossing test take the longer ``pclk`` period, and the
+others keep 10 ns, which sign-off takes as the clock's period. Every run
+prints the phases of ``clk`` that its crossings met.
+
+Clock phases
+------------
+
+With ``pclk`` at 10 ns the APB clock is exactly ten ``clk`` periods at
+1 GHz, and drifts by about 1 ps a ``pclk`` cycle at 900 MHz, so a run at the
+nominal period meets one or a few phases of ``clk`` at every crossing. The
+runs with crossing tests therefore take a ``pclk`` period that is no whole
+multiple of ``clk``'s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk`` period
+     - ``+pclk_half_ns``
+     - ``pclk`` period
+     - Ratio
+   * - 1.111 ns (900 MHz)
+     - 5.212
+     - 10.424 ns
+     - 9.3825
+   * - 1.0 ns (1 GHz)
+     - 5.191
+     - 10.382 ns
+     - 10.382
+
+The fractional part of each ratio is close to 0.382, so successive ``pclk``
+edges step through the ``clk`` period by about 0.38 of it and reach every
+0.05 of it within a few dozen cycles. Both periods are a little longer than
+10 ns, so the APB port never runs faster than specified. The ECO 2 run
+keeps its 10.37 ns.
+
+In every run the bench records the phase of ``clk`` at which each crossing
+is launched, as the time since the last rising edge of ``clk`` divided by
+its period, in 20 bins of 0.05. The events are taken at the ports: the
+completing ``pclk`` edge of every APB write, of every write that changes
+``CONTROL.UOP_ENABLE`` (and ``CONTROL.LOAD_ENABLE`` after ECO 2) and of an
+accepted START, the ``pclk`` edge that raises ``bist_done``, and the setup
+edge of every STATUS read, at which the register takes the status
+crossing's output. At the end of the run one line is printed for each
+crossing, for example ``phases: uop_enable 20 of 20 bins (0.00-0.95)``.
+
+The ``phases`` test waits for the ``pclk`` edge in each bin in turn and
+checks the following at that phase:
+
+- A write of 0 to ``CONTROL.UOP_ENABLE`` while micro-ops are offered lets
+  no transfer take place from edge 4 after the write, and a write of 1 lets
+  the held micro-op be taken by edge 4. After ECO 2 the same holds for
+  ``CONTROL.LOAD_ENABLE`` with tile loads offered. These are the bounds of
+  the interface guide's table in section Load enable (ECO 2), less the extra edge that the
+  first synchronizer stage may take. The simulator never takes that edge,
+  so the full bound (edge 5) is applied only to writes in the last bin
+  before a ``clk`` edge, where a gate-level delay can push the first stage
+  past it.
+- STATUS reads 0 while a pass runs (from 100 to 900 cycles after the MMA is
+  accepted), and 0x2 on the idle unit in every bin.
+- Every BIST session on the idle unit raises ``bist_done`` within 20,000
+  cycles of its START write, lasts at least the 2,560 cycles of March C-,
+  and ends with BIST_STATUS at DONE alone. Sessions are started until both
+  START and ``bist_done`` have met every bin, at most 40. The test prints
+  the shortest and longest session.
+
+The test fails if any of its crossings missed a bin, counting only its own
+events. Over all phases, sessions last 2,645 to 2,646 cycles at 900 MHz and
+2,647 to 2,648 cycles at 1 GHz, within the limit of 20,000.
+
+Each check was seen to fail on a bad input: ``pclk`` at exactly 10 ns
+(1 of 20 bins at 1 GHz, 19 of 20 for UOP_ENABLE at 900 MHz); copies of the
+RTL with one more synchronizer stage on UOP_ENABLE or LOAD_ENABLE (held
+micro-op taken at edge 5, transfer at edge 4 after a write of 0), with
+LOAD_ENABLE rising one edge late, with 18,000 settle cycles before a
+session (``bist_done`` still low after 20,000 cycles), with a March over 64
+words (a session of 722 cycles), with the IDLE bit inverted or tied to 0;
+and ``+memory_fault=u_bank_b1`` (BIST_STATUS 0x6).
+
+Reset sweep
+-----------
+
+The test ``reset_sweep`` steps the fall of each reset (``rst_n`` alone,
+``presetn`` alone, both together, each 40 ns long) through every ``clk``
+cycle and every ``pclk`` cycle of each transfer between the clocks. A
+transfer is launched at an edge seen at the ports, and the fall is placed in
+the low phase of ``clk``, at least 30 ps from every clock edge. Before each
+case the unit is put into a random state from ``+seed=``: sticky errors set
+or not, element and unmapped loads in flight, an MMA in flight, a DRAIN
+waiting with ``drain_ready`` held low, a BIST session running, and random
+``CONTROL`` enables. ``+sweep_part=`` selects the crossings of a run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Launching edge
+     - Span swept
+     - Cases
+   * - ``CONTROL.UOP_ENABLE`` (and ``CONTROL.LOAD_ENABLE`` after ECO 2, selected by reading ID)
+     - ``pclk`` edge that completes the ``CONTROL`` write, both 0 to 1 and 1 to 0
+     - ``clk`` cycles 0 to 5, ``pclk`` cycles 0 and 1
+     - 24 (48 after ECO 2)
+   * - BIST request and acknowledge
+     - ``pclk`` edge of a START that is refused (a DRAIN is held)
+     - every ``clk`` cycle from START to one past ``bist_done`` (0 to 67 at 900 MHz, 0 to 74 at 1 GHz), ``pclk`` cycles 0 to 8
+     - 231 to 252
+   * - BIST session end (``+sweep_part=bist``)
+     - ``pclk`` edge of a START on an idle unit, in each third of the ``clk`` period
+     - every ``clk`` edge at which ``rst_n`` enters the core domain, from 5 before the ports reopen to the last before DONE is set (5 before to 51 or 52 after)
+     - 173 to 174
+   * - Status snapshot toggle
+     - ``clk`` edge of a transfer that sets ``ERROR.BAD_LOAD``
+     - ``clk`` cycles over two round trips of the toggle (0 to 62 at 900 MHz, 0 to 70 at 1 GHz), ``pclk`` cycles 0 to 8
+     - 216 to 243
+
+After each reset the test checks the rules of the interface guide's
+sections Clocks and resets and BIST. ``CONTROL`` is kept by ``rst_n`` and returns to
+its reset value (0x1, or 0x3 after ECO 2) on ``presetn``, read in the first
+APB access after the pin rises. ``BIST_STATUS`` and ``BIST_RESULT`` are
+kept by ``rst_n`` and read zero after ``presetn``. ``ERROR`` is cleared by
+``rst_n``, never shows a flag from before it, and shows the core domain's
+flags again after ``presetn`` alone. ``STATUS`` reads IDLE once the unit is
+empty. A session cut by ``rst_n`` ends with DONE and ABORTED, or with its
+result if it had ended in the core domain, and one cut by ``presetn`` ends
+without a result. After ``rst_n`` a load and a micro-op are offered in the
+first cycle, and must wait while their enable is 0 and be taken once it is
+1, and neither may be taken before the fourth ``clk`` edge after the pin
+rises, since the core domain leaves reset at the third. In about one case in eight a tile with known values is drained after
+``rst_n`` and checked against the model. A fall that lands outside its
+cycle is repeated at another phase, and the test fails if a cycle of a span
+is left without a fall. Each run prints the cases run and passed for every
+crossing and reset.
+
+The session-end part runs, in each third of the ``clk`` period, one session
+without a reset to find the edge at which the ports reopen at the pins
+(2,585 ``clk`` edges after START at every level) and the edge at which DONE
+is set. It then runs one session a case, with a load held on the port so
+that the reopening shows at the pins at every level. The pin falls in the
+low phase after edge *c*, and the core domain enters reset at edge *c* + 3.
+A reset that enters at or before the reopening edge must end the session
+with DONE and ABORTED and a zero result. One that enters later must end it
+with DONE alone and the session's result, read five ``pclk`` edges after the
+pin rises, and ``bist_done`` must follow DONE. A case whose fall or START
+slips out of its cycle or phase is repeated, and the part fails if any edge
+of its span is left without a case.
+
+The session-end part was seen to fail on the RTL of release 1.6 (DONE and
+ABORTED for entries 1 to 34 edges after the reopening at 900 MHz, 1 to 32
+or 33 at 1 GHz), and on a repair whose acknowledge rose one edge before the port
+registers reopened (DONE reported for entries one edge before and at the
+reopening).
+
+Each check was seen to fail on a copy of the RTL with one fault: the
+UOP_ENABLE synchronizer resetting to 1 and ``CONTROL.UOP_ENABLE`` returned
+to 1 by ``rst_n`` (micro-op taken while UOP_ENABLE was 0), ``CONTROL``
+resetting to 0 (first access after ``presetn``), the BIST controller
+taking its request again after ``rst_n`` (load not taken within 400 cycles), ABORTED not cleared by
+``presetn``, BAD_LOAD not cleared by ``rst_n``, and reset synchronizers one
+stage short (the port checker). Not seen to fail on a fault: the STATUS
+idle check, the 2,000-cycle limit on ERROR after ``presetn`` (at most 94
+were seen; the guide gives the bound of its section APB registers, which
+``spine`` checks), the held load after ECO 2, the kept BIST_STATUS after
+``rst_n``, and the refusal reported for a START that ``rst_n`` cut in its
+first two cycles.
+
+Assertions in the RTL
+---------------------
+
+Assertions in the RTL check, on every MMA of every run, that its first
+phase-1 beat reaches the southern partitions within 9 cycles of acceptance,
+and that each partition writes word 0 of every sub-block six cycles after
+its phase-1 beat. Together they keep the first accumulator write within 16
+cycles.
+
+Others check the rule of the implementation plan's section Clock gating and
+memory enables in the partition, which no port shows: each stage gate and
+the drain gate of ``mxu_partition`` is enabled outside reset exactly in its
+busy cycles, every gate is open in the cycle after ``rst_n`` is sampled
+low, old words are read exactly for accumulating sub-blocks, the BIST
+controls are low in the partition's reset, each lane gate of ``mxu_lane``
+opens only for its own load and in reset, and each accumulator macro is
+enabled only for a read or write asked at its wrapper's pins. Synthesis
+drops the assertions, and the synthesized partition netlist is the same as
+release 1.5's byte for byte.
+
+Mutants
+-------
+
+Sign-off draws 30 mutants over all modules and 20 more in control logic at
+each level, with its default seed. ``make mutant-seeds`` draws again with
+seeds 2, 3 and 4 at ``mxu_partition``, ``mxu_top``, ``mxu_top_eco1`` and
+``mxu_top_1ghz_eco2`` (the grade's partition and top share RTL with the
+first and third), outside CI and ``make signoff``, and tabulates every
+draw. The draw follows each expression's own text, so the top levels mostly
+draw the same mutants under the same numbers.
+
+Most mutants that survive in the partition's units change only when a
+clock gate opens or when an accumulator macro is enabled. The extra loads
+or reads are never used, so no test at the ports can see them. The
+implementation plan states the rule that they break (section Clock gating
+and memory enables in the partition), and the assertions of Assertions in
+the RTL check it in every run. Sign-off's mutant check builds the bench on
+the mutated netlist, which has no assertions, so such a catch does not
+count in its figure. ``scripts/mutant_replay.py NAME --level LEVEL`` shows
+it instead: it copies the level's RTL, applies the named mutant as a change
+of one line, runs the level's runs (or those given by ``--run``) in the
+simulator until one fails, and reports caught (exit 0) only for a failed
+assertion in the mutated instance, or a bench failure where the change
+reaches every instance. It reports not caught (exit 1) when every run
+passes, as it does on the unmutated RTL at all six levels, and gives no
+answer (exit 2) when the bench does not build or start or a run times out.
+
+The table gives, for each level and draw, the mutants drawn, those caught
+by sign-off's runs, those that sign-off proved equivalent or set aside by
+its rules (and redrew), and the survivors. Each survivor is then caught by
+an assertion (replay), proved by a job of the project, or listed with its
+argument, as the tables after it say. The default draws come from the
+sign-off runs of run record BIST handshake repair, and the others from
+``make mutant-seeds`` on the same sources.
+
+.. list-table:: Mutant draws of the BIST handshake repair's sign-off
+   :header-rows: 1
+
+   * - Level
+     - Seed
+     - Caught by sign-off, all and control
+     - Proved or set aside by sign-off
+     - Survivors
+     - Caught by an assertion
+     - Proved by a job
+     - Listed
+     - Sign-off's bar
+   * - ``mxu_partition``
+     - 1 (default)
+     - 29 of 30, 16 of 20
+     - 2
+     - 25, 93, 99, 100, 103
+     - 25, 93, 99, 103
+     - -
+     - 100
+     - pass/pass
+   * - ``mxu_partition``
+     - 2
+     - 29 of 30, 17 of 20
+     - 6
+     - 30, 92, 100, 111
+     - 30, 92, 100, 111
+     - -
+     - -
+     - pass/pass
+   * - ``mxu_partition``
+     - 3
+     - 30 of 30, 14 of 20
+     - 1
+     - 90, 97, 99, 100, 102, 103
+     - 90, 97, 99, 100, 102, 103
+     - -
+     - -
+     - pass/pass
+   * - ``mxu_partition``
+     - 4
+     - 30 of 30, 16 of 20
+     - 2
+     - 95, 100, 105, 108
+     - 100, 105, 108
+     - -
+     - 95
+     - pass/pass
+   * - ``mxu_top``
+     - 1 (default)
+     - 29 of 30, 19 of 20
+     - 2
+     - 6, 93
+     - 6, 93
+     - -
+     - -
+     - pass/pass
+   * - ``mxu_top``
+     - 2
+     - 27 of 30, 18 of 20
+     - 4
+     - 0, 10, 18, 96, 109
+     - 18, 96, 109
+     - -
+     - 0, 10
+     - pass/pass
+   * - ``mxu_top``
+     - 3
+     - 29 of 30, 19 of 20
+     - 0
+     - 8, 90
+     - 90
+     - 8
+     - -
+     - pass/pass
+   * - ``mxu_top``
+     - 4
+     - 26 of 30, 16 of 20
+     - 0
+     - 3, 12, 25, 26, 93, 99, 105, 107
+     - 25, 99, 105
+     - 26, 107
+     - 3, 12, 93
+     - pass/pass
+   * - ``mxu_top_eco1``
+     - 1 (default)
+     - 29 of 30, 19 of 20
+     - 2
+     - 6, 93
+     - 6, 93
+     - -
+     - -
+     - pass/pass
+   * - ``mxu_top_eco1``
+     - 2
+     - 27 of 30, 19 of 20
+     - 4
+     - 0, 9, 18, 96
+     - 18, 96
+     - -
+     - 0, 9
+     - pass/pass
+   * - ``mxu_top_eco1``
+     - 3
+     - 28 of 30, 19 of 20
+     - 0
+     - 3, 8, 90
+     - 90
+     - 8
+     - 3
+     - pass/pass
+   * - ``mxu_top_eco1``
+     - 4
+     - 26 of 30, 16 of 20
+     - 0
+     - 3, 12, 25, 26, 94, 100, 106, 108
+     - 25, 100, 106
+     - 26, 108
+     - 3, 12, 94
+     - pass/pass
+   * - ``mxu_partition_1ghz``
+     - 1 (default)
+     - 29 of 30, 16 of 20
+     - 2
+     - 25, 93, 99, 100, 103
+     - 25, 93, 99, 103
+     - -
+     - 100
+     - pass/pass
+   * - ``mxu_top_1ghz``
+     - 1 (default)
+     - 29 of 30, 19 of 20
+     - 2
+     - 6, 93
+     - 6, 93
+     - -
+     - -
+     - pass/pass
+   * - ``mxu_top_1ghz_eco2``
+     - 1 (default)
+     - 29 of 30, 19 of 20
+     - 2
+     - 6, 94
+     - 6, 94
+     - -
+     - -
+     - pass/pass
+   * - ``mxu_top_1ghz_eco2``
+     - 2
+     - 27 of 30, 19 of 20
+     - 4
+     - 0, 9, 18, 96
+     - 18, 96
+     - -
+     - 0, 9
+     - pass/pass
+   * - ``mxu_top_1ghz_eco2``
+     - 3
+     - 28 of 30, 19 of 20
+     - 0
+     - 3, 8, 90
+     - 90
+     - 8
+     - 3
+     - pass/pass
+   * - ``mxu_top_1ghz_eco2``
+     - 4
+     - 25 of 30, 16 of 20
+     - 0
+     - 3, 12, 14, 25, 26, 94, 100, 106, 108
+     - 25, 100, 106
+     - 26, 108
+     - 3, 12, 14, 94
+     - fail/pass
 Over the 18 draws, 69 mutants survive sign-off's runs: 48 are caught by an
 assertion, 9 are proved by a job of ``make mutant-proofs`` (three mutants,
 each at three levels), and 12 are listed (five mutants: partition 100,
@@ -494,7 +911,7 @@ under a replay that reads MXINT8 as E5M2 for infinity
      - partition 25, top 6, partition 93, partition 99
    * - ``mxu_partition``
      - every gate is open in the cycle after ``rst_n`` is sampled low
-     - top 93, top seed 2 number 97
+     - top 93, top seed 2 number 96
    * - ``mxu_partition``
      - the old words are read exactly for accumulating sub-blocks
      - partition seed 3 number 100
@@ -506,7 +923,7 @@ under a replay that reads MXINT8 as E5M2 for infinity
      - partition seed 2 number 92
    * - ``mxu_accumulator_memory``
      - the macro's read and write enables follow the wrapper's reads, writes and in-range BIST accesses, and are low in shift
-     - top seed 2 number 16
+     - top seed 2 number 18
 
 .. list-table:: Survivors in the partition's units
    :header-rows: 1
@@ -547,10 +964,10 @@ under a replay that reads MXINT8 as E5M2 for infinity
    * - Partition seed 2, 111
      - ``!reset_n`` stuck at 1 in a lane's phase-1 gate
      - lane gate assertion (``lane_phase1_reset``)
-   * - Top, ECO 1 and ECO 2 seed 2, 16
+   * - Top, ECO 1 and ECO 2 seed 2, 18
      - macro read of ``u_partition_nw.u_accumulator0`` always on in BIST
      - macro enable assertion in ``bist`` (``bist_macro_read``)
-   * - Top, ECO 1 and ECO 2 seed 2, 97
+   * - Top, ECO 1 and ECO 2 seed 2, 96
      - ``!reset_n`` stuck at 0 in the convert gate of ``u_partition_ne``
      - open gates in reset (``convert_gate_reset``)
    * - Partition seed 3, 12
@@ -607,9 +1024,9 @@ Two mutants are left with an argument.
 Partition 100, the BIST enable register without its reset. In the original
 the register is cleared at each edge of the partition's reset, and in the
 mutant it takes ``bist_enable`` there. The spine clears its copies of
-``bist_enable``, ``bist_write`` and ``bist_read`` from the core reset one
-edge before the partition's reset register falls, so the input is already
-low and the register holds the same value in every cycle. The new assertion
+``bist_enable``, ``bist_write`` and ``bist_read`` while the core reset or
+the partition's reset register is low, so the input is already low and the
+register holds the same value in every cycle. The new assertion
 on the BIST controls checks that premise in every run.
 
 Partition seed 4, 95, ``stage_valid`` without its reset. In a reset the
@@ -661,8 +1078,10 @@ Survivors in the spine's units
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The survivors outside the partition's units come from the draws with seeds
-2 to 4 at the three top levels. Four are caught by the test ``spine``, four
-are proved to change nothing that the ports can show, and three are argued.
+2 to 4 at the three top levels. Three mutants are proved to change nothing
+that the ports can show, and six are argued. The draws of release 1.6 also
+left three mutants that the test ``spine`` now catches, which the present
+draws do not take (see below).
 
 .. list-table::
    :header-rows: 1
@@ -670,33 +1089,33 @@ are proved to change nothing that the ports can show, and three are argued.
    * - Seed, number
      - Mutant
      - Verdict
-   * - 2, 19 (all three levels)
-     - ``u_unit_status_sync``: ``request_toggle`` loses its reset (``mxu_data_sync.sv`` line 21).
-     - Caught by ``spine``. The toggle rises during every reset, so the first snapshot after an APB reset is the reset value, and STATUS.IDLE and ERROR come back three ``pclk`` cycles late (edge 9 instead of 6 after ``presetn`` rises).
-   * - 3, 21 (all three)
-     - ``core_reset_apb_n`` stuck at 1 in ``apb_cross_reset_n`` (``mxu_control.sv``).
-     - Caught by ``spine``. A core reset alone no longer clears the APB end of the status crossing, and depending on the phase of the crossing STATUS.IDLE and ERROR keep their old values through the reset.
-   * - 3, 101 (``mxu_top``)
-     - ``drain_last_taken`` set by the last beat whether or not it is taken (``mxu_drain_collector.sv`` line 223).
-     - Caught by ``spine``. With the last beat held, the next DRAIN of the tile is taken before it, which the bench's DRAIN check reports.
-   * - 3, 7 (all three)
-     - ``bist_addr`` loses its reset (``mxu_bist_controller.sv`` line 72).
+   * - 3, 8 (all three levels)
+     - ``bist_addr`` loses its reset (``mxu_bist_controller.sv`` line 74).
      - Proved at the controller's ports with ``tests/proofs/spine/bist_address_reset.sby``. Every other output is equal, and ``bist_addr`` is equal whenever ``bist_read`` or ``bist_write`` is high. Every memory wrapper uses the address only with one of them, so no memory sees the difference.
    * - 4, 107 (``mxu_top``), 108 (ECO levels)
-     - The MARCH case match stuck at 1 in the logic of ``bist_write`` (``mxu_bist_controller.sv`` line 111).
+     - The MARCH case match stuck at 1 in the logic of ``bist_write`` (``mxu_bist_controller.sv`` line 114).
      - Proved at the controller's ports with ``bist_write_case.sby``. ``bist_write`` differs outside a session and, in the first cycle of the first session after a core reset, as a write of 0 to address 0 with ``bist_clear`` high. March C- writes 0 to address 0 in the next cycle and reads nothing in between, so the memories end the cycle as they would have.
    * - 4, 26 (all three)
      - ``entry_valid`` of the sequencer loses its reset (``mxu_sequencer.sv`` line 137).
      - Proved at the sequencer's ports with ``sequencer_entry_reset.sby``, for a reset of at least 3 cycles (the pins give at least 36) and no micro-op taken after the first edge of it, since the micro-op port is reset by the same ``rst_n``. Out of reset, every control output is equal, and the fetch fields are equal whenever ``fetch_valid`` is high. The cofetch arbiter, the broadcast and the load port use the fetch fields only with ``fetch_valid``.
-   * - 4, 13 (all three)
+   * - 4, 3 (all three); 3, 3 (ECO levels)
+     - The APB side's abort check shortened: ``check_count`` is not loaded when the core reset arrives (seed 4, the acknowledge's case match inverted in its logic), or skips a count (seed 3, bit 0 of the decrement inverted) (``mxu_apb_registers.sv`` lines 159 and 170).
+     - Argued. The check then declares the abort one or two ``pclk`` cycles sooner. The core domain enters reset within three ``clk`` cycles of the pin and the APB side sees it two ``pclk`` cycles later, so the acknowledge of a session that had ended is through its synchronizer by the first cycle of the check. The other cycles are margin for a synchronizer stage that resolves late, which the simulator never models. Sign-off's runs, the reset sweep's session-end part among them, pass under both, and no run within the guide's clock periods can tell them apart.
+   * - 4, 12 (all three)
      - The BIST compare of one word group of ``u_bank_a1`` never reports a mismatch (``mxu_bank_memory.sv`` line 67).
      - Argued. Without a defect in that group, every read during a session returns the expected data and nothing changes. The memory models inject only a stuck-at-1 on bit 0 of word 5, which lies in group 0, so no run can reach the group. A test would need a model fault on another bit.
    * - 4, 93 (``mxu_top``), 94 (ECO levels)
      - ``bist_write`` stuck at 1 in ``bist_access`` of ``u_bank_a0`` (``mxu_bank_memory.sv`` line 34).
      - Argued. The macro is also enabled, as a read, in session cycles without a BIST operation. Writes and the compare are unchanged, because the compare takes the read data only in the cycle after a real BIST read, which overwrites the extra read's data. After the session the broadcast takes bank data only in the cycle after a fetch read. Only the macro's read pins change.
-   * - 3, 91 (all three)
-     - ``reset_pin_n`` stuck at 0 in the ``test_mode`` arm of ``u_apb_reset_core_sync``.
-     - Argued. It acts only with ``test_mode`` high, which the bench holds low as the Test ports section requires. The scan shift simulation covers that arm.
+   * - 2, 0 (all three)
+     - ``test_mode`` stuck at 0 in the ``!test_mode`` of the second stage's term of ``u_core_reset_apb_sync`` (``mxu_reset_sync.sv`` line 25).
+     - Argued. The term then passes stage 2 whatever ``test_mode`` is, which differs only with ``test_mode`` high. The bench holds it low, as the Test ports section requires, and the scan shift simulation covers that mode.
+   * - 2, 10 (``mxu_top``), 9 (ECO levels)
+     - ``!core_rst_n`` stuck at 0 in the clear of the channel register of ``bist_clear`` (``mxu_top.sv``).
+     - Argued. The register is then cleared by the partition's reset register alone, one edge after the core reset. Only in the first cycle of a core reset that meets the first March cycle of a session does the partition see one more ``bist_clear``, which clears fail bits that the aborted session never reports, and the next session clears them again.
+   * - 4, 14 (``mxu_top_1ghz_eco2``)
+     - ``test_mode`` stuck at 1 in the pin's term of ``u_core_reset_sync`` (``mxu_reset_sync.sv`` line 24).
+     - Argued, found at the ports only where no enable synchronizer hides it. The core domain leaves reset as ``rst_n`` rises instead of at the third edge. After ECO 2 both ports open only after their enable synchronizers, which restart at the early release, so the first load and micro-op come at edge 4 after the rise, which the guide allows. The port checker sees the early release at the other levels (replay ``core_reset_early_release``, which changes every synchronizer), and the reset sweep's check that nothing is taken before edge 4 was added for it but does not see it here.
 
 The test ``spine`` reads STATUS and ERROR at fixed ``pclk`` edges around
 resets of an idle unit, by the bounds that the interface guide gives in
@@ -719,10 +1138,13 @@ edge 4 after ``rst_n`` falls. The bounds leave at least one edge for each
 synchronizer's first stage. The test adds about 20 us of simulation and
 0.15 to 0.3 s to its run. It runs after ``apb`` at every level.
 
-Each new check was seen to fail: the reads after ``presetn`` under mutant 19
-(STATUS 0x0 at edge 8, ERROR 0x0 at edge 8), the reads in a core reset under
-mutant 21 (STATUS 0x3 at edge 6, ERROR 0x1 at edge 9), and the held last
-beat under mutant 101. The check at edge 8 after a core reset failed on the
+Each new check was seen to fail under a survivor of release 1.6's draws:
+the reads after ``presetn`` under seed 2 number 19 (``request_toggle``
+without its reset; STATUS 0x0 at edge 8, ERROR 0x0 at edge 8), the reads in
+a core reset under seed 3 number 21 (``core_reset_apb_n`` stuck at 1 in
+``apb_cross_reset_n``; STATUS 0x3 at edge 6, ERROR 0x1 at edge 9), and the
+held last beat under seed 3 number 101 at ``mxu_top`` (``drain_last_taken``
+set whether or not the beat is taken). The check at edge 8 after a core reset failed on the
 unmutated RTL (STATUS 0x0), which is why that bound is 12. The reads at edge
 12 after a core reset and the check that a read starts at its edge were not
 seen to fail. Each proof was also run with a property that is too strong
@@ -738,13 +1160,13 @@ of Yosys stops the job instead of proving another mutant.
 
 Weak points of these answers:
 
-- Mutant 21 shows only when a core reset meets the crossing with no request
-  in flight. One or two of the twelve resets catch it in the seeds tried
+- Release 1.6's seed 3 mutant 21 shows only when a core reset meets the
+  crossing with no request in flight. One or two of the twelve resets catch it in the seeds tried
   (1, 2 and 5).
 - Mutant 26's proof covers the sequencer alone. That the fetch fields are
   read only with ``fetch_valid``, and that the micro-op port takes nothing
   after the first edge of a reset, was read from the RTL.
-- Mutants 7 and 107 are proved at the controller's ports. What the memories
+- Mutants 8 and 107 are proved at the controller's ports. What the memories
   do with the remaining difference is argued.
 - The resets in ``spine`` are held just long enough for the reads in them,
   about 100 ns. The minimum of 40 ns is not used there.
@@ -983,6 +1405,9 @@ stay open.
 - Not covered by the reset sweep: how long ``uop_ready`` stays low after
   ``presetn`` (the guide says only a few cycles). The resets in ``spine``
   last about 100 ns, not 40.
+- No run completes a START at the very ``pclk`` edge at which the APB
+  side's copy of the core reset first reads low, so its abort of such a
+  START at once is not covered.
 - The sessions of the reset sweep's session-end part find no fault, so a
   design that reported DONE but lost BIST_RESULT would pass it. The bench
   injects a memory fault only through ``+memory_fault``, which that run
