@@ -162,7 +162,7 @@ waiting with ``drain_ready`` held low, a BIST session running, and random
    * - BIST session end (``+sweep_part=bist``)
      - ``pclk`` edge of a START on an idle unit, in each third of the ``clk`` period
      - every ``clk`` edge at which ``rst_n`` enters the core domain, from 5 before the ports reopen to the last before DONE is set (5 before to 51 or 52 after)
-     - 173 to 174
+     - 172 to 174
    * - Status snapshot toggle
      - ``clk`` edge of a transfer that sets ``ERROR.BAD_LOAD``
      - ``clk`` cycles over two round trips of the toggle (0 to 62 at 900 MHz, 0 to 70 at 1 GHz), ``pclk`` cycles 0 to 8
@@ -270,7 +270,7 @@ by sign-off's runs, those that sign-off proved equivalent or set aside by
 its rules (and redrew), and the survivors. Each survivor is then caught by
 an assertion (replay), proved by a job of the project, or listed with its
 argument, as the tables after it say. The default draws come from the
-sign-off runs of run record BIST handshake repair, and the others from
+sign-off runs of run record Sign-off of the BIST handshake repair, and the others from
 ``make mutant-seeds`` on the same sources.
 
 .. list-table:: Mutant draws of the BIST handshake repair's sign-off
@@ -447,6 +447,7 @@ sign-off runs of run record BIST handshake repair, and the others from
      - 26, 108
      - 3, 12, 14, 94
      - fail/pass
+
 Over the 18 draws, 78 mutants survive sign-off's runs: 48 are caught by an
 assertion, 9 are proved by a job of ``make mutant-proofs`` (three mutants,
 each at three levels), and 21 are listed (nine mutants: partition 100,
@@ -455,424 +456,6 @@ the spine's units). The draw with seed 4 at ``mxu_top_1ghz_eco2`` catches 25
 of 30 mutants, below sign-off's bar of 85%, because of the survivors 3 and
 14 that the BIST handshake repair's new terms bring. Every other draw, and
 every default draw that sign-off judges, meets the bars.
-
-Survivors in the partition's units).
-   * - ``+test=ordering``
-     - Scale loads followed at once by an MMA on that slot, in both beat orders; a reload of a slot that a running pass uses; the deadlock sequence of review finding R8; DRAIN then MMA on one tile; DRAIN of a busy tile then of an idle one; back-to-back passes on one tile and on alternating tiles; two loads to one address.
-   * - ``+test=bist``
-     - A session on an idle unit, closed ports, zeros afterwards, traffic after DONE; refusal during a pass and during a stalled drain; a START next to a micro-op handshake. Prints ``FIGURE bist_cycles N``, the session length as the interface guide defines it, and fails above 20,000. It keeps ``pclk`` at 10 ns, so that the figure compares with the guide's.
-   * - ``+test=bist_fault`` with ``+memory_fault=u_bank_b1``, ``=u_partition_se.u_accumulator1`` and ``=u_``
-     - An injected fault fails exactly the named memory's bit, or all 14.
-   * - ``+test=reset_core,reset_sweep +seed=3 +sweep_part=bist``
-     - ``reset_core``: ``rst_n`` alone in mid-traffic and mid-session, at the minimum length and longer, at several phases of the BIST crossing, with offers in the first cycle after the reset; ``rst_n`` early, midway and during the last writes of a pass on one tile, after which the other tile must drain with the values that it held. Then the reset sweep over the BIST handshake (see Reset sweep).
-   * - ``+test=reset_apb,reset_sweep +seed=4 +sweep_part=control``
-     - ``reset_apb``: ``presetn`` alone and both resets together, mid-session and mid-traffic, with an APB access in the first cycle after the reset. Then the reset sweep over the CONTROL enables.
-   * - ``+test=apb,spine,phases,reset_sweep +sweep_part=status``
-     - ``apb``: register reset values, read-only fields, unmapped addresses, ``CONTROL.UOP_ENABLE``, ``ERROR.BAD_UOP`` and ``BAD_LOAD``. ``spine``: STATUS and ERROR at the edges that the interface guide gives around each reset, and a DRAIN's held last beat with the next DRAIN of its tile offered. ``phases``: every crossing at every phase of ``clk`` (see Clock phases). Then the reset sweep over the status crossing.
-
-The runs with a crossing test take the longer ``pclk`` period, and the
-others keep 10 ns, which sign-off takes as the clock's period. Every run
-prints the phases of ``clk`` that its crossings met.
-
-Clock phases
-------------
-
-With ``pclk`` at 10 ns the APB clock is exactly ten ``clk`` periods at
-1 GHz, and drifts by about 1 ps a ``pclk`` cycle at 900 MHz, so a run at the
-nominal period meets one or a few phases of ``clk`` at every crossing. The
-runs with crossing tests therefore take a ``pclk`` period that is no whole
-multiple of ``clk``'s.
-
-.. list-table::
-   :header-rows: 1
-
-   * - ``clk`` period
-     - ``+pclk_half_ns``
-     - ``pclk`` period
-     - Ratio
-   * - 1.111 ns (900 MHz)
-     - 5.212
-     - 10.424 ns
-     - 9.3825
-   * - 1.0 ns (1 GHz)
-     - 5.191
-     - 10.382 ns
-     - 10.382
-
-The fractional part of each ratio is close to 0.382, so successive ``pclk``
-edges step through the ``clk`` period by about 0.38 of it and reach every
-0.05 of it within a few dozen cycles. Both periods are a little longer than
-10 ns, so the APB port never runs faster than specified. The ECO 2 run
-keeps its 10.37 ns.
-
-In every run the bench records the phase of ``clk`` at which each crossing
-is launched, as the time since the last rising edge of ``clk`` divided by
-its period, in 20 bins of 0.05. The events are taken at the ports: the
-completing ``pclk`` edge of every APB write, of every write that changes
-``CONTROL.UOP_ENABLE`` (and ``CONTROL.LOAD_ENABLE`` after ECO 2) and of an
-accepted START, the ``pclk`` edge that raises ``bist_done``, and the setup
-edge of every STATUS read, at which the register takes the status
-crossing's output. At the end of the run one line is printed for each
-crossing, for example ``phases: uop_enable 20 of 20 bins (0.00-0.95)``.
-
-The ``phases`` test waits for the ``pclk`` edge in each bin in turn and
-checks the following at that phase:
-
-- A write of 0 to ``CONTROL.UOP_ENABLE`` while micro-ops are offered lets
-  no transfer take place from edge 4 after the write, and a write of 1 lets
-  the held micro-op be taken by edge 4. After ECO 2 the same holds for
-  ``CONTROL.LOAD_ENABLE`` with tile loads offered. These are the bounds of
-  the interface guide's table in section Load enable (ECO 2), less the extra edge that the
-  first synchronizer stage may take. The simulator never takes that edge,
-  so the full bound (edge 5) is applied only to writes in the last bin
-  before a ``clk`` edge, where a gate-level delay can push the first stage
-  past it.
-- STATUS reads 0 while a pass runs (from 100 to 900 cycles after the MMA is
-  accepted), and 0x2 on the idle unit in every bin.
-- Every BIST session on the idle unit raises ``bist_done`` within 20,000
-  cycles of its START write, lasts at least the 2,560 cycles of March C-,
-  and ends with BIST_STATUS at DONE alone. Sessions are started until both
-  START and ``bist_done`` have met every bin, at most 40. The test prints
-  the shortest and longest session.
-
-The test fails if any of its crossings missed a bin, counting only its own
-events. Over all phases, sessions last 2,645 to 2,646 cycles at 900 MHz and
-2,647 to 2,648 cycles at 1 GHz, within the limit of 20,000.
-
-Each check was seen to fail on a bad input: ``pclk`` at exactly 10 ns
-(1 of 20 bins at 1 GHz, 19 of 20 for UOP_ENABLE at 900 MHz); copies of the
-RTL with one more synchronizer stage on UOP_ENABLE or LOAD_ENABLE (held
-micro-op taken at edge 5, transfer at edge 4 after a write of 0), with
-LOAD_ENABLE rising one edge late, with 18,000 settle cycles before a
-session (``bist_done`` still low after 20,000 cycles), with a March over 64
-words (a session of 722 cycles), with the IDLE bit inverted or tied to 0;
-and ``+memory_fault=u_bank_b1`` (BIST_STATUS 0x6).
-
-Reset sweep
------------
-
-The test ``reset_sweep`` steps the fall of each reset (``rst_n`` alone,
-``presetn`` alone, both together, each 40 ns long) through every ``clk``
-cycle and every ``pclk`` cycle of each transfer between the clocks. A
-transfer is launched at an edge seen at the ports, and the fall is placed in
-the low phase of ``clk``, at least 30 ps from every clock edge. Before each
-case the unit is put into a random state from ``+seed=``: sticky errors set
-or not, element and unmapped loads in flight, an MMA in flight, a DRAIN
-waiting with ``drain_ready`` held low, a BIST session running, and random
-``CONTROL`` enables. ``+sweep_part=`` selects the crossings of a run.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Crossing
-     - Launching edge
-     - Span swept
-     - Cases
-   * - ``CONTROL.UOP_ENABLE`` (and ``CONTROL.LOAD_ENABLE`` after ECO 2, selected by reading ID)
-     - ``pclk`` edge that completes the ``CONTROL`` write, both 0 to 1 and 1 to 0
-     - ``clk`` cycles 0 to 5, ``pclk`` cycles 0 and 1
-     - 24 (48 after ECO 2)
-   * - BIST request and acknowledge
-     - ``pclk`` edge of a START that is refused (a DRAIN is held)
-     - every ``clk`` cycle from START to one past ``bist_done`` (0 to 67 at 900 MHz, 0 to 74 at 1 GHz), ``pclk`` cycles 0 to 8
-     - 231 to 252
-   * - BIST session end (``+sweep_part=bist``)
-     - ``pclk`` edge of a START on an idle unit, in each third of the ``clk`` period
-     - every ``clk`` edge at which ``rst_n`` enters the core domain, from 5 before the ports reopen to the last before DONE is set (5 before to 51 or 52 after)
-     - 173 to 174
-   * - Status snapshot toggle
-     - ``clk`` edge of a transfer that sets ``ERROR.BAD_LOAD``
-     - ``clk`` cycles over two round trips of the toggle (0 to 62 at 900 MHz, 0 to 70 at 1 GHz), ``pclk`` cycles 0 to 8
-     - 216 to 243
-
-After each reset the test checks the rules of the interface guide's
-sections Clocks and resets and BIST. ``CONTROL`` is kept by ``rst_n`` and returns to
-its reset value (0x1, or 0x3 after ECO 2) on ``presetn``, read in the first
-APB access after the pin rises. ``BIST_STATUS`` and ``BIST_RESULT`` are
-kept by ``rst_n`` and read zero after ``presetn``. ``ERROR`` is cleared by
-``rst_n``, never shows a flag from before it, and shows the core domain's
-flags again after ``presetn`` alone. ``STATUS`` reads IDLE once the unit is
-empty. A session cut by ``rst_n`` ends with DONE and ABORTED, or with its
-result if it had ended in the core domain, and one cut by ``presetn`` ends
-without a result. After ``rst_n`` a load and a micro-op are offered in the
-first cycle, and must wait while their enable is 0 and be taken once it is
-1, and neither may be taken before the fourth ``clk`` edge after the pin
-rises, since the core domain leaves reset at the third. In about one case in eight a tile with known values is drained after
-``rst_n`` and checked against the model. A fall that lands outside its
-cycle is repeated at another phase, and the test fails if a cycle of a span
-is left without a fall. Each run prints the cases run and passed for every
-crossing and reset.
-
-The session-end part runs, in each third of the ``clk`` period, one session
-without a reset to find the edge at which the ports reopen at the pins
-(2,585 ``clk`` edges after START at every level) and the edge at which DONE
-is set. It then runs one session a case, with a load held on the port so
-that the reopening shows at the pins at every level. The pin falls in the
-low phase after edge *c*, and the core domain enters reset at edge *c* + 3.
-A reset that enters at or before the reopening edge must end the session
-with DONE and ABORTED and a zero result. One that enters later must end it
-with DONE alone and the session's result, read five ``pclk`` edges after the
-pin rises, and ``bist_done`` must follow DONE. A case whose fall or START
-slips out of its cycle or phase is repeated, and the part fails if any edge
-of its span is left without a case.
-
-The session-end part was seen to fail on the RTL of release 1.6 (DONE and
-ABORTED for entries 1 to 34 edges after the reopening at 900 MHz, 1 to 32
-or 33 at 1 GHz), and on a repair whose acknowledge rose one edge before the port
-registers reopened (DONE reported for entries one edge before and at the
-reopening).
-
-Each check was seen to fail on a copy of the RTL with one fault: the
-UOP_ENABLE synchronizer resetting to 1 and ``CONTROL.UOP_ENABLE`` returned
-to 1 by ``rst_n`` (micro-op taken while UOP_ENABLE was 0), ``CONTROL``
-resetting to 0 (first access after ``presetn``), the BIST controller
-taking its request again after ``rst_n`` (load not taken within 400 cycles), ABORTED not cleared by
-``presetn``, BAD_LOAD not cleared by ``rst_n``, and reset synchronizers one
-stage short (the port checker). Not seen to fail on a fault: the STATUS
-idle check, the 2,000-cycle limit on ERROR after ``presetn`` (at most 94
-were seen; the guide gives the bound of its section APB registers, which
-``spine`` checks), the held load after ECO 2, the kept BIST_STATUS after
-``rst_n``, and the refusal reported for a START that ``rst_n`` cut in its
-first two cycles.
-
-Assertions in the RTL
----------------------
-
-Assertions in the RTL check, on every MMA of every run, that its first
-phase-1 beat reaches the southern partitions within 9 cycles of acceptance,
-and that each partition writes word 0 of every sub-block six cycles after
-its phase-1 beat. Together they keep the first accumulator write within 16
-cycles.
-
-Others check the rule of the implementation plan's section Clock gating and
-memory enables in the partition, which no port shows: each stage gate and
-the drain gate of ``mxu_partition`` is enabled outside reset exactly in its
-busy cycles, every gate is open in the cycle after ``rst_n`` is sampled
-low, old words are read exactly for accumulating sub-blocks, the BIST
-controls are low in the partition's reset, each lane gate of ``mxu_lane``
-opens only for its own load and in reset, and each accumulator macro is
-enabled only for a read or write asked at its wrapper's pins. Synthesis
-drops the assertions, and the synthesized partition netlist is the same as
-release 1.5's byte for byte.
-
-Mutants
--------
-
-Sign-off draws 30 mutants over all modules and 20 more in control logic at
-each level, with its default seed. ``make mutant-seeds`` draws again with
-seeds 2, 3 and 4 at ``mxu_partition``, ``mxu_top``, ``mxu_top_eco1`` and
-``mxu_top_1ghz_eco2`` (the grade's partition and top share RTL with the
-first and third), outside CI and ``make signoff``, and tabulates every
-draw. The draw follows each expression's own text, so the top levels mostly
-draw the same mutants under the same numbers.
-
-Most mutants that survive in the partition's units change only when a
-clock gate opens or when an accumulator macro is enabled. The extra loads
-or reads are never used, so no test at the ports can see them. The
-implementation plan states the rule that they break (section Clock gating
-and memory enables in the partition), and the assertions of Assertions in
-the RTL check it in every run. Sign-off's mutant check builds the bench on
-the mutated netlist, which has no assertions, so such a catch does not
-count in its figure. ``scripts/mutant_replay.py NAME --level LEVEL`` shows
-it instead: it copies the level's RTL, applies the named mutant as a change
-of one line, runs the level's runs (or those given by ``--run``) in the
-simulator until one fails, and reports caught (exit 0) only for a failed
-assertion in the mutated instance, or a bench failure where the change
-reaches every instance. It reports not caught (exit 1) when every run
-passes, as it does on the unmutated RTL at all six levels, and gives no
-answer (exit 2) when the bench does not build or start or a run times out.
-
-The table gives, for each level and draw, the mutants drawn, those caught
-by sign-off's runs, those that sign-off proved equivalent or set aside by
-its rules (and redrew), and the survivors. Each survivor is then caught by
-an assertion (replay), proved by a job of the project, or listed with its
-argument, as the tables after it say. The default draws come from the
-sign-off runs of run record BIST handshake repair, and the others from
-``make mutant-seeds`` on the same sources.
-
-.. list-table:: Mutant draws of the BIST handshake repair's sign-off
-   :header-rows: 1
-
-   * - Level
-     - Seed
-     - Caught by sign-off, all and control
-     - Proved or set aside by sign-off
-     - Survivors
-     - Caught by an assertion
-     - Proved by a job
-     - Listed
-     - Sign-off's bar
-   * - ``mxu_partition``
-     - 1 (default)
-     - 29 of 30, 16 of 20
-     - 2
-     - 25, 93, 99, 100, 103
-     - 25, 93, 99, 103
-     - -
-     - 100
-     - pass/pass
-   * - ``mxu_partition``
-     - 2
-     - 29 of 30, 17 of 20
-     - 6
-     - 30, 92, 100, 111
-     - 30, 92, 100, 111
-     - -
-     - -
-     - pass/pass
-   * - ``mxu_partition``
-     - 3
-     - 30 of 30, 14 of 20
-     - 1
-     - 90, 97, 99, 100, 102, 103
-     - 90, 97, 99, 100, 102, 103
-     - -
-     - -
-     - pass/pass
-   * - ``mxu_partition``
-     - 4
-     - 30 of 30, 16 of 20
-     - 2
-     - 95, 100, 105, 108
-     - 100, 105, 108
-     - -
-     - 95
-     - pass/pass
-   * - ``mxu_top``
-     - 1 (default)
-     - 29 of 30, 19 of 20
-     - 2
-     - 6, 93
-     - 6, 93
-     - -
-     - -
-     - pass/pass
-   * - ``mxu_top``
-     - 2
-     - 27 of 30, 18 of 20
-     - 4
-     - 0, 10, 18, 96, 109
-     - 18, 96, 109
-     - -
-     - 0, 10
-     - pass/pass
-   * - ``mxu_top``
-     - 3
-     - 29 of 30, 19 of 20
-     - 0
-     - 8, 90
-     - 90
-     - 8
-     - -
-     - pass/pass
-   * - ``mxu_top``
-     - 4
-     - 26 of 30, 16 of 20
-     - 0
-     - 3, 12, 25, 26, 93, 99, 105, 107
-     - 25, 99, 105
-     - 26, 107
-     - 3, 12, 93
-     - pass/pass
-   * - ``mxu_top_eco1``
-     - 1 (default)
-     - 29 of 30, 19 of 20
-     - 2
-     - 6, 93
-     - 6, 93
-     - -
-     - -
-     - pass/pass
-   * - ``mxu_top_eco1``
-     - 2
-     - 27 of 30, 19 of 20
-     - 4
-     - 0, 9, 18, 96
-     - 18, 96
-     - -
-     - 0, 9
-     - pass/pass
-   * - ``mxu_top_eco1``
-     - 3
-     - 28 of 30, 19 of 20
-     - 0
-     - 3, 8, 90
-     - 90
-     - 8
-     - 3
-     - pass/pass
-   * - ``mxu_top_eco1``
-     - 4
-     - 26 of 30, 16 of 20
-     - 0
-     - 3, 12, 25, 26, 94, 100, 106, 108
-     - 25, 100, 106
-     - 26, 108
-     - 3, 12, 94
-     - pass/pass
-   * - ``mxu_partition_1ghz``
-     - 1 (default)
-     - 29 of 30, 16 of 20
-     - 2
-     - 25, 93, 99, 100, 103
-     - 25, 93, 99, 103
-     - -
-     - 100
-     - pass/pass
-   * - ``mxu_top_1ghz``
-     - 1 (default)
-     - 29 of 30, 19 of 20
-     - 2
-     - 6, 93
-     - 6, 93
-     - -
-     - -
-     - pass/pass
-   * - ``mxu_top_1ghz_eco2``
-     - 1 (default)
-     - 29 of 30, 19 of 20
-     - 2
-     - 6, 94
-     - 6, 94
-     - -
-     - -
-     - pass/pass
-   * - ``mxu_top_1ghz_eco2``
-     - 2
-     - 27 of 30, 19 of 20
-     - 4
-     - 0, 9, 18, 96
-     - 18, 96
-     - -
-     - 0, 9
-     - pass/pass
-   * - ``mxu_top_1ghz_eco2``
-     - 3
-     - 28 of 30, 19 of 20
-     - 0
-     - 3, 8, 90
-     - 90
-     - 8
-     - 3
-     - pass/pass
-   * - ``mxu_top_1ghz_eco2``
-     - 4
-     - 25 of 30, 16 of 20
-     - 0
-     - 3, 12, 14, 25, 26, 94, 100, 106, 108
-     - 25, 100, 106
-     - 26, 108
-     - 3, 12, 14, 94
-     - fail/pass
-Over the 18 draws, 69 mutants survive sign-off's runs: 48 are caught by an
-assertion, 9 are proved by a job of ``make mutant-proofs`` (three mutants,
-each at three levels), and 12 are listed (five mutants: partition 100,
-partition seed 4 number 95, and the spine's seed 3 number 91 and seed 4
-numbers 13 and 93 or 94). Every draw meets sign-off's bars. The survivors
-of release 1.5's bench that the tests ``gates`` and ``spine`` now catch
-(partition seed 3 number 12, seed 4 numbers 16 and 24; top seed 2 number
-19, seed 3 numbers 21 and 101) no longer survive, so they are not in the
-table.
 
 Survivors in the partition's units
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

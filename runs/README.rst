@@ -654,6 +654,46 @@ explain each run that decided something.
      - 0
      - 19,064
      - 3,106
+   * - T15
+     - top, BIST handshake repair
+     - SIGNOFF PASS (recorded)
+     - +212.7
+     - 0
+     - +6.3
+     - 1 edge, 1 track
+     - 0
+     - 16,788
+     - 2,564
+   * - E2
+     - top, ECO 1 on T15
+     - SIGNOFF PASS (recorded)
+     - +198.1
+     - 0
+     - +6.4
+     - 22 edges, 25 tracks
+     - 0
+     - 18,868
+     - 3,069
+   * - GT3
+     - top, 1 GHz, spares, BIST handshake repair
+     - SIGNOFF PASS (recorded)
+     - +111.1
+     - 0
+     - +6.6
+     - 1 edge, 1 track
+     - 0
+     - 18,873
+     - 3,102
+   * - EC3
+     - top, 1 GHz, ECO 2 on GT3
+     - SIGNOFF PASS (recorded)
+     - +111.1
+     - 0
+     - +5.2
+     - 1 edge, 1 track
+     - 0
+     - 18,873
+     - 3,102
 
 The bench of release 1.6 was judged in runs of their own, which change no
 layout:
@@ -740,6 +780,9 @@ Records:
   sign-off's extraction and compared in a wrapper against the routed
   levels, and the hand-off set with its checks and bad cases.
 - ``history.rst``: each release's commit, changes, figures and run names.
+- ``bist-repair.rst``: runs T15, E2, GT3 and EC3, the BIST handshake
+  repair: the runs on the way, and its sign-off of every level from a clean
+  checkout of 14b1d0b, with the new mutant draws.
 - ``bench-1.6.rst``: runs B1, M1, G1 and M2, the testbench of release 1.6:
   clock phases, the reset sweep and its listed miss, and the mutant draws.
 
@@ -767,7 +810,10 @@ SIGNOFF PASS on both levels. The last RTL changes before the freeze were the
 lane's restructured sum stage (run P1), and the arming of the assertions
 behind a held reset, which gate-level simulation from a random start state
 called for. Coverage joins the source checks in CI from here on. A later
-change to the RTL goes in as an ECO patch.
+change to the RTL that only the delivered tops take goes in as an ECO
+patch. The BIST handshake repair after release 1.6 went into the RTL itself,
+because every level must meet the rule that it mends, and every top was laid
+out again (run record Sign-off of the BIST handshake repair).
 
 .. list-table:: Outline at freeze (runs R2 and T8)
    :header-rows: 1
